@@ -10,6 +10,7 @@ FLOW_BUILD   ?= build/flow
 KIT_DIR      ?= build/kit
 FLOW_THREADS ?= 8
 FLOW_TIMING_DRIVEN ?= 1
+FLOW_SETUP_REPAIR ?= 1
 FLOW_HOME    ?= /opt/orfs/flow
 
 YOSYS        ?= yosys
@@ -17,7 +18,7 @@ OPENROAD     ?= openroad
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 
-export DESIGN_JSON FLOW_BUILD KIT_DIR FLOW_THREADS FLOW_HOME FLOW_TIMING_DRIVEN
+export DESIGN_JSON FLOW_BUILD KIT_DIR FLOW_THREADS FLOW_HOME FLOW_TIMING_DRIVEN FLOW_SETUP_REPAIR
 export TMPDIR := /tmp
 
 RTL_FILES    := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)

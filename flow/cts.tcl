@@ -309,7 +309,11 @@ check_placement
 # Timing repair at SS and FF
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup_margin [expr {max(0.0, $stage_margin(cts))}] -hold_margin $hold_margin -max_utilization 75
+if {$::env(FLOW_SETUP_REPAIR)} {
+  repair_timing -setup_margin [expr {max(0.0, $stage_margin(cts))}] -hold_margin $hold_margin -max_utilization 75
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+}
 
 detailed_placement
 check_placement

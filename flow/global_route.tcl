@@ -29,7 +29,11 @@ flow_timing_report 6_2_grt_before_repair global_routing
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup_margin [expr {max(0.0, $stage_margin(grt))}] -hold_margin $hold_margin -max_utilization 75
+if {$::env(FLOW_SETUP_REPAIR)} {
+  repair_timing -setup_margin [expr {max(0.0, $stage_margin(grt))}] -hold_margin $hold_margin -max_utilization 75
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_2_grt_congestion_repair.rpt

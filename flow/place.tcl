@@ -20,9 +20,13 @@ check_placement
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-# Hold waits for the clock tree, since clocks are still ideal here.
+# Hold waits for the clock tree, since clocks are still ideal here. A first
+# pass of a netlist that misses the clock by far skips setup repair
+# (FLOW_SETUP_REPAIR 0), which would rebuffer thousands of paths for hours.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [expr {max(0.0, $stage_margin(place))}] -max_utilization 70
+if {$::env(FLOW_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin [expr {max(0.0, $stage_margin(place))}] -max_utilization 70
+}
 
 detailed_placement
 check_placement
