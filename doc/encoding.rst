@@ -301,12 +301,13 @@ The constants are given in the following table.
 ===========  ======  ==========================================================
 Name         Value   Meaning
 ===========  ======  ==========================================================
-B_IF         5,264   in-flight bound: 5,248 bits and two emulation prevention
-                     bytes, one at each end of the macroblock
+B_IF         7,872   in-flight bound: 5,248 bits and the emulation prevention
+                     bytes that they can need, 1.5 x 5,248 (section 5.7.4)
 F            72      fallback bits, the most that a fallback macroblock emits
 S            116     slice end bound: 8 trailing bits, one emulation
                      prevention byte, 32 start code bits, 8 NAL header bits
                      and at most 60 slice header bits
+R_T          23,732  tail reserve, 3 x B_IF + S
 PRIOR_SHIFT  5       weight of the prior, 2^-5 of the frame
 ===========  ======  ==========================================================
 
@@ -326,15 +327,16 @@ divisions round down.
 .. code-block:: text
 
    B     = 64 x FRAME_WORDS
-   POOL  = B - H - 3 x B_IF - S x G
+   POOL  = B - H - R_T - S x G
    EXCESS = POOL - F x N                       (signed)
    SUM_BITS   = max(POOL, 32) >> PRIOR_SHIFT
    SUM_SCALED = max(SCALE(W >> PRIOR_SHIFT, FRAME_QP), 1)
    WEIGHT_LEFT = W
 
-POOL is the part of the frame that the macroblocks may use. The three in-flight
-bounds are a tail reserve, so that the guard acts only after a model miss, and
-the grid slice ends are reserved at S each. EXCESS is the part of POOL above a
+POOL is the part of the frame that the macroblocks may use. The tail reserve
+R_T holds what the guard keeps back beyond the fallbacks and the grid slice
+ends (section 5.7.4), so that the guard acts only after a model miss, and the
+grid slice ends are reserved at S each. EXCESS is the part of POOL above a
 fallback for every macroblock, which is split over the macroblocks in
 proportion to their weights. SUM_BITS and SUM_SCALED start as a prior that
 equals the frame coded at FRAME_QP with exactly its budget.
@@ -396,28 +398,48 @@ starts, its allowance is:
 
 .. code-block:: text
 
-   A(n) = B - E(n - 3) - b(n - 2) - b(n - 1) - F x (N - 1 - n) - S x R(n)
+   A(n) = B - E(n - 3) - S - b(n - 2) - b(n - 1) - F x (N - 1 - n) - S x R(n)
 
 The terms b(n - 2) and b(n - 1) are left out where n - 2 or n - 1 is below 0.
 When A(n) is below B_IF, macroblock n is coded as a fallback, whatever its QP.
 The FALLBACK event is raised for the frame.
 
-At frame start A(0) = B - H - F x (N - 1) - S x G, which is at least F when
-FRAME_WORDS meets the minimum of section 5.8. Each coded macroblock is admitted
-only with B_IF to spare, and each fallback uses exactly the F reserved for it,
-so A(n) stays at or above F and the frame ends within FRAME_WORDS. The last
-grid slice end is reserved at S but needs at most 16 bits, which leaves 100 bits
-for an emulation prevention byte placed before a fallback.
+The bounds count emulation prevention bytes as follows. A byte ``03`` is
+placed only after two zero bytes that no earlier ``03`` used, so a stretch of m
+completed bytes carries at most ceil(m / 2) of them. Each such byte is charged
+to the item (macroblock, header or slice end) in which the second of its two
+zero bytes ends. The charges are then bounded as given below.
 
-The bound B_IF holds for every I_PCM and fallback macroblock, and for a coded
-macroblock with at most two emulation prevention bytes. Each further byte needs
-another run of 22 or more zero bits in the macroblock, which is rare in CAVLC
-data. Should a frame still reach FRAME_WORDS, the packer cuts it there and
-raises OVERFLOW.
+==========================  ==========  ============================================
+Item                        Bound       Reason
+==========================  ==========  ============================================
+Coded or I_PCM macroblock   B_IF        at most 5,248 bits, which end at most 656
+                                        bytes, and at most 328 bytes ``03``
+Macroblock under 64 bits    B_IF        at most 95 bits, plus its early slice end
+                                        at S
+Fallback macroblock         F           it starts with a one bit and holds no run
+                                        of more than five zero bits, so no zero
+                                        byte ends in it
+Slice end                   S           no zero run of 22 bits in any header
+==========================  ==========  ============================================
+
+E(n - 3) can lack two things that belong to macroblocks up to n - 3: a byte
+``03`` that waits for the byte after it, and the slice end after n - 3 when
+n - 3 ends its slice (grid or early). Together they are at most S, which is the
+single S term of A(n). With these bounds, each coded macroblock is admitted
+only when the frame holds its worst case and the worst cases of everything
+after it, and each fallback uses no more than the F reserved for it, so the
+frame never passes FRAME_WORDS. At frame start A(0) = B - H - S - F x (N - 1) -
+S x G, so a frame at the minimum of section 5.8 is all fallbacks.
+
+A fallback that follows a coded macroblock can still receive one ``03`` of
+that macroblock (80 bits emitted), and a macroblock after a slice end also
+emits that slice end. The packer cuts a frame at FRAME_WORDS and raises
+OVERFLOW, which these bounds leave unreachable.
 
 With the model on target, E(n - 3) follows H + F (n - 2) plus the weighted part
-of EXCESS, and A(n) stays at least 3 F above the fallback threshold, so the
-guard acts only after a model miss.
+of EXCESS, and A(n) stays about 3 F above the fallback threshold, so the guard
+acts only after a model miss.
 
 Note that a macroblock under 64 bits costs a slice end as well, about 116 bits
 more. When EXCESS is small against F x N, as at 150 Mbit/s for a 3840x2160
@@ -436,9 +458,12 @@ the committed WIDTH_MBS, HEIGHT_MBS and SLICE_ROWS:
    FRAME_WORDS_MIN = ceil((256 + 72 x N + 116 x G) / 64)
 
 The formula holds the largest header (256 bits), every macroblock as a fallback
-and every grid slice end at its bound. At 240x135 macroblocks with SLICE_ROWS 1
-it is 36,701 words, below the 39,063 words of a 150 Mbit/s frame at 60 frames
-a second.
+and every grid slice end at its bound, which are the figures of the guard
+(section 5.7.4). At 240x135 macroblocks with SLICE_ROWS 1 it is
+ceil(2,348,716 / 64) = 36,699 words, below the 39,063 words of a 150 Mbit/s
+frame at 60 frames a second. At the minimum every macroblock is a fallback, and
+a macroblock can be coded only with about (B_IF + S - F) / 64 = 124 words
+more.
 
 5.9 Changes from the first draft
 --------------------------------
@@ -459,6 +484,12 @@ Fallback modes (5.5)           The mode coded as rem_intra4x4_pred_mode 0
                                is excluded, so that a fallback holds no
                                long run of zero bits and stays at 72 bits
                                after emulation prevention.
+In-flight bound (5.7)          B_IF is 7,872 bits, the worst case after
+                               emulation prevention, instead of 5,264 bits,
+                               which held only up to two bytes ``03`` in a
+                               coded macroblock. The guard also keeps back
+                               one S for the slice end or the byte ``03``
+                               that E(n - 3) can still lack.
 mb_qp_delta (5.2)              The value is wrapped modulo 64 into -32 to
                                31.
 Map of another size (5.6)      A map made for another picture size gives

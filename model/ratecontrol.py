@@ -6,10 +6,13 @@ from dataclasses import dataclass
 
 import numpy as np
 
-IN_FLIGHT_BITS = 5264
+# A coded macroblock of 5,248 bits touches at most 656 stream bytes, and
+# emulation prevention adds at most one byte for every two of them.
+IN_FLIGHT_BITS = 7872
 FALLBACK_BITS = 72
 SLICE_END_BITS = 116
 HEADER_BITS_MAX = 256
+TAIL_RESERVE_BITS = 3 * IN_FLIGHT_BITS + SLICE_END_BITS
 PRIOR_SHIFT = 5
 SLICE_END_SIZE = 64
 PCM_LIMIT_BITS = 5248
@@ -119,7 +122,7 @@ class RateController:
                         for n in range(self.count)]
 
         budget = 64 * settings.frame_words
-        pool = budget - header_bits - 3 * IN_FLIGHT_BITS - SLICE_END_BITS * self.groups
+        pool = budget - header_bits - TAIL_RESERVE_BITS - SLICE_END_BITS * self.groups
         self.budget = budget
         self.excess = pool - FALLBACK_BITS * self.count
         self.sum_bits = max(pool, 32) >> PRIOR_SHIFT
@@ -154,5 +157,8 @@ class RateController:
 
     def allowance(self, n, emitted_before, in_flight):
         """A(n): emitted_before is E(n - 3), in_flight the bounds of n - 2 and n - 1."""
-        return (self.budget - emitted_before - sum(in_flight)
+        # One slice end bound stands for what can follow E(n - 3) before
+        # n - 2 starts: that slice end, or an emulation prevention byte
+        # still waiting for its next byte.
+        return (self.budget - emitted_before - SLICE_END_BITS - sum(in_flight)
                 - FALLBACK_BITS * (self.count - 1 - n) - SLICE_END_BITS * self.ends_left(n))

@@ -49,13 +49,13 @@ module ienc_rate_control
   // --------------------------------------------------------------------------
   localparam int ACCUMULATOR_BITS = 47;
 
-  localparam logic [31:0] IN_FLIGHT_BITS = 32'd5264;
+  localparam logic [31:0] IN_FLIGHT_BITS = 32'd7872;
   localparam logic [31:0] FALLBACK_BITS  = 32'd72;
   localparam logic [31:0] SLICE_BOUND    = 32'd116;
-  localparam logic [31:0] TAIL_RESERVE   = 32'd15792;
+  localparam logic [31:0] TAIL_RESERVE   = 3 * IN_FLIGHT_BITS + SLICE_BOUND;
 
-  // guard(0) = EXCESS + H + 3 B_IF + F - B_IF
-  localparam logic [31:0] GUARD_START    = TAIL_RESERVE + FALLBACK_BITS - IN_FLIGHT_BITS;
+  // guard(0) = EXCESS + H + TAIL_RESERVE + F - S - B_IF
+  localparam logic [31:0] GUARD_START    = TAIL_RESERVE + FALLBACK_BITS - SLICE_BOUND - IN_FLIGHT_BITS;
 
   function automatic logic [16:0] quant_scale(input logic [2:0] remainder);
     case (remainder)
@@ -645,7 +645,7 @@ module ienc_rate_control
         GRID_ROUND:      state <= GRID_SCALE;
         GRID_SCALE:      state <= POOL_BUDGET;
 
-        // POOL = B - 116 G - H - 3 B_IF
+        // POOL = B - 116 G - H - 3 B_IF - 116
         POOL_BUDGET:     state <= POOL_HEADER;
         POOL_HEADER:     state <= POOL_RESERVE;
         POOL_RESERVE:    state <= COUNT_LOAD;
@@ -655,7 +655,7 @@ module ienc_rate_control
         COUNT_MULTIPLY:  state <= (step == 6'd0) ? COUNT_WEIGHT : COUNT_MULTIPLY;
         COUNT_WEIGHT:    state <= EXCESS_START;
 
-        // EXCESS, then guard(0) = EXCESS + H + 3 B_IF + F - B_IF
+        // EXCESS, then guard(0) = EXCESS + H + 2 B_IF + F
         EXCESS_START:    state <= GUARD_HEADER;
         GUARD_HEADER:    state <= GUARD_RESERVE;
         GUARD_RESERVE:   state <= PRIOR_LOAD;

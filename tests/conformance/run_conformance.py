@@ -19,7 +19,9 @@ sys.path.insert(0, ROOT)
 from model import Settings, activity_map, encode_frame, minimum_frame_words  # noqa: E402
 from model import pictures  # noqa: E402
 from model.ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, PCM_LIMIT_BITS,  # noqa: E402
-                               SLICE_END_SIZE, RateController)
+                               SLICE_END_BITS, SLICE_END_SIZE, RateController)
+
+import guard_replay  # noqa: E402
 
 OUTPUT = os.path.join(ROOT, 'build', 'model', 'conformance')
 MB_RATE = 32400 * 60
@@ -52,6 +54,65 @@ NOTES = {
 }
 
 
+# ----------------------------------------------------------------------------
+# Pictures of the guard cases
+# ----------------------------------------------------------------------------
+MAX_SAMPLE = 1023
+SIGNS = np.array([1, -1, 1, -1])
+BLOCK_PATTERNS = (np.outer(SIGNS, SIGNS), np.outer(SIGNS, np.ones(4)), np.outer(np.ones(4), SIGNS))
+
+
+def escape_patterns(width_mbs, height_mbs, seed=0):
+    """Luma 4x4 blocks of one or two alternating patterns, with large
+    high-frequency levels whose escape codes hold long zero runs."""
+    rng = np.random.default_rng(seed)
+    luma = np.full((16 * height_mbs, 16 * width_mbs), 512.0)
+    for y in range(0, luma.shape[0], 4):
+        for x in range(0, luma.shape[1], 4):
+            for index in rng.choice(3, size=rng.integers(1, 3), replace=False):
+                luma[y:y + 4, x:x + 4] += rng.integers(20, 500) * BLOCK_PATTERNS[index]
+    chroma = np.full((16 * height_mbs, 8 * width_mbs), 512, dtype=np.uint16)
+    return np.clip(luma, 0, MAX_SAMPLE).astype(np.uint16), chroma, chroma.copy()
+
+
+def zero_runs(width_mbs, height_mbs, seed=0, run=8):
+    """Full-range noise with every other run of samples in a row set to 0."""
+    rng = np.random.default_rng(seed)
+    planes = []
+    for width in (16 * width_mbs, 8 * width_mbs, 8 * width_mbs):
+        plane = rng.integers(1, MAX_SAMPLE + 1, (16 * height_mbs, width))
+        plane[:, (np.arange(width) // run) % 2 == 0] = 0
+        planes.append(plane.astype(np.uint16))
+    return tuple(planes)
+
+
+LOCAL_GENERATORS = {
+    'escape_patterns': escape_patterns,
+    'zero_runs': zero_runs,
+}
+
+
+def escape_counts(stream, trace):
+    """Emulation prevention bytes found in the stream, by the macroblock
+    whose bytes they stand among."""
+    positions = []
+    zeros = 0
+    for index, byte in enumerate(stream):
+        if zeros >= 2 and byte == 3:
+            positions.append(index)
+            zeros = 0
+            continue
+        zeros = zeros + 1 if byte == 0 else 0
+    counts = [0] * len(trace)
+    number = 0
+    for position in positions:
+        while number < len(trace) and trace[number].end_byte <= position:
+            number += 1
+        if number < len(trace):
+            counts[number] += 1
+    return counts
+
+
 def frame_words_for(rate_mbps, width, height):
     return int(rate_mbps * 1e6 / MB_RATE * width * height / 64)
 
@@ -80,6 +141,11 @@ CASES = [
          expect={'no_fallback': True}),
     Case('rate_150', 'natural', 96, 54, 30, slice_rows=54, rc=True, rate_mbps=150,
          expect={'no_fallback': True}),
+    Case('minimum_flat', 'flat', 240, 135, 26, rc=True, words=-3, options={'level': 512},
+         expect={'all_fallback': True}),
+    Case('pcm_zero_runs', 'zero_runs', 8, 6, 0, words=-4, seed=3,
+         expect={'pcm': True, 'fallback': True, 'coded': True}),
+    Case('escape_runs', 'escape_patterns', 8, 2, 3, seed=9, expect={'escapes_over_two': True}),
 ]
 
 
@@ -108,6 +174,8 @@ def read_planes(path, width, height, frames):
 
 def frame_checks(case, settings, result, problems):
     trace = result.trace
+    escapes = escape_counts(result.stream[:result.payload_bytes], trace)
+    escape_limit = (IN_FLIGHT_BITS - PCM_LIMIT_BITS) // 8
     count = settings.width_mbs * settings.height_mbs
     grid = settings.slice_rows * settings.width_mbs
 
@@ -129,9 +197,21 @@ def frame_checks(case, settings, result, problems):
             problems.append('%s is %d bits and ends its slice' % (where, record.bits))
         if record.fallback and not 69 <= record.bits <= FALLBACK_BITS:
             problems.append('%s is a fallback of %d bits' % (where, record.bits))
+        # a slice end, or an escape byte that the macroblock before left open
         bound = FALLBACK_BITS if record.fallback else IN_FLIGHT_BITS
-        if record.emitted > bound + (116 if n and trace[n - 1].slice_last else 0):
-            problems.append('%s emitted %d bits over its bound' % (where, record.emitted))
+        if n and trace[n - 1].slice_last:
+            bound += SLICE_END_BITS
+        elif n and not trace[n - 1].fallback:
+            bound += 8
+        if record.emitted > bound:
+            problems.append('%s emitted %d bits over its bound of %d' % (where, record.emitted, bound))
+        if record.fallback and escapes[n] > (0 if n == 0 or trace[n - 1].fallback else 1):
+            problems.append('%s is a fallback with %d emulation prevention bytes' % (where, escapes[n]))
+        if record.kind == 'IPCM' and escapes[n]:
+            problems.append('%s is I_PCM with %d emulation prevention bytes' % (where, escapes[n]))
+        if record.kind != 'IPCM' and not record.fallback and escapes[n] > escape_limit:
+            problems.append('%s needs %d emulation prevention bytes, the in-flight bound allows %d'
+                            % (where, escapes[n], escape_limit))
 
     fallbacks = sum(1 for r in trace if r.fallback and not r.no_input)
     early = sum(1 for n, r in enumerate(trace) if r.bits < SLICE_END_SIZE)
@@ -153,12 +233,17 @@ def frame_checks(case, settings, result, problems):
         problems.append('macroblocks after the cut are not marked without input')
     if expect.get('no_fallback') and fallbacks:
         problems.append('%d fallback macroblocks' % fallbacks)
+    if expect.get('all_fallback') and fallbacks != count:
+        problems.append('%d of %d macroblocks are fallbacks' % (fallbacks, count))
+    if expect.get('escapes_over_two') and not any(
+            escaped > 2 for escaped, r in zip(escapes, trace) if r.kind != 'IPCM' and not r.fallback):
+        problems.append('no coded macroblock needs more than two emulation prevention bytes')
     return fallbacks, early
 
 
 def run_case(case, corrupt=None):
     os.makedirs(OUTPUT, exist_ok=True)
-    generator = pictures.GENERATORS[case.picture]
+    generator = LOCAL_GENERATORS.get(case.picture) or pictures.GENERATORS[case.picture]
     luma, cb, cr = generator(case.width, case.height, seed=case.seed, **case.options)
     words = case.words
     if case.rate_mbps:
@@ -170,6 +255,10 @@ def run_case(case, corrupt=None):
         settings.frame_words = 6 * minimum + 200 * case.width * case.height
     elif words == -1:
         settings.frame_words = minimum + 40
+    elif words == -3:
+        settings.frame_words = minimum
+    elif words == -4:
+        settings.frame_words = minimum + case.width * case.height * PCM_LIMIT_BITS // 256
     elif words < 0:
         settings.frame_words = 3 * minimum
     activity = None if case.flat_map else activity_map(luma, settings)
@@ -219,6 +308,12 @@ def run_case(case, corrupt=None):
                % (settings.frame_words, result.payload_bytes, kinds, fallbacks, early,
                   min(qps), max(qps), excess))
     return case.name, problems, summary
+
+
+def run_guard_replay(corrupt=None):
+    """The guard's decisions with every admitted macroblock at its worst size."""
+    problems, cases, margin = guard_replay.run()
+    return 'guard_replay', problems, '%d frames, least margin %d bits' % (cases, margin)
 
 
 def run_sequence(corrupt=None):
@@ -271,6 +366,8 @@ def main():
         futures = [pool.submit(run_case, case, arguments.corrupt) for case in ordered]
         if not arguments.only:
             futures.append(pool.submit(run_sequence, arguments.corrupt))
+        if not arguments.only or 'guard_replay' in arguments.only:
+            futures.append(pool.submit(run_guard_replay, arguments.corrupt))
         for future in futures:
             try:
                 outcomes.append(future.result())
