@@ -1,6 +1,6 @@
 // ============================================================================
 // ienc_fwd8x8.sv
-// Forward 8x8 integer transform, one row in and one column out a cycle
+// Forward 8x8 integer transform on one shared butterfly
 // ============================================================================
 module ienc_fwd8x8 (
   input  logic             clk,
@@ -16,9 +16,6 @@ module ienc_fwd8x8 (
   // --------------------------------------------------------------------------
   // One-dimensional transform
   // --------------------------------------------------------------------------
-  // The customary 8-point butterfly with its halving and quartering shifts,
-  // split over three register stages. Rows are transformed first, then
-  // columns.
   typedef logic signed [17:0] value_t;
 
   function automatic void butterfly_sums(input value_t s[8], output value_t p[8]);
@@ -55,167 +52,137 @@ module ienc_fwd8x8 (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Row pass
+  // Pass control
   // --------------------------------------------------------------------------
-  value_t     row_in    [8];
-  value_t     row_sums  [8];
-  value_t     row_pairs [8];
-  value_t     row_half  [8];
-  value_t     row_stage [8];
-  value_t     row_out   [8];
-  logic       pair_valid;
-  logic       row_valid;
-  logic [2:0] pair_index;
-  logic [2:0] row_index;
-  logic [2:0] input_row;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      row_in[i] = 18'($signed(residual[i]));
-    end
-    butterfly_sums(row_in, row_sums);
-    butterfly_first(row_pairs, row_half);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_row  <= '0;
-      pair_valid <= 1'b0;
-      row_valid  <= 1'b0;
-    end else begin
-      if (in_valid) begin
-        input_row <= input_row + 3'd1;
-      end
-      pair_valid <= in_valid;
-      row_valid  <= pair_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    row_pairs  <= row_sums;
-    pair_index <= input_row;
-    row_stage  <= row_half;
-    row_index  <= pair_index;
-  end
-
-  always_comb begin
-    butterfly_second(row_stage, row_out);
-  end
-
-  // --------------------------------------------------------------------------
-  // Transpose buffer
-  // --------------------------------------------------------------------------
-  // Block n fills the buffer by rows while block n - 1 is read out by the
-  // columns that block n overwrites, so the orientation alternates from block
-  // to block. Column k of the reading block is always read before row k of
-  // the next block is written.
-  logic signed [13:0] buffer[8][8];
-  logic               write_transposed;
-  logic               reading;
-  logic [2:0]         read_column;
-  logic               read_transposed;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_transposed <= 1'b0;
-      reading          <= 1'b0;
-      read_column      <= '0;
-      read_transposed  <= 1'b0;
-    end else begin
-      if (row_valid && row_index == 3'd7) begin
-        write_transposed <= ~write_transposed;
-        read_transposed  <= write_transposed;
-        reading          <= 1'b1;
-        read_column      <= '0;
-      end else if (reading) begin
-        read_column <= read_column + 3'd1;
-        reading     <= read_column != 3'd7;
-      end
-    end
-  end
-
-  // one clock gate per entry, written by row or by column
-  for (genvar i = 0; i < 8; i++) begin : g_buffer_row
-    for (genvar j = 0; j < 8; j++) begin : g_buffer_column
-      logic               gated_clk;
-      logic signed [13:0] entry;
-
-      ienc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (row_valid & (row_index == (write_transposed ? 3'(j) : 3'(i)))),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        entry <= write_transposed ? 14'(row_out[i]) : 14'(row_out[j]);
-      end
-
-      assign buffer[i][j] = entry;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Column pass
-  // --------------------------------------------------------------------------
-  value_t     column_in   [8];
-  value_t     column_sums [8];
-  value_t     column_pairs[8];
-  value_t     column_half [8];
-  value_t     column_stage[8];
-  value_t     column_out  [8];
-  logic       read_valid;
-  logic [2:0] read_index;
+  // Rows are transformed into the transpose array, then its columns go round
+  // the same butterfly once all eight rows are in.
+  logic       draining;
+  logic [2:0] drain_column;
+  logic [3:0] rows_in;
   logic       pairs_valid;
+  logic       pairs_column;
   logic [2:0] pairs_index;
-  logic       column_valid;
-  logic [2:0] column_index;
+  logic       stage_valid;
+  logic       stage_column;
+  logic [2:0] stage_index;
+  logic       row_result;
+  logic       column_result;
+
+  assign row_result    = stage_valid & ~stage_column;
+  assign column_result = stage_valid & stage_column;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (read_transposed) begin
-        column_in[i] <= 18'(buffer[read_column][i]);
-      end else begin
-        column_in[i] <= 18'(buffer[i][read_column]);
+    if (!rst_n) begin
+      draining     <= 1'b0;
+      drain_column <= '0;
+      rows_in      <= '0;
+    end else begin
+      if (row_result) begin
+        rows_in <= rows_in + 4'd1;
+      end
+
+      if (row_result && rows_in == 4'd7) begin
+        draining     <= 1'b1;
+        drain_column <= '0;
+        rows_in      <= '0;
+      end else if (draining) begin
+        drain_column <= drain_column + 3'd1;
+        draining     <= drain_column != 3'd7;
       end
     end
-    read_index <= read_column;
   end
 
+  // the next block's rows wait until the columns have left the butterfly
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (!draining);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transpose array
+  // --------------------------------------------------------------------------
+  // Rows enter at the bottom and shift up, columns leave at the left and
+  // shift left, so no entry needs an address decode.
+  logic signed [13:0] transpose [8][8];
+  logic               transpose_clk;
+  value_t             result [8];
+
+  ienc_clock_gate u_transpose_gate (
+    .clk         (clk),
+    .enable      (row_result | draining),
+    .test_enable (scan_en),
+    .gated_clk   (transpose_clk)
+  );
+
+  always_ff @(posedge transpose_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (draining) begin
+          transpose[i][j] <= (j == 7) ? 14'sd0 : transpose[i][j + 1];
+        end else if (i == 7) begin
+          transpose[i][j] <= 14'(result[j]);
+        end else begin
+          transpose[i][j] <= transpose[i + 1][j];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Butterfly
+  // --------------------------------------------------------------------------
+  value_t source [8];
+  value_t sums   [8];
+  value_t pairs  [8];
+  value_t half   [8];
+  value_t stage  [8];
+
   always_comb begin
-    butterfly_sums(column_in, column_sums);
-    butterfly_first(column_pairs, column_half);
+    for (int i = 0; i < 8; i++) begin
+      source[i] = draining ? value_t'(transpose[i][0]) : value_t'($signed(residual[i]));
+    end
+    butterfly_sums(source, sums);
+    butterfly_first(pairs, half);
+    butterfly_second(stage, result);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid   <= 1'b0;
-      pairs_valid  <= 1'b0;
-      column_valid <= 1'b0;
-      out_valid    <= 1'b0;
+      pairs_valid <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
-      read_valid   <= reading;
-      pairs_valid  <= read_valid;
-      column_valid <= pairs_valid;
-      out_valid    <= column_valid;
+      pairs_valid <= in_valid | draining;
+      stage_valid <= pairs_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    column_pairs <= column_sums;
-    pairs_index  <= read_index;
-    column_stage <= column_half;
-    column_index <= pairs_index;
+    pairs        <= sums;
+    pairs_column <= draining;
+    pairs_index  <= drain_column;
+    stage        <= half;
+    stage_column <= pairs_column;
+    stage_index  <= pairs_index;
   end
 
-  always_comb begin
-    butterfly_second(column_stage, column_out);
+  // --------------------------------------------------------------------------
+  // Column output
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= column_result;
+    end
   end
 
   always_ff @(posedge clk) begin
-    out_column <= column_index;
-    for (int i = 0; i < 8; i++) begin
-      coeff[i] <= 17'(column_out[i]);
+    if (column_result) begin
+      out_column <= stage_index;
+      for (int i = 0; i < 8; i++) begin
+        coeff[i] <= 17'(result[i]);
+      end
     end
   end
 

@@ -114,6 +114,7 @@ module ienc_luma8x8_path
   end
 
   // --------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Block sequence
   // --------------------------------------------------------------------------
   typedef enum logic [3:0] {
@@ -147,14 +148,13 @@ module ienc_luma8x8_path
   logic        rows_done;
   logic        writeback_finished;
 
-  // edge_progress counts 2b + 1 once block b's right column is in and 2b + 2
-  // once its bottom row is in
+  // edge_progress is 2b + 2 once block b's right column and bottom row are in
   always_comb begin
     case (block)
       2'd0:    edges_ready = 1'b1;
-      2'd1:    edges_ready = edge_progress >= 4'd1;
+      2'd1:    edges_ready = edge_progress >= 4'd2;
       2'd2:    edges_ready = edge_progress >= 4'd4;
-      default: edges_ready = edge_progress >= 4'd5;
+      default: edges_ready = edge_progress >= 4'd6;
     endcase
   end
 
@@ -239,7 +239,8 @@ module ienc_luma8x8_path
             end
           end
 
-          // the write-back reuses the kept levels, so it runs once a macroblock
+          // the write-back shifts the level store out, so it runs once a
+          // macroblock
           WRITEBACK: begin
             if (writeback_finished) begin
               state <= IDLE;
@@ -272,30 +273,29 @@ module ienc_luma8x8_path
   // --------------------------------------------------------------------------
   // Reconstructed edges
   // --------------------------------------------------------------------------
-  // top_edge ends as the bottom row of blocks 2 and 3 and left_edge[0:7] as
-  // the right column of block 1. right_0 holds block 0's right column for
-  // block 1 and then block 2's for block 3, whose corner is bottom_0[7]. The
-  // inner edges that block 2 needs again for the write-back are kept apart.
+  // top_edge ends as the bottom row of blocks 2 and 3 and left_upper as the
+  // right column of block 1. right_0 holds block 0's right column for block 1
+  // and then block 2's for block 3, whose corner is bottom_0[7].
   logic [9:0] top_edge       [16];
   logic [9:0] left_edge      [16];
   logic [9:0] top_right_edge [8];
   logic [9:0] corner_edge;
   logic [9:0] left_corner;
+  logic [9:0] left_upper     [8];
+  logic [9:0] left_lower     [8];
   logic [9:0] right_0        [8];
   logic [9:0] bottom_0       [8];
   logic [9:0] bottom_1       [8];
   logic [9:0] right_3        [8];
 
-  logic                inverse_valid;
-  logic [1:0]          inverse_block;
-  logic [2:0]          inverse_column;
-  logic                inverse_first;
-  logic                inverse_last;
-  logic [7:0][13:0]    inverse_residual;
-  logic [9:0]          predicted_right  [8];
-  logic [9:0]          predicted_bottom [8];
-  logic [9:0]          recon_right      [8];
-  logic [9:0]          recon_bottom;
+  logic             inverse_valid;
+  logic [1:0]       inverse_block;
+  logic [7:0][13:0] inverse_right;
+  logic [7:0][13:0] inverse_bottom;
+  logic [9:0]       predicted_right  [8];
+  logic [9:0]       predicted_bottom [8];
+  logic [9:0]       recon_right      [8];
+  logic [9:0]       recon_bottom     [8];
 
   function automatic logic [9:0] clip_sample(input logic [13:0] residual, input logic [9:0] base);
     logic signed [14:0] sum;
@@ -310,130 +310,86 @@ module ienc_luma8x8_path
   endfunction
 
   always_comb begin
-    for (int y = 0; y < 8; y++) begin
-      recon_right[y] = clip_sample(inverse_residual[y], predicted_right[y]);
+    for (int i = 0; i < 8; i++) begin
+      recon_right[i]  = clip_sample(inverse_right[i], predicted_right[i]);
+      recon_bottom[i] = clip_sample(inverse_bottom[i], predicted_bottom[i]);
     end
-    recon_bottom = clip_sample(inverse_residual[7], predicted_bottom[inverse_column]);
   end
-
-  // Each sample has its own clock gate, so that a write costs no hold mux.
-  logic right_write;
-  logic bottom_write;
-
-  assign right_write  = inverse_valid & inverse_first;
-  assign bottom_write = inverse_valid;
 
   always_ff @(posedge start_clk) begin
     for (int i = 0; i < 8; i++) begin
       top_right_edge[i] <= top_right_row[10 * i +: 10];
+      left_lower[i]     <= left_column[10 * (8 + i) +: 10];
     end
     corner_edge <= top_left_sample;
     left_corner <= left_column[70 +: 10];
   end
 
-  for (genvar i = 0; i < 16; i++) begin : g_top_edge
-    logic       gated_clk;
-    logic [9:0] sample;
+  // one clock gate for each edge register
+  logic [6:0] edge_enable;
+  logic [6:0] edge_clk;
 
+  assign edge_enable[0] = mb_start | (inverse_valid & (inverse_block == 2'd2));
+  assign edge_enable[1] = mb_start | (inverse_valid & (inverse_block == 2'd3));
+  assign edge_enable[2] = mb_start | (inverse_valid & (inverse_block == 2'd1));
+  assign edge_enable[3] = inverse_valid & (inverse_block == 2'd0);
+  assign edge_enable[4] = inverse_valid & (inverse_block == 2'd1);
+  assign edge_enable[5] = inverse_valid & ~inverse_block[0];
+  assign edge_enable[6] = inverse_valid & (inverse_block == 2'd3);
+
+  for (genvar g = 0; g < 7; g++) begin : g_edge_gate
     ienc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (mb_start | (bottom_write & (inverse_block == 2'(2 + i / 8)) & (inverse_column == 3'(i % 8)))),
+      .enable      (edge_enable[g]),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (edge_clk[g])
     );
-
-    always_ff @(posedge gated_clk) begin
-      sample <= mb_start ? top_row[10 * i +: 10] : recon_bottom;
-    end
-
-    assign top_edge[i] = sample;
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_bottom
-    logic       gated_clk_0;
-    logic       gated_clk_1;
-    logic [9:0] sample_0;
-    logic [9:0] sample_1;
+  logic [9:0] top_low  [8];
+  logic [9:0] top_high [8];
 
-    ienc_clock_gate u_gate_0 (
-      .clk         (clk),
-      .enable      (bottom_write & (inverse_block == 2'd0) & (inverse_column == 3'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk_0)
-    );
-
-    ienc_clock_gate u_gate_1 (
-      .clk         (clk),
-      .enable      (bottom_write & (inverse_block == 2'd1) & (inverse_column == 3'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk_1)
-    );
-
-    always_ff @(posedge gated_clk_0) begin
-      sample_0 <= recon_bottom;
+  always_ff @(posedge edge_clk[0]) begin
+    for (int i = 0; i < 8; i++) begin
+      top_low[i] <= mb_start ? top_row[10 * i +: 10] : recon_bottom[i];
     end
-
-    always_ff @(posedge gated_clk_1) begin
-      sample_1 <= recon_bottom;
-    end
-
-    assign bottom_0[i] = sample_0;
-    assign bottom_1[i] = sample_1;
   end
 
-  logic left_upper_clk;
-  logic right_inner_clk;
-  logic right_last_clk;
+  always_ff @(posedge edge_clk[1]) begin
+    for (int i = 0; i < 8; i++) begin
+      top_high[i] <= mb_start ? top_row[10 * (8 + i) +: 10] : recon_bottom[i];
+    end
+  end
 
-  ienc_clock_gate u_left_upper_gate (
-    .clk         (clk),
-    .enable      (mb_start | (right_write & (inverse_block == 2'd1))),
-    .test_enable (scan_en),
-    .gated_clk   (left_upper_clk)
-  );
-
-  ienc_clock_gate u_right_inner_gate (
-    .clk         (clk),
-    .enable      (right_write & ~inverse_block[0]),
-    .test_enable (scan_en),
-    .gated_clk   (right_inner_clk)
-  );
-
-  ienc_clock_gate u_right_last_gate (
-    .clk         (clk),
-    .enable      (right_write & (inverse_block == 2'd3)),
-    .test_enable (scan_en),
-    .gated_clk   (right_last_clk)
-  );
-
-  logic [9:0] left_upper [8];
-  logic [9:0] left_lower [8];
-
-  always_ff @(posedge left_upper_clk) begin
+  always_ff @(posedge edge_clk[2]) begin
     for (int i = 0; i < 8; i++) begin
       left_upper[i] <= mb_start ? left_column[10 * i +: 10] : recon_right[i];
     end
   end
 
-  always_ff @(posedge start_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      left_lower[i] <= left_column[10 * (8 + i) +: 10];
-    end
+  always_ff @(posedge edge_clk[3]) begin
+    bottom_0 <= recon_bottom;
+  end
+
+  always_ff @(posedge edge_clk[4]) begin
+    bottom_1 <= recon_bottom;
+  end
+
+  always_ff @(posedge edge_clk[5]) begin
+    right_0 <= recon_right;
+  end
+
+  always_ff @(posedge edge_clk[6]) begin
+    right_3 <= recon_right;
   end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
+      top_edge[i]      = top_low[i];
+      top_edge[8 + i]  = top_high[i];
       left_edge[i]     = left_upper[i];
       left_edge[8 + i] = left_lower[i];
     end
-  end
-
-  always_ff @(posedge right_inner_clk) begin
-    right_0 <= recon_right;
-  end
-
-  always_ff @(posedge right_last_clk) begin
-    right_3 <= recon_right;
   end
 
   always_ff @(posedge clk) begin
@@ -441,8 +397,8 @@ module ienc_luma8x8_path
       edge_progress <= '0;
     end else if (mb_start) begin
       edge_progress <= '0;
-    end else if (inverse_valid && (inverse_first || inverse_last)) begin
-      edge_progress <= {1'b0, inverse_block, 1'b0} + (inverse_last ? 4'd2 : 4'd1);
+    end else if (inverse_valid) begin
+      edge_progress <= {1'b0, inverse_block, 1'b0} + 4'd2;
     end
   end
 
@@ -474,7 +430,7 @@ module ienc_luma8x8_path
   logic [3:0]       predicted_mode;
   logic [3:0]       block_predicted;
 
-  assign reference_block = (state == READY || state == WRITEBACK) ? 2'd2 : block;
+  assign reference_block = block;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -568,9 +524,8 @@ module ienc_luma8x8_path
   logic [15:0][9:0] filtered_top;
   logic [9:0]       filtered_top_left;
   logic [9:0]       dc_value;
-  logic             writeback_filter;
 
-  assign filter_start = ((state == EDGES) & edges_ready & ~mb_start) | writeback_filter;
+  assign filter_start = (state == EDGES) & edges_ready & ~mb_start;
 
   ienc_pred8x8_filter u_filter (
     .clk                 (clk),
@@ -608,7 +563,6 @@ module ienc_luma8x8_path
   logic             predicted_valid;
   logic [15:0][9:0] predicted;
   logic [3:0]       best_mode;
-  logic [1:0]       writeback_quarter;
 
   always_comb begin
     predict_valid   = 1'b0;
@@ -618,9 +572,6 @@ module ienc_luma8x8_path
       predict_valid = 1'b1;
     end else if (state == REGENERATE || state == ROWS) begin
       predict_mode = best_mode;
-    end else if (state == WRITEBACK) begin
-      predict_mode    = block_modes[2];
-      predict_quarter = writeback_quarter;
     end
   end
 
@@ -646,7 +597,7 @@ module ienc_luma8x8_path
   // Original block
   // --------------------------------------------------------------------------
   // Holds the original of the block being scored, then its residual for the
-  // forward transform. Block 3's residual stays here for the write-back.
+  // forward transform.
   logic signed [10:0] original [8][8];
   logic [15:0][9:0]   original_quarter;
   logic [1:0]         predicted_quarter;
@@ -829,29 +780,26 @@ module ienc_luma8x8_path
   end
 
   // --------------------------------------------------------------------------
+  // --------------------------------------------------------------------------
   // Input bank reads
   // --------------------------------------------------------------------------
-  // Words are read row by row, left half first. The closed loop fills the
-  // original block, the write-back subtracts block 2's prediction on arrival.
+  // Words are read row by row, left half first, into the original block.
   logic       fetch_active;
-  logic       fetch_to_original;
   logic [1:0] fetch_block;
   logic [4:0] fetch_issued;
   logic [4:0] fetch_returned;
   logic       fetch_start;
   logic [1:0] fetch_start_block;
-  logic       writeback_fetch;
-  logic [1:0] grant_quarter;
 
-  assign fetch_start       = mb_start | (rows_done & (block != 2'd3)) | writeback_fetch;
-  assign fetch_start_block = mb_start ? 2'd0 : (writeback_fetch ? 2'd2 : 2'(block + 2'd1));
+  assign fetch_start       = mb_start | (rows_done & (block != 2'd3));
+  assign fetch_start_block = mb_start ? 2'd0 : 2'(block + 2'd1);
 
   assign rd_request = fetch_active & (fetch_issued != 5'd16);
   assign rd_address = {1'b0, fetch_block[1], fetch_issued[3:1], fetch_block[0], fetch_issued[0]};
 
   assign fetch_row   = fetch_returned[3:1];
   assign fetch_half  = fetch_returned[0];
-  assign fetch_write = rd_return & fetch_to_original;
+  assign fetch_write = rd_return & fetch_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -860,12 +808,11 @@ module ienc_luma8x8_path
       fetch_returned <= '0;
       original_ready <= 1'b0;
     end else if (fetch_start) begin
-      fetch_active      <= 1'b1;
-      fetch_to_original <= ~writeback_fetch;
-      fetch_block       <= fetch_start_block;
-      fetch_issued      <= '0;
-      fetch_returned    <= '0;
-      original_ready    <= 1'b0;
+      fetch_active   <= 1'b1;
+      fetch_block    <= fetch_start_block;
+      fetch_issued   <= '0;
+      fetch_returned <= '0;
+      original_ready <= 1'b0;
     end else begin
       if (rd_request && rd_grant) begin
         fetch_issued <= fetch_issued + 5'd1;
@@ -874,19 +821,11 @@ module ienc_luma8x8_path
         fetch_returned <= fetch_returned + 5'd1;
         if (fetch_returned == 5'd15) begin
           fetch_active   <= 1'b0;
-          original_ready <= fetch_to_original;
+          original_ready <= 1'b1;
         end
       end
     end
   end
-
-  // A granted word returns two cycles later, so its prediction quarter is
-  // requested one cycle after the grant.
-  always_ff @(posedge clk) begin
-    grant_quarter <= {fetch_issued[3], fetch_issued[0]};
-  end
-
-  assign writeback_quarter = grant_quarter;
 
   // a fetch never starts while the previous one runs
   always_ff @(posedge clk) begin
@@ -898,93 +837,27 @@ module ienc_luma8x8_path
   // --------------------------------------------------------------------------
   // Forward transform
   // --------------------------------------------------------------------------
-  logic               row_valid;
-  logic [7:0][10:0]   row_residual;
-  logic               writeback_row_valid;
-  logic [7:0][10:0]   writeback_row;
-  logic [3:0][10:0]   left_half;
-  logic               writeback_rows_block3;
-  logic [2:0]         writeback_row_index;
-  logic [1:0]         row_block;
-  logic               row_writeback;
-  logic [2:0]         transform_tag;
-  logic               forward_valid;
-  logic [2:0]         forward_column;
-  logic [7:0][16:0]   forward_coeff;
-  logic               rows_into_forward;
+  logic             row_valid;
+  logic [7:0][10:0] row_residual;
+  logic [1:0]       transform_block;
+  logic             forward_valid;
+  logic [2:0]       forward_column;
+  logic [7:0][16:0] forward_coeff;
+
+  assign row_valid = state == ROWS;
 
   always_comb begin
-    row_valid    = 1'b0;
-    row_residual = writeback_row;
-    if (state == ROWS) begin
-      row_valid = 1'b1;
-      for (int x = 0; x < 8; x++) begin
-        row_residual[x] = original[row_index][x];
-      end
-    end else if (writeback_rows_block3) begin
-      row_valid = 1'b1;
-      for (int x = 0; x < 8; x++) begin
-        row_residual[x] = original[writeback_row_index][x];
-      end
-    end else if (writeback_row_valid) begin
-      row_valid = 1'b1;
+    for (int x = 0; x < 8; x++) begin
+      row_residual[x] = original[row_index][x];
     end
   end
 
-  // residual of block 2 in the write-back, one half row a word
+  // the columns of a block leave after its rows, so its number is kept
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writeback_row_valid <= 1'b0;
-    end else begin
-      writeback_row_valid <= rd_return & ~fetch_to_original & fetch_half;
+    if (state == ROWS && row_index == 3'd0) begin
+      transform_block <= block;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (rd_return && !fetch_to_original) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [10:0] difference;
-        difference = {1'b0, rd_data[16 * i +: 10]} - {1'b0, predicted[4 * fetch_row[1:0] + i]};
-        if (fetch_half) begin
-          writeback_row[4 + i] <= difference;
-          writeback_row[i]     <= left_half[i];
-        end else begin
-          left_half[i] <= difference;
-        end
-      end
-    end
-  end
-
-  assign row_block     = (state == ROWS) ? block : (writeback_rows_block3 ? 2'd3 : 2'd2);
-  assign row_writeback = state == WRITEBACK;
-
-  logic [2:0] forward_row_count;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_row_count <= '0;
-    end else if (row_valid) begin
-      forward_row_count <= forward_row_count + 3'd1;
-    end
-  end
-
-  assign rows_into_forward = row_valid & (forward_row_count == 3'd7);
-
-  // The next block's eighth row can enter while this block's columns are still
-  // leaving, so the tag waits until the first column comes out.
-  logic [2:0] pending_tag;
-  logic [2:0] column_tag;
-
-  always_ff @(posedge clk) begin
-    if (rows_into_forward) begin
-      pending_tag <= {row_writeback, row_block};
-    end
-    if (forward_valid && forward_column == 3'd0) begin
-      column_tag <= pending_tag;
-    end
-  end
-
-  assign transform_tag = (forward_column == 3'd0) ? pending_tag : column_tag;
 
   ienc_fwd8x8 u_forward (
     .clk        (clk),
@@ -1001,19 +874,19 @@ module ienc_luma8x8_path
   // Quantization
   // --------------------------------------------------------------------------
   logic             level_valid;
-  logic [2:0]       level_tag;
+  logic [1:0]       level_tag;
   logic [2:0]       level_column;
   logic [7:0][12:0] level;
 
   ienc_s1_luma8x8_quant #(
-    .TAG_WIDTH (3)
+    .TAG_WIDTH (2)
   ) u_quant (
     .clk        (clk),
     .rst_n      (rst_n),
     .qp_div6    (qp_div6),
     .qp_mod6    (qp_mod6),
     .in_valid   (forward_valid),
-    .in_tag     (transform_tag),
+    .in_tag     (transform_block),
     .in_column  (forward_column),
     .coeff      (forward_coeff),
     .out_valid  (level_valid),
@@ -1028,7 +901,7 @@ module ienc_luma8x8_path
   logic [4:0] coeff_count [16];
 
   always_ff @(posedge clk) begin
-    if (level_valid && !level_tag[2]) begin
+    if (level_valid) begin
       for (int s = 0; s < 4; s++) begin
         logic [4:0] column_count;
         column_count = '0;
@@ -1038,9 +911,9 @@ module ienc_luma8x8_path
           end
         end
         if (level_column == 3'd0) begin
-          coeff_count[4 * level_tag[1:0] + s] <= column_count;
+          coeff_count[4 * level_tag + s] <= column_count;
         end else begin
-          coeff_count[4 * level_tag[1:0] + s] <= coeff_count[4 * level_tag[1:0] + s] + column_count;
+          coeff_count[4 * level_tag + s] <= coeff_count[4 * level_tag + s] + column_count;
         end
       end
     end
@@ -1053,136 +926,144 @@ module ienc_luma8x8_path
   end
 
   // --------------------------------------------------------------------------
-  // Dequantization, inverse transform and reconstruction
+  // Level store
   // --------------------------------------------------------------------------
-  ienc_s1_luma8x8_inverse #(
-    .TAG_WIDTH (2)
-  ) u_inverse (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .qp_div6    (qp_div6),
-    .qp_mod6    (qp_mod6),
-    .in_valid   (level_valid & ~level_tag[2]),
-    .in_tag     (level_tag[1:0]),
-    .in_column  (level_column),
-    .level      (level),
-    .out_valid  (inverse_valid),
-    .out_tag    (inverse_block),
-    .out_column (inverse_column),
-    .out_first  (inverse_first),
-    .out_last   (inverse_last),
-    .residual   (inverse_residual)
+  // Four blocks of levels in raster order. The newest block is written by
+  // column and read by row for the inverse transform. Once its rows are being
+  // read, it is copied into the older slots, which move down one place, so
+  // that after block 3 the older slots hold blocks 0 to 2. The write-back
+  // takes its four beats from older slot 0 and then moves the slots down
+  // again, block 3 coming in behind.
+  logic [12:0] newest [8][8];
+  logic [12:0] older  [3][8][8];
+  logic        levels_complete;
+  logic        inverse_read;
+  logic [2:0]  inverse_row;
+  logic        store_shift;
+  logic        closed_shift;
+  logic        writeback_shift;
+  logic        shift_clk;
+
+  for (genvar column = 0; column < 8; column++) begin : g_newest
+    logic        gated_clk;
+    logic [12:0] column_levels [8];
+
+    ienc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (level_valid & (level_column == 3'(column))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      for (int y = 0; y < 8; y++) begin
+        column_levels[y] <= level[y];
+      end
+    end
+
+    for (genvar y = 0; y < 8; y++) begin : g_row
+      assign newest[y][column] = column_levels[y];
+    end
+  end
+
+  assign store_shift = closed_shift | writeback_shift;
+
+  ienc_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (store_shift),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
   );
 
-  // --------------------------------------------------------------------------
-  // Kept levels
-  // --------------------------------------------------------------------------
-  // Blocks 0 and 1 keep their closed-loop levels, so that the write-back can
-  // start at once. The write-back puts block 2 in place of block 0 and block
-  // 3 in place of block 1.
-  logic [12:0] kept [2][8][8];
-  logic        keep_write;
+  always_ff @(posedge shift_clk) begin
+    older[0] <= older[1];
+    older[1] <= older[2];
+    older[2] <= newest;
+  end
 
-  assign keep_write = level_valid & (level_tag[2] | ~level_tag[1]);
+  assign levels_complete = level_valid & (level_column == 3'd7);
 
-  for (genvar store = 0; store < 2; store++) begin : g_kept
-    for (genvar column = 0; column < 8; column++) begin : g_column
-      logic        gated_clk;
-      logic [12:0] column_levels [8];
-
-      ienc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (keep_write & (level_tag[0] == 1'(store)) & (level_column == 3'(column))),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        for (int y = 0; y < 8; y++) begin
-          column_levels[y] <= level[y];
-        end
-      end
-
-      for (genvar y = 0; y < 8; y++) begin : g_row
-        assign kept[store][y][column] = column_levels[y];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_read <= 1'b0;
+      inverse_row  <= '0;
+    end else begin
+      if (levels_complete) begin
+        inverse_read <= 1'b1;
+        inverse_row  <= '0;
+      end else if (inverse_read) begin
+        inverse_row  <= inverse_row + 3'd1;
+        inverse_read <= inverse_row != 3'd7;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (levels_complete) begin
+      inverse_block <= level_tag;
+    end
+  end
+
+  // the newest block is copied down while the inverse transform reads it
+  assign closed_shift = inverse_read & (inverse_row == 3'd0) & (inverse_block != 2'd3);
+
+  // the inverse transform reads a block before the next block's levels arrive
+  always_ff @(posedge clk) begin
+    if (rst_n && level_valid) begin
+      assert (!inverse_read);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dequantization, inverse transform and reconstruction
+  // --------------------------------------------------------------------------
+  logic [7:0][12:0] inverse_levels;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      inverse_levels[x] = newest[inverse_row][x];
+    end
+  end
+
+  ienc_s1_luma8x8_inverse u_inverse (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .qp_div6   (qp_div6),
+    .qp_mod6   (qp_mod6),
+    .in_valid  (inverse_read),
+    .in_row    (inverse_row),
+    .level     (inverse_levels),
+    .out_valid (inverse_valid),
+    .right     (inverse_right),
+    .bottom    (inverse_bottom)
+  );
 
   // --------------------------------------------------------------------------
   // Write-back
   // --------------------------------------------------------------------------
-  logic [4:0] beat;
+  // A beat leaves every fourth cycle from the cycle after writeback_start,
+  // which is as fast as the coefficient bank takes a block's four words.
+  logic [3:0] beat;
+  logic [3:0] beat_next;
   logic [1:0] beat_gap;
-  logic [3:0] block_levels_ready;
   logic       beat_issue;
-  logic       writeback_first;
-  logic       block2_rows_done;
-  logic       block3_rows_started;
 
-  assign writeback_first    = (state == READY) & writeback_start;
-  assign writeback_filter   = writeback_first;
-  assign writeback_finished = beat_issue & (beat == 5'd15);
-  assign beat_issue         = (state == WRITEBACK) & (beat_gap == 2'd0) & ~beat[4]
-                            & block_levels_ready[beat[3:2]];
+  assign beat_next = (state == READY) ? 4'd0 : 4'(beat + 4'd1);
 
-  // block 2's first prediction is requested a cycle after its first grant,
-  // when its references are just filtered
-  assign writeback_fetch = writeback_first;
+  assign beat_issue         = ((state == READY) & writeback_start)
+                            | ((state == WRITEBACK) & (beat_gap == 2'd3) & (beat != 4'd15));
+  assign writeback_finished = (state == WRITEBACK) & (beat == 4'd15);
+  assign writeback_shift    = beat_issue & (beat_next[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat                  <= '0;
-      beat_gap              <= '0;
-      block_levels_ready    <= '0;
-      block2_rows_done      <= 1'b0;
-      block3_rows_started   <= 1'b0;
-      writeback_rows_block3 <= 1'b0;
-      writeback_row_index   <= '0;
-    end else if (writeback_first) begin
-      beat                  <= '0;
-      beat_gap              <= '0;
-      block_levels_ready    <= 4'b0011;
-      block2_rows_done      <= 1'b0;
-      block3_rows_started   <= 1'b0;
-      writeback_rows_block3 <= 1'b0;
-      writeback_row_index   <= '0;
-    end else begin
-      if (beat_issue) begin
-        beat     <= beat + 5'd1;
-        beat_gap <= 2'd3;
-      end else if (beat_gap != 2'd0) begin
-        beat_gap <= beat_gap - 2'd1;
-      end
-
-      if (level_valid && level_tag[2] && level_column == 3'd7) begin
-        block_levels_ready[level_tag[1:0]] <= 1'b1;
-      end
-
-      if (writeback_row_valid && forward_row_count == 3'd7) begin
-        block2_rows_done <= 1'b1;
-      end
-
-      // Block 3 replaces block 1's kept levels. Its first level is written at
-      // least twelve cycles after its first row, so the rows may start once
-      // beat 4 is out, which leaves beats 5 to 7 time to read block 1.
-      if (state == WRITEBACK && block2_rows_done && beat >= 5'd5 && !block3_rows_started) begin
-        block3_rows_started   <= 1'b1;
-        writeback_rows_block3 <= 1'b1;
-      end else if (writeback_rows_block3) begin
-        writeback_row_index <= writeback_row_index + 3'd1;
-        if (writeback_row_index == 3'd7) begin
-          writeback_rows_block3 <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // kept levels are overwritten only after their beats have left
-  always_ff @(posedge clk) begin
-    if (rst_n && keep_write && level_tag[2]) begin
-      assert (beat >= (level_tag[0] ? 5'd8 : 5'd4));
+      beat     <= '0;
+      beat_gap <= '0;
+    end else if (beat_issue) begin
+      beat     <= beat_next;
+      beat_gap <= '0;
+    end else if (state == WRITEBACK) begin
+      beat_gap <= beat_gap + 2'd1;
     end
   end
 
@@ -1192,7 +1073,7 @@ module ienc_luma8x8_path
       writeback_done <= 1'b0;
     end else begin
       levels_valid   <= beat_issue;
-      writeback_done <= writeback_finished;
+      writeback_done <= beat_issue & (beat_next == 4'd15);
     end
   end
 
@@ -1207,13 +1088,13 @@ module ienc_luma8x8_path
   );
 
   always_ff @(posedge beat_clk) begin
-    levels_block <= beat[3:0];
+    levels_block <= beat_next;
     for (int j = 0; j < 16; j++) begin
       int position;
       for (int s = 0; s < 4; s++) begin
         position = zigzag8(4 * j + s);
-        if (beat[1:0] == 2'(s)) begin
-          beat_level[j] <= kept[beat[2]][position / 8][position % 8];
+        if (beat_next[1:0] == 2'(s)) begin
+          beat_level[j] <= older[0][position / 8][position % 8];
         end
       end
     end

@@ -1,30 +1,24 @@
 // ============================================================================
 // ienc_s1_luma8x8_inverse.sv
-// Dequantization and inverse 8x8 transform, by column
+// Dequantization and inverse 8x8 transform of the block edges
 // ============================================================================
-module ienc_s1_luma8x8_inverse #(
-  parameter int TAG_WIDTH = 1
-) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic [3:0]            qp_div6,
-  input  logic [2:0]            qp_mod6,
-  input  logic                  in_valid,
-  input  logic [TAG_WIDTH-1:0]  in_tag,
-  input  logic [2:0]            in_column,
-  input  logic [7:0][12:0]      level,
-  output logic                  out_valid,
-  output logic [TAG_WIDTH-1:0]  out_tag,
-  output logic [2:0]            out_column,
-  output logic                  out_first,
-  output logic                  out_last,
-  output logic [7:0][13:0]      residual
+module ienc_s1_luma8x8_inverse (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       qp_div6,
+  input  logic [2:0]       qp_mod6,
+  input  logic             in_valid,
+  input  logic [2:0]       in_row,
+  input  logic [7:0][12:0] level,
+  output logic             out_valid,
+  output logic [7:0][13:0] right,
+  output logic [7:0][13:0] bottom
 );
 
   localparam int WIDTH = 19;
 
   typedef logic signed [WIDTH+3:0] wide_t;
+  typedef logic signed [WIDTH+4:0] sum_t;
 
   // --------------------------------------------------------------------------
   // Scale tables
@@ -78,16 +72,35 @@ module ienc_s1_luma8x8_inverse #(
     end
   end
 
-  // Columns arrive in order 0 to 7 on consecutive cycles, so the weights of
-  // the next column are selected a cycle early.
-  logic [2:0] next_column;
-  logic [5:0] column_weight [8];
-
-  assign next_column = (in_valid && in_column != 3'd7) ? 3'(in_column + 3'd1) : 3'd0;
+  // --------------------------------------------------------------------------
+  // Row input
+  // --------------------------------------------------------------------------
+  // Rows arrive in order 0 to 7 on consecutive cycles, so the weights of a
+  // row are selected while the row is read.
+  logic             read_valid;
+  logic [2:0]       read_row;
+  logic [7:0][12:0] read_level;
+  logic [5:0]       row_weight [8];
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 8; row++) begin
-      column_weight[row] <= weight[row][next_column];
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_row   <= in_row;
+    read_level <= level;
+    for (int column = 0; column < 8; column++) begin
+      row_weight[column] <= weight[in_row][column];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid && in_row != 3'd0) begin
+      assert (read_valid && in_row == 3'(read_row + 3'd1));
     end
   end
 
@@ -97,7 +110,7 @@ module ienc_s1_luma8x8_inverse #(
   // With qP of 12 or more, the rounding of the standard's 8x8 scaling never
   // takes effect, so each coefficient is level x V8 shifted left by qP / 6 - 2.
   logic                    dequant_valid;
-  logic [2:0]              dequant_column;
+  logic [2:0]              dequant_row;
   logic signed [WIDTH-1:0] dequantized [8];
   logic [3:0]              step_shift;
 
@@ -107,192 +120,60 @@ module ienc_s1_luma8x8_inverse #(
     if (!rst_n) begin
       dequant_valid <= 1'b0;
     end else begin
-      dequant_valid <= in_valid;
+      dequant_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    dequant_column <= in_column;
-    for (int row = 0; row < 8; row++) begin
+    dequant_row <= read_row;
+    for (int column = 0; column < 8; column++) begin
       logic signed [19:0] product;
-      product          = signed'(level[row]) * signed'({1'b0, column_weight[row]});
-      dequantized[row] <= WIDTH'(wide_t'(product) <<< step_shift);
+      product             = signed'(read_level[column]) * signed'({1'b0, row_weight[column]});
+      dequantized[column] <= WIDTH'(wide_t'(product) <<< step_shift);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Pass control
+  // Butterfly, stage 1
   // --------------------------------------------------------------------------
-  // The row pass starts once column 7 is in, and the column pass after the
-  // last row has been written back. Column 7 leaves first, because the next
-  // block's left edge needs only that column.
-  typedef enum logic [1:0] {
-    IDLE,
-    ROWS,
-    SETTLE,
-    COLUMNS
-  } pass_state_t;
-
-  pass_state_t            state;
-  logic [2:0]             pass_index;
-  logic [TAG_WIDTH-1:0]   block_tag;
-  logic [TAG_WIDTH-1:0]   column_tag;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state      <= IDLE;
-      pass_index <= '0;
-    end else begin
-      case (state)
-        IDLE: begin
-          pass_index <= '0;
-          if (dequant_valid && dequant_column == 3'd7) begin
-            state <= ROWS;
-          end
-        end
-
-        ROWS: begin
-          pass_index <= pass_index + 3'd1;
-          if (pass_index == 3'd7) begin
-            state <= SETTLE;
-          end
-        end
-
-        SETTLE: begin
-          pass_index <= 3'd7;
-          state      <= COLUMNS;
-        end
-
-        COLUMNS: begin
-          pass_index <= pass_index + 3'd1;
-          if (pass_index == 3'd6) begin
-            state <= IDLE;
-          end
-        end
-
-        default: state <= IDLE;
-      endcase
-    end
-  end
-
-  // the tag of a block enters with its first column and leaves with its last
-  always_ff @(posedge clk) begin
-    if (in_valid && in_column == 3'd0) begin
-      column_tag <= in_tag;
-    end
-    if (state == IDLE && dequant_valid && dequant_column == 3'd7) begin
-      block_tag <= column_tag;
-    end
-  end
-
-  // a new block must not arrive while the passes run
-  always_ff @(posedge clk) begin
-    if (rst_n && dequant_valid) begin
-      assert (state == IDLE);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Coefficient buffer
-  // --------------------------------------------------------------------------
-  logic signed [WIDTH-1:0] buffer [8][8];
-  logic                    row_write;
-  logic [2:0]              row_write_index;
-  logic signed [WIDTH-1:0] row_result [8];
-
-  // one clock gate per entry, written by column or by row
-  for (genvar row = 0; row < 8; row++) begin : g_buffer_row
-    for (genvar column = 0; column < 8; column++) begin : g_buffer_column
-      logic                    gated_clk;
-      logic                    column_write;
-      logic signed [WIDTH-1:0] entry;
-
-      assign column_write = dequant_valid & (dequant_column == 3'(column));
-
-      ienc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (column_write | (row_write & (row_write_index == 3'(row)))),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        entry <= column_write ? dequantized[row] : row_result[column];
-      end
-
-      assign buffer[row][column] = entry;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Shared butterfly, stage 1
-  // --------------------------------------------------------------------------
-  wide_t butterfly_in [8];
-  wide_t rounding;
-  wide_t even_0;
-  wide_t even_2;
-  wide_t even_4;
-  wide_t even_6;
-  wide_t odd_1;
-  wide_t odd_3;
-  wide_t odd_5;
-  wide_t odd_7;
-  logic  stage_valid;
-  logic  stage_rows;
-  logic [2:0] stage_index;
-
-  // The buffer is read through one-hot selects, which keeps the read to an
-  // and-or level in front of the adders.
-  logic [7:0] row_select;
-  logic [7:0] column_select;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_select    <= '0;
-      column_select <= '0;
-    end else begin
-      if (state == IDLE && dequant_valid && dequant_column == 3'd7) begin
-        row_select <= 8'b0000_0001;
-      end else begin
-        row_select <= {row_select[6:0], 1'b0};
-      end
-
-      if (state == SETTLE) begin
-        column_select <= 8'b1000_0000;
-      end else if (state == COLUMNS && pass_index == 3'd6) begin
-        column_select <= '0;
-      end else begin
-        column_select <= {column_select[6:0], column_select[7]};
-      end
-    end
-  end
+  // The same butterfly takes the eight rows and then column 7. The final
+  // rounding of the column is added to even_0 and even_4, because every
+  // output holds exactly one of the two.
+  logic                    column_pass;
+  logic signed [WIDTH-1:0] column_7 [8];
+  wide_t                   butterfly_in [8];
+  wide_t                   rounding;
+  wide_t                   even_0;
+  wide_t                   even_2;
+  wide_t                   even_4;
+  wide_t                   even_6;
+  wide_t                   odd_1;
+  wide_t                   odd_3;
+  wide_t                   odd_5;
+  wide_t                   odd_7;
+  logic                    stage_valid;
+  logic                    stage_column;
+  logic [2:0]              stage_row;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic signed [WIDTH-1:0] value;
-      value = '0;
-      for (int k = 0; k < 8; k++) begin
-        value = value | (buffer[k][i] & {WIDTH{row_select[k]}}) | (buffer[i][k] & {WIDTH{column_select[k]}});
-      end
-      butterfly_in[i] = wide_t'(value);
+      butterfly_in[i] = column_pass ? wide_t'(column_7[i]) : wide_t'(dequantized[i]);
     end
   end
 
-  // The final rounding of the column pass is added to even_0 and even_4,
-  // because every output holds exactly one of the two.
-  assign rounding = (state == COLUMNS) ? wide_t'(32) : wide_t'(0);
+  assign rounding = column_pass ? wide_t'(32) : wide_t'(0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= (state == ROWS) || (state == COLUMNS);
+      stage_valid <= dequant_valid | column_pass;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_rows  <= state == ROWS;
-    stage_index <= pass_index;
+    stage_column <= column_pass;
+    stage_row    <= dequant_row;
     even_0 <= butterfly_in[0] + butterfly_in[4] + rounding;
     even_4 <= butterfly_in[0] - butterfly_in[4] + rounding;
     even_2 <= (butterfly_in[2] >>> 1) - butterfly_in[6];
@@ -304,12 +185,10 @@ module ienc_s1_luma8x8_inverse #(
   end
 
   // --------------------------------------------------------------------------
-  // Shared butterfly, stage 2
+  // Butterfly, stage 2
   // --------------------------------------------------------------------------
   wide_t butterfly_out [8];
 
-  // Each output is written as one sum of four registered terms, so that it
-  // maps to a carry-save tree and a single carry chain.
   always_comb begin
     butterfly_out[0] = even_0 + even_6 + odd_7 - (odd_1 >>> 2);
     butterfly_out[1] = even_4 + even_2 + (odd_3 >>> 2) - odd_5;
@@ -321,47 +200,121 @@ module ienc_s1_luma8x8_inverse #(
     butterfly_out[7] = even_0 + even_6 - odd_7 + (odd_1 >>> 2);
   end
 
-  assign row_write       = stage_valid & stage_rows;
-  assign row_write_index = stage_index;
+  // --------------------------------------------------------------------------
+  // Row results
+  // --------------------------------------------------------------------------
+  logic                    row_valid;
+  logic [2:0]              row_index;
+  logic signed [WIDTH-1:0] row_value [8];
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      row_result[i] = WIDTH'(butterfly_out[i]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= stage_valid & ~stage_column;
     end
   end
 
-  // row results must fit the buffer
+  // the last row stays for the bottom row's final sum
   always_ff @(posedge clk) begin
-    if (rst_n && row_write) begin
+    if (stage_valid && !stage_column) begin
+      row_index <= stage_row;
       for (int i = 0; i < 8; i++) begin
-        assert (wide_t'(row_result[i]) == butterfly_out[i]);
+        row_value[i] <= WIDTH'(butterfly_out[i]);
+      end
+    end
+  end
+
+  // row results must fit their registers
+  always_ff @(posedge clk) begin
+    if (rst_n && stage_valid && !stage_column) begin
+      for (int i = 0; i < 8; i++) begin
+        assert (wide_t'(WIDTH'(butterfly_out[i])) == butterfly_out[i]);
+      end
+    end
+  end
+
+  // Column 7 is taken straight from the butterfly, so that its pass can
+  // follow the last row at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_pass <= 1'b0;
+    end else begin
+      column_pass <= stage_valid & ~stage_column & (stage_row == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && !stage_column) begin
+      for (int i = 0; i < 7; i++) begin
+        column_7[i] <= column_7[i + 1];
+      end
+      column_7[7] <= WIDTH'(butterfly_out[7]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bottom row
+  // --------------------------------------------------------------------------
+  // Only output 7 of each column is needed here. With the column's inputs
+  // h0 to h7 it is
+  //   bottom_sum + ((bottom_odd - (h7 >>> 1)) >>> 2)
+  // where bottom_sum = h0 - h1 + h2 - h3 + h4 - h5 + (h6 >>> 1) - (h1 >>> 1)
+  // and bottom_odd = h5 - h3 - h7. Both build up one term a row, so no
+  // second transpose is needed. bottom_sum starts at 32 for the rounding.
+  sum_t                    bottom_sum  [8];
+  sum_t                    bottom_odd  [8];
+  logic signed [WIDTH-2:0] first_half  [8];
+  logic                    sum_negate;
+  logic                    odd_add;
+  logic                    odd_negate;
+
+  assign sum_negate = row_index[0] | (row_index == 3'd7);
+  assign odd_add    = (row_index == 3'd3) | (row_index == 3'd5) | (row_index == 3'd7);
+  assign odd_negate = row_index != 3'd5;
+
+  always_ff @(posedge clk) begin
+    if (row_valid) begin
+      for (int x = 0; x < 8; x++) begin
+        sum_t sum_base;
+        sum_t sum_term;
+        sum_t odd_term;
+        case (row_index)
+          3'd6:    sum_term = sum_t'(row_value[x] >>> 1);
+          3'd7:    sum_term = sum_t'(first_half[x]);
+          default: sum_term = sum_t'(row_value[x]);
+        endcase
+        sum_base      = (row_index == 3'd0) ? sum_t'(32) : bottom_sum[x];
+        odd_term      = odd_add ? sum_t'(row_value[x]) : sum_t'(0);
+        bottom_sum[x] <= sum_negate ? sum_base - sum_term : sum_base + sum_term;
+        if (row_index == 3'd0) begin
+          bottom_odd[x] <= sum_t'(0);
+        end else begin
+          bottom_odd[x] <= odd_negate ? bottom_odd[x] - odd_term : bottom_odd[x] + odd_term;
+        end
+        if (row_index == 3'd1) begin
+          first_half[x] <= row_value[x] >>> 1;
+        end
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Column output
+  // Output
   // --------------------------------------------------------------------------
-  logic column_out;
-
-  assign column_out = stage_valid & ~stage_rows;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= column_out;
+      out_valid <= stage_valid & stage_column;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (column_out) begin
-      out_column <= stage_index;
-      out_first  <= stage_index == 3'd7;
-      out_last   <= stage_index == 3'd6;
-      out_tag    <= block_tag;
+    if (stage_valid && stage_column) begin
       for (int i = 0; i < 8; i++) begin
-        residual[i] <= 14'(butterfly_out[i] >>> 6);
+        right[i]  <= 14'(butterfly_out[i] >>> 6);
+        bottom[i] <= 14'((bottom_sum[i] + ((bottom_odd[i] - sum_t'(row_value[i] >>> 1)) >>> 2)) >>> 6);
       end
     end
   end

@@ -6,7 +6,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/luma8x8/cells"
+out="${LUMA8X8_OUT:-$root/build/luma8x8}/cells"
 nldm=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 cd "$root"

@@ -138,14 +138,30 @@ module luma8x8_tb;
   int          cycle;
   int          beats;
   int          last_beat_cycle;
+  int          request_cycle;
   int          errors;
   logic [15:0] beat_levels [16][16];
   logic        beat_order_ok;
 
+  // Beats come in order, the first in the cycle after writeback_start and
+  // each next one exactly four cycles later, and writeback_done comes with
+  // the last.
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
+    if (writeback_start) begin
+      request_cycle <= cycle;
+    end
+    if (writeback_done && !(levels_valid && beats == 15)) begin
+      beat_order_ok <= 1'b0;
+    end
     if (levels_valid) begin
-      if (levels_block != 4'(beats) || (beats > 0 && cycle - last_beat_cycle < 4)) begin
+      if (levels_block != 4'(beats)) begin
+        beat_order_ok <= 1'b0;
+      end
+      if (beats == 0 && cycle != request_cycle + 1) begin
+        beat_order_ok <= 1'b0;
+      end
+      if (beats > 0 && cycle != last_beat_cycle + 4) begin
         beat_order_ok <= 1'b0;
       end
       for (int j = 0; j < 16; j++) begin
@@ -262,6 +278,8 @@ module luma8x8_tb;
     int    start_cycle;
     int    path_cycles;
     int    worst_path;
+    int    best_path;
+    int    total_path;
     int    writeback_cycles;
     int    worst_writeback;
     int    base;
@@ -283,6 +301,8 @@ module luma8x8_tb;
     cycle = 0;
     errors = 0;
     worst_path = 0;
+    best_path = 1 << 30;
+    total_path = 0;
     worst_writeback = 0;
     scramble_inputs();
     repeat (4) @(posedge clk);
@@ -315,8 +335,13 @@ module luma8x8_tb;
       join_any
       disable fork;
       path_cycles = cycle - start_cycle;
+      $display("case %0d path_cycles %0d", index, path_cycles);
+      total_path += path_cycles;
       if (path_cycles > worst_path) begin
         worst_path = path_cycles;
+      end
+      if (path_cycles < best_path) begin
+        best_path = path_cycles;
       end
       @(negedge clk);
       check_result(base, index);
@@ -358,6 +383,8 @@ module luma8x8_tb;
     end
 
     $display("FIGURE path_cycles %0d", worst_path);
+    $display("FIGURE path_cycles_min %0d", best_path);
+    $display("FIGURE path_cycles_mean %0d", (cases > 0) ? total_path / cases : 0);
     $display("FIGURE writeback_cycles %0d", worst_writeback);
     $display("cases %0d errors %0d grant %0d", cases, errors, grant_percent);
     if (errors == 0 && cases > 0) begin

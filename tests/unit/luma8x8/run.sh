@@ -5,14 +5,14 @@
 # ============================================================================
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/luma8x8"
+out="${LUMA8X8_OUT:-$root/build/luma8x8}"
 mkdir -p "$out"
 cd "$out"
 
 python3 "$root/tests/unit/luma8x8/gen_vectors.py" --out cases.hex --random 64 --pictures 64
 cases=$(head -1 cases.hex | awk '{print $2}')
 
-verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-WIDTH \
+verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-WIDTH \
   --top-module luma8x8_tb -Mdir obj_luma8x8 \
   "$root/rtl/ienc_s1_pkg.sv" "$root/rtl/ienc_clock_gate.sv" "$root/tests/unit/stage1/ICGx1_ASAP7_75t_L.sv" \
   "$root/rtl/ienc_pred8x8_filter.sv" "$root/rtl/ienc_pred8x8.sv" \
