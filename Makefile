@@ -200,6 +200,7 @@ ci: ci-function ci-model ci-flow
 
 ci-function:
 	$(SIGNOFF) run signoff/ienc.toml --only lock,design,bench
+	$(PYTHON) scripts/check_reset_domains.py
 
 ci-model:
 	$(PYTHON) tests/conformance/run_conformance.py --jobs 4

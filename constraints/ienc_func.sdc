@@ -127,7 +127,17 @@ set_false_path -hold -from [get_clocks isp_clk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks isp_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 
-# The reset ports assert asynchronously at the reset synchronizers, which
-# retime the release. Bound them to one core period and drop removal.
+# The reset ports are sampled by the first stage of each reset synchronizer,
+# which retimes both assertion and release. Bound them to one core period and
+# drop hold.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
+
+# The reset ports also close the handshake outputs without a clock. Each value
+# is one core period of feedthrough on top of the output budget, because the
+# output delay is taken from it.
+set_max_delay 1323 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports s_mb_tready]
+set_max_delay 1368 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_bs_tvalid]
+set_max_delay 1773 -ignore_clock_latency -from [get_ports {rst_n isp_rst_n}] -to [get_ports s_isp_tready]
+set_max_delay 1983 -ignore_clock_latency -from [get_ports axil_rst_n] \
+  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]

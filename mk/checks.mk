@@ -6,11 +6,14 @@
 # build/checks. Known misses stand in signoff/pending.
 export PYTHONDONTWRITEBYTECODE := 1
 
-CHECKS := check-scan check-fourstate check-slvt check-clocks check-utilization
+CHECKS := check-resets check-scan check-fourstate check-slvt check-clocks check-utilization
 
 .PHONY: checks $(CHECKS)
 
 checks: $(CHECKS)
+
+check-resets:
+	$(PYTHON) scripts/check_reset_domains.py
 
 check-scan:
 	$(PYTHON) scripts/check_scan.py

@@ -49,7 +49,7 @@ module ienc_complexity_maps #(
   logic [WEIGHT_WIDTH-1:0] weight_sum [2];
   logic [15:0]             map_size [2];
 
-  // map that is neither held nor complete and untaken
+  // map that is neither held nor complete
   logic [1:0] free_map;
   logic       free_valid;
   logic       free_index;
@@ -61,6 +61,14 @@ module ienc_complexity_maps #(
     free_valid = |free_map;
     free_index = free_map[~newest] ? ~newest : newest;
   end
+
+  // With both maps complete and untaken, the older one is given up, because a
+  // frame start takes only the newest.
+  logic older;
+  logic older_reusable;
+
+  assign older          = ~newest;
+  assign older_reusable = &complete;
 
   // newest complete map, else the older one
   logic take_valid;
@@ -106,6 +114,11 @@ module ienc_complexity_maps #(
           target            <= free_index;
           target_valid      <= 1'b1;
           target_restricted <= 1'b0;
+        end else if (older_reusable) begin
+          target            <= older;
+          target_valid      <= 1'b1;
+          target_restricted <= 1'b0;
+          complete[older]   <= 1'b0;
         end else begin
           target            <= held;
           target_valid      <= held_valid;

@@ -9,6 +9,8 @@ module ienc_isp_fifo (
   input  logic        isp_clk,
   input  logic        isp_rst_n,
   input  logic        isp_side_core_rst_n,
+  input  logic        isp_port_rst_n,
+  input  logic        core_port_rst_n,
   input  logic [31:0] s_isp_tdata,
   input  logic        s_isp_tvalid,
   output logic        s_isp_tready,
@@ -39,6 +41,7 @@ module ienc_isp_fifo (
   // Write side, isp_clk
   // ==========================================================================
   logic        ready;
+  logic        accepting;
   logic        capture_valid;
   logic [21:0] capture_word;
 
@@ -48,13 +51,15 @@ module ienc_isp_fifo (
       capture_valid <= 1'b0;
     end else begin
       ready         <= 1'b1;
-      capture_valid <= s_isp_tvalid & s_isp_tready;
+      capture_valid <= s_isp_tvalid & accepting;
     end
   end
 
-  // The synchronized resets assert without a clock, so gating with them drops
-  // ready before the first edge that resets the FIFO.
-  assign s_isp_tready = ready & write_rst_n;
+  // Either reset port closes the port at once, while the synchronized resets
+  // clear the write side two edges later. The ports reach this gate and no
+  // flop.
+  assign accepting    = ready & write_rst_n;
+  assign s_isp_tready = accepting & isp_port_rst_n & core_port_rst_n;
 
   // samples are 10 bits in 16-bit lanes, so only the low bits are kept
   always_ff @(posedge isp_clk) begin

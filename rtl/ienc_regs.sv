@@ -9,6 +9,7 @@ module ienc_regs
   input  logic        core_rst_n,
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        axil_port_rst_n,
   input  logic        scan_en,
 
   // AXI4-Lite slave
@@ -90,6 +91,7 @@ module ienc_regs
   logic        awready;
   logic        wready;
   logic        arready;
+  logic        bvalid;
   logic        aw_held;
   logic        w_held;
   logic [3:0]  write_index;
@@ -100,15 +102,15 @@ module ienc_regs
 
   // The unit takes no new write while a commit is being checked, so the
   // settings it copies are still those of the commit write.
-  assign write_fire = aw_held & w_held & ~s_axil_bvalid & ~check_busy;
+  assign write_fire = aw_held & w_held & ~bvalid & ~check_busy;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      aw_held        <= 1'b0;
-      w_held         <= 1'b0;
+      aw_held <= 1'b0;
+      w_held  <= 1'b0;
       awready <= 1'b0;
       wready  <= 1'b0;
-      s_axil_bvalid  <= 1'b0;
+      bvalid  <= 1'b0;
     end else begin
       if (s_axil_awvalid & awready) begin
         aw_held <= 1'b1;
@@ -123,9 +125,9 @@ module ienc_regs
       end
 
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
 
       awready <= ~(aw_held | (s_axil_awvalid & awready)) | write_fire;
@@ -174,11 +176,15 @@ module ienc_regs
     write_data <= s_axil_wdata[23:0];
   end
 
-  // The synchronized reset asserts without a clock, so gating with it drops
-  // every ready before the first edge that resets the unit.
-  assign s_axil_awready = awready & axil_rst_n;
-  assign s_axil_wready  = wready & axil_rst_n;
-  assign s_axil_arready = arready & axil_rst_n;
+  // The reset port closes the handshake at once, while the synchronized reset
+  // clears the unit two edges later. The port reaches these gates and no flop.
+  logic port_open;
+
+  assign port_open      = axil_rst_n & axil_port_rst_n;
+  assign s_axil_awready = awready & port_open;
+  assign s_axil_wready  = wready & port_open;
+  assign s_axil_arready = arready & port_open;
+  assign s_axil_bvalid  = bvalid & port_open;
   assign s_axil_bresp   = 2'b00;
 
   // --------------------------------------------------------------------------
@@ -436,6 +442,7 @@ module ienc_regs
   // Read channel
   // ==========================================================================
   logic        ar_held;
+  logic        rvalid;
   logic [3:0]  read_index;
   logic [31:0] read_value;
 
@@ -458,20 +465,20 @@ module ienc_regs
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      ar_held        <= 1'b0;
+      ar_held <= 1'b0;
       arready <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
+      rvalid  <= 1'b0;
     end else begin
       if (s_axil_arvalid & arready) begin
-        ar_held        <= 1'b1;
+        ar_held <= 1'b1;
         arready <= 1'b0;
-      end else if (ar_held & ~s_axil_rvalid) begin
-        ar_held       <= 1'b0;
-        s_axil_rvalid <= 1'b1;
-      end else if (s_axil_rvalid & s_axil_rready) begin
-        s_axil_rvalid  <= 1'b0;
+      end else if (ar_held & ~rvalid) begin
+        ar_held <= 1'b0;
+        rvalid  <= 1'b1;
+      end else if (rvalid & s_axil_rready) begin
+        rvalid  <= 1'b0;
         arready <= 1'b1;
-      end else if (~ar_held & ~s_axil_rvalid) begin
+      end else if (~ar_held & ~rvalid) begin
         arready <= 1'b1;
       end
     end
@@ -483,12 +490,13 @@ module ienc_regs
     end
   end
 
-  assign gate_enable[GATE_READ_DATA] = ar_held & ~s_axil_rvalid;
+  assign gate_enable[GATE_READ_DATA] = ar_held & ~rvalid;
 
   always_ff @(posedge gated_clk[GATE_READ_DATA]) begin
     s_axil_rdata <= read_value;
   end
 
-  assign s_axil_rresp = 2'b00;
+  assign s_axil_rvalid = rvalid & port_open;
+  assign s_axil_rresp  = 2'b00;
 
 endmodule

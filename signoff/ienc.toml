@@ -63,7 +63,7 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "axil_rst_n", "isp_rst_n"]
-reason = "asynchronous reset ports, released through ienc_reset_sync"
+reason = "asynchronous reset ports, sampled by ienc_reset_sync so that both assertion and release reach each domain on its own clock edges"
 
 [[crossing]]
 scheme = "other"

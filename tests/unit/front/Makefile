@@ -11,7 +11,8 @@ VFLAGS  := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert -O2
 
 GATE      := $(RTL)/ienc_clock_gate.sv ICGx1_ASAP7_75t_L.sv
 REGS      := $(RTL)/ienc_pkg.sv $(GATE) $(RTL)/ienc_front_size_check.sv $(RTL)/ienc_regs.sv
-FIFO      := $(RTL)/ienc_sync.sv $(RTL)/ienc_reset_sync.sv $(GATE) $(RTL)/ienc_isp_fifo.sv
+RESET     := $(RTL)/ienc_reset_sync.sv DFFHQx4_ASAP7_75t_L.sv
+FIFO      := $(RTL)/ienc_sync.sv $(RESET) $(GATE) $(RTL)/ienc_isp_fifo.sv
 ANALYSIS  := $(RTL)/ienc_sram_256x64.sv $(RTL)/ienc_preanalysis.sv $(RTL)/ienc_complexity_maps.sv
 FRONT     := $(RTL)/ienc_pkg.sv $(RTL)/ienc_sram_256x64.sv $(RTL)/ienc_sram_128x64.sv \
              $(RTL)/ienc_clock_gate.sv $(RTL)/ienc_sync.sv $(RTL)/ienc_front_size_check.sv $(RTL)/ienc_regs.sv \
@@ -19,14 +20,16 @@ FRONT     := $(RTL)/ienc_pkg.sv $(RTL)/ienc_sram_256x64.sv $(RTL)/ienc_sram_128x
              $(RTL)/ienc_rate_control.sv $(RTL)/ienc_mb_input.sv $(RTL)/ienc_pingpong.sv \
              $(RTL)/ienc_front.sv
 
-TESTS := regs isp_fifo preanalysis front
+TESTS := regs resets isp_fifo preanalysis maps front
 
 .PHONY: all faults lint cells vectors $(TESTS) $(addprefix fault_,$(TESTS))
 all: $(TESTS)
 
 SOURCES_regs        := $(REGS)
+SOURCES_resets      := $(REGS) $(RESET)
 SOURCES_isp_fifo    := $(FIFO)
 SOURCES_preanalysis := $(RTL)/ienc_pkg.sv $(RTL)/ienc_clock_gate.sv $(ANALYSIS) $(MODELS)
+SOURCES_maps        := $(RTL)/ienc_sram_256x64.sv $(RTL)/ienc_complexity_maps.sv fakeram_256x64.sv
 SOURCES_front       := $(FRONT) $(MODELS)
 
 ARGS_preanalysis := +vectors=$(VECTORS)/analysis.hex

@@ -48,6 +48,8 @@ module tb_isp_fifo;
     .isp_clk             (isp_clk),
     .isp_rst_n           (isp_sync_rst_n),
     .isp_side_core_rst_n (isp_side_core_rst_n),
+    .isp_port_rst_n      (isp_rst_n),
+    .core_port_rst_n     (rst_n),
     .s_isp_tdata         (tdata),
     .s_isp_tvalid        (tvalid),
     .s_isp_tready        (tready),

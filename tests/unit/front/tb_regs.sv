@@ -60,6 +60,7 @@ module tb_regs;
     .core_rst_n     (core_rst_n),
     .axil_clk       (axil_clk),
     .axil_rst_n     (axil_rst_n),
+    .axil_port_rst_n (axil_rst_n),
     .s_axil_awaddr  (awaddr),
     .s_axil_awvalid (awvalid),
     .s_axil_awready (awready),
