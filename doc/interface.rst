@@ -197,9 +197,10 @@ frame gets no ``m_bs_tlast``. The sink must discard a frame cut in this way.
 3 Resets at the ports
 =====================
 
-A reset port is asserted asynchronously. A reset ends at the first rising edge
-of its clock at which the port is high. The ports held idle by each reset are
-listed below.
+A reset port may fall at any time, and it must then stay low for at least four
+cycles of the slowest clock that it reaches (Specification, section 4.2). A
+reset ends at the first rising edge of its clock at which the port is high. The
+ports held idle by each reset are listed below.
 
 ================  ===================================================  =================================
 Reset port        Ports held idle                                      Unaffected
@@ -218,7 +219,12 @@ The following rules apply to every reset.
 * When a reset port is asserted, every ready behind it falls before the next
   rising edge of the port's clock, so no transfer completes at that edge or
   until the reset has ended. ``m_bs_tvalid``, ``s_axil_bvalid`` and
-  ``s_axil_rvalid`` are low from that edge on.
+  ``s_axil_rvalid`` are low from that edge on. The port drives these gates
+  without a clock, so the promise holds for a port that falls at least 943 ps
+  plus the port's budget before the edge.
+* ``irq`` falls at the third rising edge of ``axil_clk`` after ``axil_rst_n``
+  falls, or at the fourth when the port falls within the setup time of the
+  first edge.
 * A ready behind a reset is high again after the third rising edge of its
   clock, counting the edge at which the reset ends, provided the logic can take
   a transfer. ``s_isp_tready`` needs both ``rst_n`` and ``isp_rst_n`` to have
@@ -450,6 +456,11 @@ are the following.
   release cycle still arrives two cycles later, because the macro reads the
   word at the release edge and the wrapper captures it before the first write
   can change the macro output.
+* Stage 1 releases the input bank of an I_PCM macroblock to stage 2 instead of
+  the writer. Stage 2 reads it as a second reader and releases it with the
+  coefficient bank of the macroblock, after which the writer owns it as above.
+  A kept bank is never the bank that stage 1 reads, so stage 1 and stage 2
+  never meet on one macro either.
 * Stage 1 takes macroblock n only after macroblock n-3 has been emitted
   (Specification, section 5).
 

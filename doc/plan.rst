@@ -106,6 +106,20 @@ over 5,248 bits is coded as I_PCM (section 7.3), a macroblock under 64 bits
 ends its slice (section 6.2), and the rate controller uses the count as the
 size of a macroblock still in flight (section 7.1).
 
+An I_PCM macroblock is not copied. Its samples stay in its input bank, which
+stage 1 releases to stage 2 instead of the macroblock input (section 3.1).
+Stage 1 still reads the 53 words that hold the right column and the bottom row
+of the macroblock again, and writes them into the neighbour state of the 4x4
+and chroma paths, one word a cycle. The 19 luma words go to the 4x4 path as
+soon as that path is over the limit or has lost to the 8x8 path, because its
+edges then serve only an I_PCM macroblock. Each luma word waits for the last
+4x4 block that writes it. The 34 chroma words wait until I_PCM is certain,
+which is when the 4x4 path wins over the limit or when the running count of
+the 8x8 write-back passes it. An I_PCM macroblock decided in the 4x4 loop is
+handed over after about 430 cycles. When the 8x8 count passes the limit only
+with its last block, the chroma words come after the write-back and add up to
+37 cycles to it, which the budget above does not hold.
+
 2.3 Units
 ---------
 
@@ -158,8 +172,8 @@ that rest on them are estimates. The memories are listed below.
 ======================  ===================  =====  =================================  =========================
 Group                   Macro                Count  Content                            Users
 ======================  ===================  =====  =================================  =========================
-Input banks             ``fakeram7_128x64``  2      samples of one macroblock          input, stage 1
-Coefficient banks       ``fakeram7_128x64``  2      512 levels or I_PCM samples        stage 1, stage 2
+Input banks             ``fakeram7_128x64``  2      samples of one macroblock          input, stage 1, stage 2
+Coefficient banks       ``fakeram7_128x64``  2      512 levels                         stage 1, stage 2
 Reconstructed line      ``fakeram_256x64``   5      bottom row of each column          stage 1
 Coding context line     ``fakeram_256x64``   1      modes, total_coeff, slice number   stage 1
 Pre-analysis line       ``fakeram_256x64``   3      previous luma line, region sums    pre-analysis
@@ -183,6 +197,22 @@ Words    Content
 64-95    Cb (8 wide, 16 high), word 64+2r+c holds row r, columns 4c to 4c+3
 96-127   Cr, word 96+2r+c, as Cb
 =======  ===============================================================
+
+The macroblock input fills a free bank and stage 1 reads it. Stage 1 releases
+the bank with its hand-over. The bank of a coded macroblock then goes back to
+the macroblock input, while the bank of an I_PCM macroblock is kept for stage
+2, which reads its 128 words in order as the samples of the macroblock. Stage 2
+drops the bits above each sample and sends a sample of 0 as 1 (section 5.4).
+It returns the bank to the macroblock input together with the coefficient bank
+of the macroblock, after the last read. Kept banks are read in the order in
+which stage 1 released them, and a core reset returns them at once.
+
+A kept bank is held while stage 2 codes the I_PCM macroblock, up to about 175
+cycles after its hand-over when stage 2 is idle (bench run pcm). The macroblock
+input then has the rest of the stage 1 time of the next macroblock, about 250
+cycles, to fill the bank again. That takes 128 cycles at one beat a cycle and
+256 cycles at one beat every second cycle. A source at half rate that sends
+I_PCM content therefore has no margin left, and no bench run combines the two.
 
 3.2 Coefficient banks
 ---------------------
@@ -209,16 +239,9 @@ An 8x8 luma block b is stored as its four interleaved CAVLC sets, which take
 the places of blocks 4b to 4b+3. Coefficient k of the 8x8 zigzag scan is
 therefore at level 64b + 16(k mod 4) + (k div 4).
 
-An I_PCM macroblock stores its samples instead, each right-aligned in a 16-bit
-slot. The layout is given below.
-
-=========  ====================================================
-Slots      Content
-=========  ====================================================
-0-255      luma, raster order
-256-383    Cb, raster order, 8 samples a row
-384-511    Cr, raster order, 8 samples a row
-=========  ====================================================
+An I_PCM macroblock leaves its samples in its input bank (section 3.1). Stage
+1 hands over a coefficient bank for it all the same, because the bank carries
+the macroblock record, but stage 2 reads none of its words.
 
 3.3 Reconstructed neighbour line
 --------------------------------
@@ -312,17 +335,31 @@ Their paths are bounded to 0.943 ns.
 ----------
 
 Each clock has its own active-low reset port (``rst_n``, ``axil_rst_n``,
-``isp_rst_n``). A reset is asserted asynchronously and released through an
-``ienc_reset_sync`` in its domain. ASAP7 scan flops have no asynchronous reset,
-so each control flop is reset synchronously from the synchronized reset of its
-domain. Datapath flops have no reset.
+``isp_rst_n``). A reset port may fall and rise at any time. It is sampled by an
+``ienc_reset_sync`` in each domain that it resets, two plain flops without a
+reset of their own, so that a synchronized reset both asserts and releases on
+an edge of its clock. A reset that asserted without a clock would reach the
+flops of a live domain as a late data change, and one flop could take it while
+another missed it or went metastable. ASAP7 scan flops have no asynchronous
+reset, so each control flop is reset synchronously from the synchronized reset
+of its domain. Datapath flops have no reset.
 
 A reset of one domain also resets the far end of every crossing from or to that
 domain. Between ``clk`` and ``axil_clk`` the synchronized reset is used
-directly, and into or out of ``isp_clk`` it passes another reset synchronizer.
-Both ends of each toggle pair and both pointers of the ISP FIFO therefore clear
-together, and events are masked until both sides are out of reset. No port
-accepts a transfer while the logic behind it is in reset.
+directly, which is a single-cycle path between the two synchronous clocks. Into
+or out of ``isp_clk`` the reset port passes another reset synchronizer in the
+receiving domain. Both ends of each toggle pair and both pointers of the ISP
+FIFO therefore clear together, and events are masked until both sides are out
+of reset. A reset port must stay low for at least four cycles of the slowest
+clock that it reaches (7.6 ns for ``rst_n`` and ``axil_rst_n``, 6.7 ns for
+``isp_rst_n``), so that every synchronizer takes it.
+
+The logic behind a port enters reset at the second rising edge of its clock
+after the port falls, or at the third when the port falls within the setup
+time of the first edge. The reset port itself gates the readies and valids of
+its interfaces, so no port accepts a transfer from the moment the port falls
+until the logic behind it is out of reset. The reset ports reach these gates
+and the first stage of each reset synchronizer, and no other flop.
 
 What a reset of each domain alone does is summarized below. Ranchi-IENC
 Interface, sections 3 and 4.5, gives what is seen at the ports and registers.
@@ -428,13 +465,18 @@ Total                                           1,080
 
 The word that completes a macroblock can need up to 63 bits of the next one,
 and those bits can sit behind its empty blocks. The coder takes an empty block
-in one cycle and skips blocks outside the coded block pattern, which bounds
-that step at 88 cycles (the worst constructed case measured 57). The bound
-leaves no margin to the 1,080 cycles, and it holds only while the last beat of
-each macroblock arrives within 496 cycles (1,080 - 464 - 88 - 32) of the one
+in one cycle and a block with a single level in three (token, level, then
+total_zeros and runs), and it skips blocks outside the coded block pattern,
+which bounds that step at 88 cycles. The worst constructed case is an I8x8
+macroblock with predicted modes, one level in each 8x8 block and chroma levels
+only in the last Cr AC block. Its header and first 33 blocks give about 54
+bits, and its 63rd bit leaves 60 cycles after its hand-over. The bound leaves
+no margin to the 1,080 cycles, and it holds only while the last beat of each
+macroblock arrives within 496 cycles (1,080 - 464 - 88 - 32) of the one
 before. At the design point of 512 cycles a macroblock the worst case is 1,096
-cycles, 16 over the limit, and with the largest measured tail it is 1,065. This
-is listed as open in the review table (Ranchi-IENC Design Review, row 18).
+cycles, and at the real-time feed of 545 cycles it is 1,129 (1,101 with the
+measured 60 cycles). This is listed as open in the review table (Ranchi-IENC
+Design Review, row 18).
 
 6.3 Frame boundaries
 --------------------
@@ -456,7 +498,8 @@ times the largest frame that level 5.2 allows at 60 frames a second (section
 
 A frame is always ``FRAME_WORDS`` words, and its coded data must never need
 more. The macroblocks share what is left after the headers, less a tail reserve
-of three in-flight bounds and a slice-end bound for each slice of the grid.
+of three in-flight bounds and one slice-end bound, and less a slice-end bound
+for each slice of the grid.
 Each macroblock is given a fallback's 72 bits and a share of the rest in
 proportion to the weight of its region. The sizes that enter the calculation
 are given below (section 5.7).
@@ -464,32 +507,35 @@ are given below (section 5.7).
 ==============================  ======  =========================================
 Quantity                        Bits    Content
 ==============================  ======  =========================================
-In-flight bound (B_IF)          5,264   5,248 and two emulation prevention bytes
+In-flight bound (B_IF)          7,872   5,248 and at most one emulation
+                                        prevention byte for every two bytes
 Fallback macroblock (F)         72      69 when the first block has no neighbour
 Slice-end bound (S)             116     trailing bits, start code, NAL and slice
                                         headers, one emulation prevention byte
 Headers (H)                     256     at most, SPS, PPS and the first slice
                                         header before the first macroblock
-Tail reserve                    15,792  3 x B_IF, 247 words
+Tail reserve                    23,732  3 x B_IF + S, 371 words
 ==============================  ======  =========================================
 
 At the reset value of ``FRAME_WORDS`` (104,167 words, 400 Mbit/s at 60 frames a
-second) the tail reserve is 0.24% of the frame. An unused reserve ends as
+second) the tail reserve is 0.36% of the frame. An unused reserve ends as
 filler.
 
 Before macroblock n starts, the guard computes its allowance. This is the
-frame, less the bits emitted up to macroblock n-3, less one in-flight bound for
-each of macroblocks n-2 and n-1, less a fallback for each macroblock after n,
-and less a slice-end bound for each grid slice end still to come. If the
+frame, less the bits emitted up to macroblock n-3, less one slice-end bound for
+what can still follow them, less one in-flight bound for each of macroblocks
+n-2 and n-1, less a fallback for each macroblock after n, and less a slice-end
+bound for each grid slice end still to come. If the
 allowance is below one in-flight bound, macroblock n is coded as a fallback. A
 fallback sends all 16 of its 4x4 modes explicitly, DC chroma and no residual,
 so it never ends a slice. With the reserve in place the guard acts only after
 the bit model has missed, and each act sets FALLBACK in the status.
 
-The in-flight bound holds for I_PCM and fallback macroblocks by construction,
-and for a coded macroblock with up to two emulation prevention bytes. Only
-escape-coded levels can need a third. If a frame still reaches ``FRAME_WORDS``,
-the packer cuts it there and sets OVERFLOW.
+Every bound is a worst case after emulation prevention (section 5.7.4). A coded
+macroblock can need many emulation prevention bytes, because escape-coded
+levels hold long zero runs, so B_IF is 1.5 times its 5,248 bits. Fallback and
+I_PCM macroblocks need none by their coding rules (sections 5.4 and 5.5). The frame therefore never passes ``FRAME_WORDS``. The packer still cuts a
+frame there and sets OVERFLOW, which serves as a check.
 
 The packer ends the frame with one filler-data NAL unit where six bytes or more
 remain, and with zero bytes otherwise (section 5.1). It raises ``m_bs_tlast``
@@ -499,9 +545,10 @@ on the last word.
 -----------------------
 
 The smallest frame is the one in which all macroblocks are fallbacks. Section
-5.8 gives its size in words as ceil((256 + 72 N + 116 G) / 64), for N
-macroblocks and G grid slices. At 240x135 with one macroblock row a slice this
-is 36,699 words, or 141 Mbit/s at 60 frames a second. A commit with a
+5.8 gives its size in words as ceil((H + F N + S G) / 64) with H at its
+largest, for N macroblocks and G grid slices, from the same figures as the
+guard. At 240x135 with one macroblock row a slice this is ceil(2,348,716 / 64)
+= 36,699 words, or 141 Mbit/s at 60 frames a second. A commit with a
 ``FRAME_WORDS`` below it is refused with SIZE_ERROR.
 
 7.3 Macroblock size limit
@@ -522,7 +569,8 @@ Limit        128 + RawMbBits            5,248
 ===========  =========================  =======
 
 A macroblock whose exact coded size would pass 5,248 bits is coded as I_PCM.
-Its samples are written to the coefficient bank and used as its reconstruction.
+Its samples are used as its reconstruction, and stage 2 reads them from the
+input bank of the macroblock (section 3.1).
 An I_PCM macroblock_layer() is at most 5,136 bits (9 bits of mb_type, up to 7
 alignment bits and 5,120 bits of samples), so it is always within the limit.
 
@@ -564,22 +612,45 @@ its macroblock feed. A map is complete when pre-analysis has written it from an
 ISP frame of the expected size without a stop, and it stays complete until a
 frame start takes it or drops it. The rules are the following.
 
-* At each ISP frame start, pre-analysis chooses a map that is neither complete
-  nor held, the older one if both qualify. If there is none, it writes into the
-  held map, and only into region rows that the rate controller has freed. If no
-  map is held either, that ISP frame is not analysed.
+* At each ISP frame start, pre-analysis chooses the map that it writes by the
+  first of the following cases that applies.
+
+  1. A map that is neither complete nor held. If both maps qualify, it is the
+     map that did not complete last.
+  2. The older map, when both maps are complete. That map stops being complete
+     at the ISP frame start.
+  3. The held map, written only into the region rows that the rate controller
+     has freed.
+
 * At each frame start, the rate controller takes the newest complete map and
-  holds it until the end of the frame. Any older complete map is dropped. If no
-  map is complete, the frame is coded with a flat map and FLAT_MAP is set.
+  holds it until the end of the frame. The other map, if complete, is dropped.
+  If no map is complete, the frame is coded with a flat map and FLAT_MAP is
+  set.
 * The rate controller frees the region rows of the held map in order, once both
   macroblock rows that use a region row have their QP.
 * If pre-analysis must write a region row of the held map that is not yet
   freed, it stops that map, which then never completes.
-* A complete map is never overwritten until a frame start takes it or drops it.
+* The newest complete map is never overwritten until a frame start takes it.
 
-More exactly, frame k is coded with the map of ISP frame k when it starts after
-the last line of that ISP frame has been analysed and before the last line of
-ISP frame k+1 has been, and the rate controller frees each region row before
+A held map is never complete, so the three cases cover every state and each ISP
+frame is written into a map. Pre-analysis therefore keeps the maps of the last
+two ISP frames while no macroblock frame runs, as before recording starts.
+
+The map that a frame takes follows from these rules. Frame k is coded with the
+map of the last ISP frame whose map completed after the last core reset and
+before the cycle of the frame start of k. It is coded with the flat map instead
+when no such ISP frame exists, when an earlier frame start has already taken or
+dropped that map, or when the map was made for another picture size. A map that
+completes in the cycle of a frame start counts as completed after it.
+
+For example, the ISP may run from its frame 0 while no macroblock frame is fed,
+and recording may start with frame 1000 at a lag of 1.5 frame times. ISP frame
+1001 then overwrites the map of ISP frame 999, frame 1000 takes the map of ISP
+frame 1000, and frame 1001 takes the map of ISP frame 1001.
+
+At a steady lag, frame k is coded with the map of ISP frame k when it starts
+after the last line of that ISP frame has been analysed and before the last line
+of ISP frame k+1 has been, and the rate controller frees each region row before
 pre-analysis needs it. A frame that starts less than one frame time after its
 ISP frame finds the map of that ISP frame incomplete, and takes the map of the
 previous one, which is then the newest complete map. Beyond two frame times

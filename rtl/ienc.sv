@@ -130,6 +130,13 @@ module ienc
   logic [6:0]  in_rd_addr;
   logic [63:0] in_rd_data;
   logic        in_rd_release;
+  logic        in_rd_keep;
+
+  // kept input bank, stage 2 side
+  logic        kept_rd_en;
+  logic [6:0]  kept_rd_addr;
+  logic [63:0] kept_rd_data;
+  logic        kept_release;
 
   // packer progress
   logic        pk_mb_done;
@@ -149,6 +156,9 @@ module ienc
     .core_side_isp_rst_n (core_side_isp_rst_n),
     .axil_clk            (axil_clk),
     .axil_rst_n          (axil_sync_rst_n),
+    .core_port_rst_n     (rst_n),
+    .isp_port_rst_n      (isp_rst_n),
+    .axil_port_rst_n     (axil_rst_n),
     .s_mb_tdata          (s_mb_tdata),
     .s_mb_tvalid         (s_mb_tvalid),
     .s_mb_tready         (s_mb_tready),
@@ -191,6 +201,11 @@ module ienc
     .in_rd_addr          (in_rd_addr),
     .in_rd_data          (in_rd_data),
     .in_rd_release       (in_rd_release),
+    .in_rd_keep          (in_rd_keep),
+    .kept_rd_en          (kept_rd_en),
+    .kept_rd_addr        (kept_rd_addr),
+    .kept_rd_data        (kept_rd_data),
+    .kept_release        (kept_release),
     .pk_mb_done          (pk_mb_done),
     .pk_frame_bits       (pk_frame_bits),
     .pk_frame_done       (pk_frame_done),
@@ -226,6 +241,7 @@ module ienc
     .in_rd_addr        (in_rd_addr),
     .in_rd_data        (in_rd_data),
     .in_rd_release     (in_rd_release),
+    .in_rd_keep        (in_rd_keep),
     .co_wr_ready       (co_wr_ready),
     .co_wr_en          (co_wr_en),
     .co_wr_addr        (co_wr_addr),
@@ -244,26 +260,58 @@ module ienc
   logic [63:0] co_rd_data;
   logic [127:0] co_rd_nonzero;
   logic        co_rd_release;
+  logic        bank_rd_en;
+  logic [63:0] bank_rd_data;
 
   ienc_pingpong #(
     .TAG_WIDTH ($bits(mb_rec_t))
   ) u_coeff_banks (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .wr_ready   (co_wr_ready),
-    .wr_en      (co_wr_en),
-    .wr_addr    (co_wr_addr),
-    .wr_data    (co_wr_data),
-    .wr_done    (co_wr_done),
-    .wr_tag     (co_wr_rec),
-    .rd_valid   (co_rd_valid),
-    .rd_tag     (co_rd_rec),
-    .rd_en      (co_rd_en),
-    .rd_addr    (co_rd_addr),
-    .rd_data    (co_rd_data),
-    .rd_nonzero (co_rd_nonzero),
-    .rd_release (co_rd_release)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .wr_ready     (co_wr_ready),
+    .wr_en        (co_wr_en),
+    .wr_addr      (co_wr_addr),
+    .wr_data      (co_wr_data),
+    .wr_done      (co_wr_done),
+    .wr_tag       (co_wr_rec),
+    .rd_valid     (co_rd_valid),
+    .rd_tag       (co_rd_rec),
+    .rd_en        (bank_rd_en),
+    .rd_addr      (co_rd_addr),
+    .rd_data      (bank_rd_data),
+    .rd_nonzero   (co_rd_nonzero),
+    .rd_release   (co_rd_release),
+    .rd_keep      (1'b0),
+    .kept_rd_en   (1'b0),
+    .kept_rd_addr (7'd0),
+    .kept_rd_data (),
+    .kept_release (1'b0)
   );
+
+  // --------------------------------------------------------------------------
+  // Stage 2 reads of I_PCM samples
+  // --------------------------------------------------------------------------
+  // Stage 2 reads an I_PCM macroblock's samples from its kept input bank and
+  // returns that bank together with the coefficient bank, which still
+  // carries the macroblock record.
+  logic       s2_pcm;
+  logic [1:0] kept_return;
+
+  assign s2_pcm       = co_rd_valid & (co_rd_rec.mb_kind == MB_IPCM);
+  assign kept_rd_en   = co_rd_en & s2_pcm;
+  assign kept_rd_addr = co_rd_addr;
+  assign kept_release = co_rd_release & s2_pcm;
+  assign bank_rd_en   = co_rd_en & ~s2_pcm;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      kept_return <= 2'b00;
+    end else begin
+      kept_return <= {kept_return[0], kept_rd_en};
+    end
+  end
+
+  assign co_rd_data = kept_return[1] ? kept_rd_data : bank_rd_data;
 
   // --------------------------------------------------------------------------
   // Stage 2: CAVLC coder and stream headers
@@ -296,6 +344,11 @@ module ienc
   // --------------------------------------------------------------------------
   // Stage 3: packer
   // --------------------------------------------------------------------------
+  logic packer_tvalid;
+
+  // The reset port ends the output at once, two edges ahead of the core reset.
+  assign m_bs_tvalid = packer_tvalid & core_rst_n & rst_n;
+
   ienc_packer u_packer (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -306,7 +359,7 @@ module ienc
     .chunk_length   (chunk_length),
     .chunk_mb_last  (chunk_mb_last),
     .m_bs_tdata     (m_bs_tdata),
-    .m_bs_tvalid    (m_bs_tvalid),
+    .m_bs_tvalid    (packer_tvalid),
     .m_bs_tready    (m_bs_tready),
     .m_bs_tlast     (m_bs_tlast),
     .mb_done        (pk_mb_done),

@@ -27,6 +27,7 @@ module ienc_cavlc_reader (
   // staged block, held until taken
   output logic [255:0] staged_coeffs,
   input  logic         block_take,
+  input  logic         block_room,
 
   // I_PCM words in bank order
   output logic         pcm_valid,
@@ -38,19 +39,23 @@ module ienc_cavlc_reader (
   // Block pick: luma 0-15, chroma DC 16-17, chroma AC 18-33
   // ==========================================================================
   // Only blocks with a nonzero word are read. The next one is picked a cycle
-  // ahead of its plan, so that the plan starts from a register.
+  // ahead of its plan, so that the plan starts from a register. The first
+  // pick is taken at the start itself.
   logic        running;
   logic        pcm;
   logic [33:0] remaining;
+  logic [33:0] pick_from;
   logic        pick_valid;
   logic [5:0]  pick_id;
   logic        pick_take;
   logic [5:0]  lowest;
 
+  assign pick_from = start ? (start_pcm ? 34'd0 : start_blocks) : remaining;
+
   always_comb begin
     lowest = 6'd0;
     for (int block = 33; block >= 0; block--) begin
-      if (remaining[block]) begin
+      if (pick_from[block]) begin
         lowest = 6'(block);
       end
     end
@@ -60,17 +65,14 @@ module ienc_cavlc_reader (
     if (!rst_n) begin
       remaining  <= '0;
       pick_valid <= 1'b0;
-    end else if (start) begin
-      remaining  <= start_pcm ? 34'd0 : start_blocks;
-      pick_valid <= 1'b0;
-    end else if (~pick_valid | pick_take) begin
-      pick_valid <= (remaining != '0);
-      remaining  <= remaining & ~(34'd1 << lowest);
+    end else if (start | ~pick_valid | pick_take) begin
+      pick_valid <= (pick_from != '0);
+      remaining  <= pick_from & ~(34'd1 << lowest);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~pick_valid | pick_take) begin
+    if (start | ~pick_valid | pick_take) begin
       pick_id <= lowest;
     end
   end
@@ -131,7 +133,7 @@ module ienc_cavlc_reader (
   logic [2:0] next_word;
   logic [4:0] words_after;
   logic       plan_last;
-  logic       holding;
+  logic [1:0] holding;
   logic       move;
   logic       block_issue;
   logic       block_start;
@@ -151,8 +153,11 @@ module ienc_cavlc_reader (
   assign plan_last   = (words_after == 5'd0);
 
   // A block's first word waits until the assembly register is free, so
-  // that its data never lands on a block still waiting for staging.
-  assign block_start = plan_valid & ~plan_started & (~holding | move);
+  // that its data never lands on a block still waiting for staging. With
+  // block_room the reader keeps up to three blocks in flight, and the
+  // downstream has room for every one of them to move in turn.
+  assign block_start = plan_valid & ~plan_started
+                     & ((holding == 2'(move)) | (block_room & (holding - 2'(move) <= 2'd2)));
   assign block_issue = plan_valid & (plan_started | block_start);
   assign pick_take   = pick_valid & (~plan_valid | (block_issue & plan_last));
 
@@ -210,6 +215,7 @@ module ienc_cavlc_reader (
   logic [1:0] pending;
   logic [2:0] pending_group [2];
   logic [1:0] pending_rotation [2];
+  logic [1:0] pending_kind [2];
   logic [1:0] pending_first;
   logic [1:0] pending_last;
 
@@ -233,8 +239,10 @@ module ienc_cavlc_reader (
       pending_first[0]    <= block_start;
       pending_last[0]     <= plan_last;
     end
+    pending_kind[0]     <= plan_kind;
     pending_group[1]    <= pending_group[0];
     pending_rotation[1] <= pending_rotation[0];
+    pending_kind[1]     <= pending_kind[0];
     pending_first[1]    <= pending_first[0];
     pending_last[1]     <= pending_last[0];
   end
@@ -263,9 +271,10 @@ module ienc_cavlc_reader (
     end
   end
 
+  // the kind lands with the block's first word, as its data does
   always_ff @(posedge clk) begin
-    if (block_start) begin
-      block_kind <= plan_kind;
+    if (pending[1] & pending_first[1]) begin
+      block_kind <= pending_kind[1];
     end
   end
 
@@ -280,15 +289,11 @@ module ienc_cavlc_reader (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      holding      <= 1'b0;
+      holding      <= 2'd0;
       assembled    <= 1'b0;
       staged_valid <= 1'b0;
     end else begin
-      if (block_start) begin
-        holding <= 1'b1;
-      end else if (move) begin
-        holding <= 1'b0;
-      end
+      holding <= holding + 2'(block_start) - 2'(move);
 
       if (pending[1] & pending_last[1]) begin
         assembled <= 1'b1;
@@ -332,8 +337,23 @@ module ienc_cavlc_reader (
     end
   end
 
+  // The words come from the kept input bank as received. Bits above each
+  // sample are dropped, and a sample of 0 is sent as 1 so that I_PCM data
+  // never needs emulation prevention.
+  logic [63:0] pcm_raw;
+
   assign pcm_valid = pcm & (arrived != consumed);
-  assign pcm_word  = block_coeffs[64*consumed[1:0] +: 64];
+  assign pcm_raw   = block_coeffs[64*consumed[1:0] +: 64];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (pcm_raw[16*lane +: 10] == 10'd0) begin
+        pcm_word[16*lane +: 16] = 16'd1;
+      end else begin
+        pcm_word[16*lane +: 16] = {6'd0, pcm_raw[16*lane +: 10]};
+      end
+    end
+  end
 
   // ==========================================================================
   // Status
@@ -349,6 +369,6 @@ module ienc_cavlc_reader (
   end
 
   assign done = ~running;
-  assign held = holding | staged_valid;
+  assign held = (holding != 2'd0) | staged_valid;
 
 endmodule

@@ -16,6 +16,11 @@ module ienc_front
   input  logic        axil_clk,
   input  logic        axil_rst_n,
 
+  // reset ports, for the handshake gates alone
+  input  logic        core_port_rst_n,
+  input  logic        isp_port_rst_n,
+  input  logic        axil_port_rst_n,
+
   // macroblock input stream
   input  logic [63:0] s_mb_tdata,
   input  logic        s_mb_tvalid,
@@ -69,6 +74,13 @@ module ienc_front
   input  logic [6:0]  in_rd_addr,
   output logic [63:0] in_rd_data,
   input  logic        in_rd_release,
+  input  logic        in_rd_keep,
+
+  // kept input bank, stage 2 side
+  input  logic        kept_rd_en,
+  input  logic [6:0]  kept_rd_addr,
+  output logic [63:0] kept_rd_data,
+  input  logic        kept_release,
 
   // packer progress
   input  logic        pk_mb_done,
@@ -94,36 +106,37 @@ module ienc_front
                         flat_map_event, 1'b0, input_error, pk_frame_done};
 
   ienc_regs u_regs (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n),
-    .axil_clk       (axil_clk),
-    .axil_rst_n     (axil_rst_n),
-    .scan_en        (scan_en),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .irq            (irq),
-    .take_start     (take_start),
-    .take_busy      (take_busy),
-    .frame_cfg      (cmd_cfg),
+    .clk             (clk),
+    .core_rst_n      (core_rst_n),
+    .axil_clk        (axil_clk),
+    .axil_rst_n      (axil_rst_n),
+    .axil_port_rst_n (axil_port_rst_n),
+    .scan_en         (scan_en),
+    .s_axil_awaddr   (s_axil_awaddr),
+    .s_axil_awvalid  (s_axil_awvalid),
+    .s_axil_awready  (s_axil_awready),
+    .s_axil_wdata    (s_axil_wdata),
+    .s_axil_wstrb    (s_axil_wstrb),
+    .s_axil_wvalid   (s_axil_wvalid),
+    .s_axil_wready   (s_axil_wready),
+    .s_axil_bresp    (s_axil_bresp),
+    .s_axil_bvalid   (s_axil_bvalid),
+    .s_axil_bready   (s_axil_bready),
+    .s_axil_araddr   (s_axil_araddr),
+    .s_axil_arvalid  (s_axil_arvalid),
+    .s_axil_arready  (s_axil_arready),
+    .s_axil_rdata    (s_axil_rdata),
+    .s_axil_rresp    (s_axil_rresp),
+    .s_axil_rvalid   (s_axil_rvalid),
+    .s_axil_rready   (s_axil_rready),
+    .irq             (irq),
+    .take_start      (take_start),
+    .take_busy       (take_busy),
+    .frame_cfg       (cmd_cfg),
     .next_width_mbs  (next_width_mbs),
     .next_height_mbs (next_height_mbs),
-    .core_events    (core_events),
-    .frame_bytes    (pk_frame_bits[29:3])
+    .core_events     (core_events),
+    .frame_bytes     (pk_frame_bits[29:3])
   );
 
   // --------------------------------------------------------------------------
@@ -141,6 +154,8 @@ module ienc_front
     .isp_clk             (isp_clk),
     .isp_rst_n           (isp_rst_n),
     .isp_side_core_rst_n (isp_side_core_rst_n),
+    .isp_port_rst_n      (isp_port_rst_n),
+    .core_port_rst_n     (core_port_rst_n),
     .s_isp_tdata         (s_isp_tdata),
     .s_isp_tvalid        (s_isp_tvalid),
     .s_isp_tready        (s_isp_tready),
@@ -245,13 +260,17 @@ module ienc_front
   logic        wr_frame_first;
   logic        frame_start;
   logic        frame_cut;
+  logic        mb_tready;
+
+  // The reset port closes the input at once, two edges ahead of the core reset.
+  assign s_mb_tready = mb_tready & core_port_rst_n;
 
   ienc_mb_input u_mb_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .s_mb_tdata     (s_mb_tdata),
     .s_mb_tvalid    (s_mb_tvalid),
-    .s_mb_tready    (s_mb_tready),
+    .s_mb_tready    (mb_tready),
     .s_mb_tlast     (s_mb_tlast),
     .s_mb_tuser     (s_mb_tuser),
     .take_start     (take_start),
@@ -271,24 +290,31 @@ module ienc_front
     .input_error    (input_error)
   );
 
+  // An I_PCM macroblock's bank is kept after stage 1 releases it, because
+  // stage 2 reads the samples from there.
   ienc_pingpong #(
     .TAG_WIDTH (1)
   ) u_input_banks (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .wr_ready   (wr_ready),
-    .wr_en      (wr_en),
-    .wr_addr    (wr_addr),
-    .wr_data    (wr_data),
-    .wr_done    (wr_done),
-    .wr_tag     (wr_frame_first),
-    .rd_valid   (in_rd_valid),
-    .rd_tag     (in_rd_frame_first),
-    .rd_en      (in_rd_en),
-    .rd_addr    (in_rd_addr),
-    .rd_data    (in_rd_data),
-    .rd_nonzero (),
-    .rd_release (in_rd_release)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .wr_ready     (wr_ready),
+    .wr_en        (wr_en),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .wr_done      (wr_done),
+    .wr_tag       (wr_frame_first),
+    .rd_valid     (in_rd_valid),
+    .rd_tag       (in_rd_frame_first),
+    .rd_en        (in_rd_en),
+    .rd_addr      (in_rd_addr),
+    .rd_data      (in_rd_data),
+    .rd_nonzero   (),
+    .rd_release   (in_rd_release),
+    .rd_keep      (in_rd_keep),
+    .kept_rd_en   (kept_rd_en),
+    .kept_rd_addr (kept_rd_addr),
+    .kept_rd_data (kept_rd_data),
+    .kept_release (kept_release)
   );
 
   // --------------------------------------------------------------------------

@@ -30,6 +30,7 @@ module ienc_mode_decision
   output logic [6:0]  in_rd_addr,
   input  logic [63:0] in_rd_data,
   output logic        in_rd_release,
+  output logic        in_rd_keep,
 
   // coefficient bank
   input  logic        co_wr_ready,
@@ -58,14 +59,12 @@ module ienc_mode_decision
   // --------------------------------------------------------------------------
   // Macroblock sequence
   // --------------------------------------------------------------------------
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     HEAD,
     RUN,
     WRITEBACK,
     SIZE,
-    PCM,
-    LINES,
     HANDOVER
   } mb_state_t;
 
@@ -77,7 +76,7 @@ module ienc_mode_decision
   logic       path_start;
   logic       size_ready;
   logic       choose_pcm;
-  logic       pcm_done;
+  logic       edges_settled;
   logic       writes_idle;
   logic       luma_settled;
   logic       use_8x8;
@@ -100,6 +99,8 @@ module ienc_mode_decision
   logic        chroma_dc_coded;
   logic        chroma_ac_coded;
   logic        pcm_early;
+  logic        size_valid;
+  logic        size_over;
 
   assign cmd_ready   = (state == IDLE) & co_wr_ready & (cmd.no_input | in_rd_valid);
   assign accept      = cmd_valid & cmd_ready;
@@ -129,8 +130,6 @@ module ienc_mode_decision
         RUN: begin
           if (writeback_start) begin
             state <= WRITEBACK;
-          end else if (luma4x4_wins && pcm_early) begin
-            state <= PCM;
           end else if (luma4x4_wins && luma_settled) begin
             state <= SIZE;
           end
@@ -143,19 +142,9 @@ module ienc_mode_decision
         end
 
         SIZE: begin
-          if (size_ready && writes_idle) begin
-            state <= (choose_pcm && !pcm_done) ? PCM : LINES;
+          if (size_ready && writes_idle && edges_settled) begin
+            state <= HANDOVER;
           end
-        end
-
-        PCM: begin
-          if (pcm_done) begin
-            state <= SIZE;
-          end
-        end
-
-        LINES: begin
-          state <= HANDOVER;
         end
 
         HANDOVER: begin
@@ -249,7 +238,7 @@ module ienc_mode_decision
       line_address = 8'(mb_cmd.mb_x + 8'd1);
     end else if (state == HEAD && head_count == 3'd1) begin
       line_enable = 1'b1;
-    end else if (state == LINES) begin
+    end else if (state == HANDOVER) begin
       line_enable = 1'b1;
       line_write  = 1'b1;
     end
@@ -323,7 +312,7 @@ module ienc_mode_decision
   // --------------------------------------------------------------------------
   // The 4x4 loop reads first, because its next block waits on the data. The
   // chroma and 8x8 paths take turns in the remaining cycles, so that both
-  // finish near the end of the 4x4 loop. I_PCM reads come last.
+  // finish near the end of the 4x4 loop. I_PCM edge reads come last.
   logic        luma_rd_request;
   logic [6:0]  luma_rd_address;
   logic        luma_rd_grant;
@@ -335,22 +324,18 @@ module ienc_mode_decision
   logic [6:0]  chroma_rd_address;
   logic        chroma_rd_grant;
   logic        chroma_turn;
-  logic        pcm_rd_request;
-  logic [6:0]  pcm_rd_address;
-  logic        pcm_rd_grant;
+  logic        edge_rd_request;
+  logic [6:0]  edge_rd_address;
+  logic        edge_rd_grant;
   logic [1:0]  return_luma;
-  logic [1:0]  return_pcm;
+  logic [1:0]  return_edge;
   logic [63:0] pcm_samples;
-  logic [63:0] pcm_data;
-  logic [6:0]  pcm_word;
-  logic [1:0]  pcm_in_flight;
-  logic [1:0]  skid_count;
 
   assign luma_rd_grant    = luma_rd_request;
   assign chroma_rd_grant  = chroma_rd_request & ~luma_rd_request & (chroma_turn | ~luma8x8_rd_request);
   assign luma8x8_rd_grant = luma8x8_rd_request & ~luma_rd_request & ~chroma_rd_grant;
-  assign pcm_rd_grant     = pcm_rd_request & ~luma_rd_request & ~luma8x8_rd_request & ~chroma_rd_request;
-  assign in_rd_en         = luma_rd_request | luma8x8_rd_request | chroma_rd_request | pcm_rd_request;
+  assign edge_rd_grant    = edge_rd_request & ~luma_rd_request & ~luma8x8_rd_request & ~chroma_rd_request;
+  assign in_rd_en         = luma_rd_request | luma8x8_rd_request | chroma_rd_request | edge_rd_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -370,15 +355,7 @@ module ienc_mode_decision
     end else if (luma8x8_rd_request) begin
       in_rd_addr = luma8x8_rd_address;
     end else begin
-      in_rd_addr = pcm_rd_address;
-    end
-  end
-
-  // I_PCM sends a sample of 0 as 1, so that its data needs no emulation
-  // prevention
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      pcm_samples[16 * i +: 16] = (in_rd_data[16 * i +: 10] == 10'd0) ? 16'd1 : 16'(in_rd_data[16 * i +: 10]);
+      in_rd_addr = edge_rd_address;
     end
   end
 
@@ -386,11 +363,11 @@ module ienc_mode_decision
     if (!rst_n) begin
       return_luma <= '0;
       return_8x8  <= '0;
-      return_pcm  <= '0;
+      return_edge <= '0;
     end else begin
       return_luma <= {return_luma[0], luma_rd_request};
       return_8x8  <= {return_8x8[0], luma8x8_rd_grant};
-      return_pcm  <= {return_pcm[0], pcm_rd_grant};
+      return_edge <= {return_edge[0], edge_rd_grant};
     end
   end
 
@@ -419,7 +396,8 @@ module ienc_mode_decision
   logic [159:0] luma_bottom_row;
   logic         luma_from_8x8;
   logic [15:0]  left_modes;
-  logic         pcm_write;
+  logic         edge_write;
+  logic [6:0]   edge_address;
 
   assign lambda = lambda_of(mb_cmd.qp);
 
@@ -450,9 +428,9 @@ module ienc_mode_decision
     .rd_grant            (luma_rd_grant),
     .rd_return           (return_luma[1]),
     .rd_data             (in_rd_data),
-    .pcm_write           (pcm_write),
-    .pcm_address         (pcm_word),
-    .pcm_data            (pcm_data),
+    .pcm_write           (edge_write),
+    .pcm_address         (edge_address),
+    .pcm_data            (pcm_samples),
     .levels_valid        (luma4x4_levels_valid),
     .levels_block        (luma4x4_levels_block),
     .levels              (luma4x4_levels),
@@ -563,13 +541,19 @@ module ienc_mode_decision
   // words and counts, because its blocks come every four cycles and need the
   // write port and the counter in each of them. No 4x4 count may still be in
   // flight, or its result would join the 8x8 sizes.
-  logic luma_quiet;
+  // The 8x8 cost is compared in its done cycle already, so that the
+  // write-back starts in the cycle after the decision.
+  logic        luma_quiet;
+  logic        luma8x8_known;
+  logic [19:0] luma8x8_known_cost;
 
-  assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_done_seen & (luma8x8_done_cost < luma4x4_cost);
-  assign luma4x4_wins    = luma4x4_cost_final & (mb_cmd.fallback | (luma8x8_done_seen & ~luma8x8_wins));
+  assign luma8x8_known      = luma8x8_done_seen | luma8x8_done;
+  assign luma8x8_known_cost = luma8x8_done_seen ? luma8x8_done_cost : luma8x8_cost;
+
+  assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_known & (luma8x8_known_cost < luma4x4_cost);
+  assign luma4x4_wins    = luma4x4_cost_final & (mb_cmd.fallback | (luma8x8_known & ~luma8x8_wins));
   assign luma_quiet      = (luma_words_left == 3'd0) & ~count_pending & ~luma4x4_levels_valid
-                         & (luma_requested == luma_counted)
-                         & ~pcm_rd_grant & (pcm_in_flight == 2'd0) & (skid_count == 2'd0);
+                         & (luma_requested == luma_counted);
   assign writeback_start = (state == RUN) & luma8x8_wins & chroma_coded & luma_quiet;
 
   // --------------------------------------------------------------------------
@@ -638,9 +622,9 @@ module ienc_mode_decision
     .rd_address         (chroma_rd_address),
     .rd_grant           (chroma_rd_grant),
     .rd_data            (in_rd_data),
-    .pcm_write          (pcm_write),
-    .pcm_address        (pcm_word),
-    .pcm_data           (pcm_data),
+    .pcm_write          (edge_write),
+    .pcm_address        (edge_address),
+    .pcm_data           (pcm_samples),
     .wr_valid           (chroma_wr_valid),
     .wr_address         (chroma_wr_address),
     .wr_data            (chroma_wr_data),
@@ -659,30 +643,23 @@ module ienc_mode_decision
   // --------------------------------------------------------------------------
   // Coefficient bank writes
   // --------------------------------------------------------------------------
-  // Chroma words go first, because the chroma path can't stall. I_PCM words
-  // come next and luma levels leave four words a block in the gaps.
+  // Chroma words go first, because the chroma path can't stall. Luma levels
+  // leave four words a block in the gaps.
   logic [1:0] luma_word;
   logic [3:0] luma_block;
-  logic       luma_store;
   logic       luma_write;
-  logic       pcm_arrive;
-  logic       pcm_direct;
-  logic       pcm_drain;
-  logic [6:0] pcm_arrive_address;
 
   // A block's first word goes out in the cycle its levels arrive, because the
-  // 8x8 write-back brings a block every four cycles. Once an early I_PCM copy
-  // has begun, luma levels are counted but no longer stored.
-  assign luma_store  = luma_levels_valid & ~pcm_early;
-  assign luma_write  = (luma_store | (luma_words_left != 3'd0)) & ~chroma_wr_valid & ~pcm_write;
+  // 8x8 write-back brings a block every four cycles.
+  assign luma_write  = (luma_levels_valid | (luma_words_left != 3'd0)) & ~chroma_wr_valid;
   assign writes_idle = (luma_words_left == 3'd0) & ~chroma_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || pcm_early) begin
+    if (!rst_n) begin
       luma_words_left <= '0;
       luma_word       <= '0;
     end else begin
-      if (luma_store) begin
+      if (luma_levels_valid) begin
         luma_words_left <= luma_write ? 3'd3 : 3'd4;
         luma_word       <= luma_write ? 2'd1 : 2'd0;
         luma_block      <= luma_levels_block;
@@ -700,43 +677,6 @@ module ienc_mode_decision
     end
   end
 
-  // I_PCM words that meet a chroma write wait in a two-word buffer
-  logic [6:0]  skid_address [2];
-  logic [63:0] skid_data    [2];
-
-  assign pcm_arrive = return_pcm[1];
-  assign pcm_direct = pcm_arrive & ~chroma_wr_valid;
-  assign pcm_drain  = ~pcm_arrive & ~chroma_wr_valid & (skid_count != 2'd0);
-  assign pcm_write  = pcm_direct | pcm_drain;
-  assign pcm_word   = pcm_direct ? pcm_arrive_address : skid_address[0];
-  assign pcm_data   = pcm_direct ? pcm_samples : skid_data[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_count <= '0;
-    end else if (pcm_arrive && chroma_wr_valid) begin
-      skid_count <= skid_count + 2'd1;
-    end else if (pcm_drain) begin
-      skid_count <= skid_count - 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pcm_arrive && chroma_wr_valid) begin
-      skid_address[skid_count[0]] <= pcm_arrive_address;
-      skid_data[skid_count[0]]    <= pcm_samples;
-    end else if (pcm_drain) begin
-      skid_address[0] <= skid_address[1];
-      skid_data[0]    <= skid_data[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pcm_arrive && chroma_wr_valid && skid_count == 2'd2));
-    end
-  end
-
   always_comb begin
     co_wr_en   = 1'b0;
     co_wr_addr = '0;
@@ -745,11 +685,7 @@ module ienc_mode_decision
       co_wr_en   = 1'b1;
       co_wr_addr = chroma_wr_address;
       co_wr_data = chroma_wr_data;
-    end else if (pcm_write) begin
-      co_wr_en   = 1'b1;
-      co_wr_addr = pcm_word;
-      co_wr_data = pcm_data;
-    end else if (luma_write && luma_store) begin
+    end else if (luma_write && luma_levels_valid) begin
       co_wr_en   = 1'b1;
       co_wr_addr = {1'b0, luma_levels_block, 2'd0};
       co_wr_data = luma_levels[63:0];
@@ -761,26 +697,21 @@ module ienc_mode_decision
   end
 
   // --------------------------------------------------------------------------
-  // I_PCM copy
+  // I_PCM decision
   // --------------------------------------------------------------------------
-  // Once the size counted so far with the 4x4 levels passes the limit, the
-  // macroblock is I_PCM unless the 8x8 path wins, whose write-back then
-  // rewrites the luma words.
-  // The copy starts at once and takes the luma words of each 4x4 block after
-  // its reconstruction, so that the I_PCM edges replace final edges only.
-  // Chroma words follow once the macroblock is I_PCM and the chroma path is
-  // idle. While the chroma path still writes, at most two reads are out.
-  logic [7:0]  pcm_issued;
-  logic [7:0]  pcm_written;
-  logic [4:0]  luma_blocks_done;
+  // The samples of an I_PCM macroblock stay in its input bank for stage 2, so
+  // stage 1 only has to know the choice as early as it can. The running size
+  // is a lower bound of the final size once a nonzero level fixes each part
+  // of the coded block pattern, so passing the limit with it is final for the
+  // path whose levels are being counted.
   logic [13:0] size_low;
-  logic        pcm_word_ready;
-  logic        pcm_room;
-  logic [6:0]  pcm_address_1;
+  logic        size_low_over;
+  logic        pcm_sure;
 
-  // The chroma sizes count once a nonzero level fixes the chroma pattern.
+  // A 4x4 header is at least 20 bits. After the loop the levels may be the
+  // 8x8 path's, whose header is at least 9.
   always_comb begin
-    size_low = 14'd20;
+    size_low = (state == RUN) ? 14'd20 : 14'd9;
     for (int q = 0; q < 4; q++) begin
       if (quadrant_coded[q]) begin
         size_low = size_low + 14'(quadrant_bits[q]);
@@ -793,29 +724,21 @@ module ienc_mode_decision
     end
   end
 
-  assign luma_blocks_done = luma4x4_busy ? {1'b0, luma4x4_levels_block} : 5'd16;
-  assign pcm_in_flight    = 2'(return_pcm[0]) + 2'(return_pcm[1]);
-  assign pcm_room         = chroma_busy ? (3'(skid_count) + 3'(pcm_in_flight) < 3'd2) : (skid_count == 2'd0);
-  assign pcm_word_ready   = pcm_issued[6] ? ((state == PCM) & ~chroma_busy) : (5'(pcm_issued[5:2]) < luma_blocks_done);
-  assign pcm_rd_request   = (pcm_early | (state == PCM)) & ~pcm_issued[7] & pcm_word_ready & pcm_room;
-  assign pcm_rd_address   = pcm_issued[6] ? pcm_issued[6:0]
-                          : {1'b0, pcm_issued[5], pcm_issued[3], pcm_issued[1:0], pcm_issued[4], pcm_issued[2]};
-  assign pcm_done         = pcm_written[7];
-
-  // The size test is registered and acts a cycle late, which only delays
-  // the copy.
-  logic size_low_over;
-
+  // Registered, so that it acts a cycle late. It restarts with the 8x8
+  // counts, because the 4x4 sums are still in the register when the
+  // write-back starts.
   always_ff @(posedge clk) begin
-    if (!rst_n || path_start) begin
+    if (!rst_n || path_start || writeback_start) begin
       size_low_over <= 1'b0;
     end else begin
       size_low_over <= size_low > 14'(PCM_LIMIT_BITS);
     end
   end
 
+  // pcm_early marks a 4x4 path already over the limit, which the 8x8 path can
+  // still beat.
   always_ff @(posedge clk) begin
-    if (!rst_n || path_start || writeback_start) begin
+    if (!rst_n || path_start) begin
       pcm_early <= 1'b0;
     end else if (state == RUN && !mb_cmd.fallback && size_low_over) begin
       pcm_early <= 1'b1;
@@ -823,23 +746,133 @@ module ienc_mode_decision
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || path_start || writeback_start) begin
-      pcm_issued  <= '0;
-      pcm_written <= '0;
-    end else begin
-      if (pcm_rd_grant) begin
-        pcm_issued <= pcm_issued + 8'd1;
+    if (!rst_n || path_start) begin
+      pcm_sure <= 1'b0;
+    end else if (((state == RUN) & luma4x4_wins & pcm_early)
+                 | ((state == WRITEBACK) & size_low_over)
+                 | ((state == SIZE) & size_valid & choose_pcm)) begin
+      pcm_sure <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == HANDOVER) begin
+      assert (pcm_sure == choose_pcm);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // I_PCM edges
+  // --------------------------------------------------------------------------
+  // The I_PCM samples on the right column and bottom row are read again and
+  // written into the neighbour state of the 4x4 and chroma paths: 19 luma
+  // words, then 17 words of each chroma component.
+  //
+  // The 4x4 path's edges serve the next macroblock only when the 4x4 path
+  // wins, so luma words may go there as soon as the 4x4 path is over the
+  // limit or has lost to the 8x8 path. Each word waits for the last block
+  // that writes it, so that no edge that a later block predicts from is
+  // touched. Chroma words wait until I_PCM is certain and the chroma path is
+  // idle.
+  localparam int LUMA_EDGE_WORDS = 19;
+  localparam int EDGE_WORDS      = 53;
+
+  logic [5:0] edge_issued;
+  logic [5:0] edge_written;
+  logic [4:0] luma_blocks_done;
+  logic [3:0] edge_block;
+  logic [5:0] chroma_index;
+  logic       chroma_cr;
+  logic [4:0] chroma_row;
+  logic [6:0] chroma_address;
+  logic       luma_edges_open;
+  logic       edge_ready;
+  logic [6:0] edge_address_1;
+
+  // luma words in the order of the blocks that finish them
+  always_comb begin
+    case (edge_issued)
+      6'd0, 6'd1, 6'd2, 6'd3: begin
+        edge_block      = 4'd5;
+        edge_rd_address = {1'b0, edge_issued[3:0], 2'd3};
       end
-      if (pcm_write) begin
-        pcm_written <= pcm_written + 8'd1;
+      6'd4, 6'd5, 6'd6, 6'd7: begin
+        edge_block      = 4'd7;
+        edge_rd_address = {1'b0, edge_issued[3:0], 2'd3};
+      end
+      6'd8: begin
+        edge_block      = 4'd10;
+        edge_rd_address = 7'd60;
+      end
+      6'd9: begin
+        edge_block      = 4'd11;
+        edge_rd_address = 7'd61;
+      end
+      6'd10, 6'd11, 6'd12, 6'd13: begin
+        edge_block      = 4'd13;
+        edge_rd_address = {1'b0, 4'(edge_issued - 6'd2), 2'd3};
+      end
+      6'd14: begin
+        edge_block      = 4'd14;
+        edge_rd_address = 7'd62;
+      end
+      6'd15, 6'd16, 6'd17, 6'd18: begin
+        edge_block      = 4'd15;
+        edge_rd_address = {1'b0, 4'(edge_issued - 6'd3), 2'd3};
+      end
+      default: begin
+        edge_block      = 4'd15;
+        edge_rd_address = chroma_address;
+      end
+    endcase
+  end
+
+  // chroma words: rows 0 to 15 of the right column, then the left half of
+  // the bottom row
+  assign chroma_index   = edge_issued - 6'(LUMA_EDGE_WORDS);
+  assign chroma_cr      = chroma_index >= 6'd17;
+  assign chroma_row     = 5'(chroma_cr ? chroma_index - 6'd17 : chroma_index);
+  assign chroma_address = (chroma_row == 5'd16) ? {1'b1, chroma_cr, 5'd30}
+                                                : {1'b1, chroma_cr, chroma_row[3:0], 1'b1};
+
+  assign luma_blocks_done = luma4x4_busy ? {1'b0, luma4x4_levels_block} : 5'd16;
+  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & size_over) | pcm_sure;
+  assign edge_ready       = (edge_issued < 6'(LUMA_EDGE_WORDS)) ? (luma_edges_open & (5'(edge_block) < luma_blocks_done))
+                                                                : (pcm_sure & ~chroma_busy);
+  assign edge_rd_request  = (edge_issued != 6'(EDGE_WORDS)) & edge_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || path_start) begin
+      edge_issued  <= '0;
+      edge_written <= '0;
+    end else begin
+      if (edge_rd_grant) begin
+        edge_issued <= edge_issued + 6'd1;
+      end
+      if (edge_write) begin
+        edge_written <= edge_written + 6'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pcm_address_1      <= pcm_rd_address;
-    pcm_arrive_address <= pcm_address_1;
+    edge_address_1 <= edge_rd_address;
+    edge_address   <= edge_address_1;
   end
+
+  // I_PCM sends a sample of 0 as 1, and the paths take the same value as
+  // the reconstruction.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pcm_samples[16 * i +: 16] = (in_rd_data[16 * i +: 10] == 10'd0) ? 16'd1 : 16'(in_rd_data[16 * i +: 10]);
+    end
+  end
+
+  assign edge_write = return_edge[1];
+
+  // A coded macroblock leaves once no edge read is in flight, an I_PCM one
+  // once every edge is written.
+  assign edges_settled = choose_pcm ? (edge_written == 6'(EDGE_WORDS)) : (return_edge == 2'b00);
 
   // --------------------------------------------------------------------------
   // Residual size count
@@ -1082,7 +1115,6 @@ module ienc_mode_decision
   logic [3:0]  qp_delta_length;
   logic [13:0] mb_bits;
   logic [12:0] coded_bits;
-  logic        size_valid;
 
   assign size_ready = size_valid;
 
@@ -1133,9 +1165,14 @@ module ienc_mode_decision
   logic [3:0]  cbp_part;
   logic [3:0]  qp_part;
   logic [12:0] residual_part;
+  logic        size_enter;
+
+  // After a write-back every field is final once the last luma count is in,
+  // so the fields are taken in the cycle that moves to SIZE.
+  assign size_enter = (state == WRITEBACK) & writeback_done_seen & luma_settled;
 
   always_ff @(posedge clk) begin
-    if (state != SIZE) begin
+    if (state != SIZE && !size_enter) begin
       parts_valid <= 1'b0;
       size_valid  <= 1'b0;
     end else begin
@@ -1220,6 +1257,7 @@ module ienc_mode_decision
 
   assign co_wr_done    = state == HANDOVER;
   assign in_rd_release = (state == HANDOVER) & ~mb_cmd.no_input;
+  assign in_rd_keep    = choose_pcm;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1240,16 +1278,17 @@ module ienc_mode_decision
   // --------------------------------------------------------------------------
   // free_soon rises once the rest of the macroblock runs on fixed timers with
   // at most 32 cycles to go. A size bound, with 512 bits for each block still
-  // to be counted, must also rule out a late I_PCM copy. The write-back sends
-  // a block every four cycles and hands over 17 cycles after its last block,
-  // and the I_PCM copy hands over 32 cycles after its 103rd read.
+  // to be counted, must also rule out I_PCM, unless I_PCM is certain and its
+  // last 26 edge reads are under way. The write-back sends a block every four
+  // cycles and hands over 15 cycles after its last block, and an I_PCM
+  // macroblock hands over 4 cycles after its last edge read.
   localparam int WRITEBACK_RELEASE = 13;
-  localparam int PCM_RELEASE       = 103;
+  localparam int EDGE_RELEASE      = EDGE_WORDS - 26;
 
   logic [5:0]  blocks_open;
   logic [14:0] size_bound;
-  logic        size_over;
   logic [4:0]  writeback_beats;
+  logic        edges_late;
 
   always_comb begin
     blocks_open = 6'(5'd16 - luma_counted) + 6'(5'd18 - chroma_counted);
@@ -1272,12 +1311,11 @@ module ienc_mode_decision
     end
   end
 
+  assign edges_late = pcm_sure & ~chroma_busy & (edge_issued >= 6'(EDGE_RELEASE));
+
   assign free_soon = (state == IDLE)
-                   | ((((state == RUN) & luma4x4_wins) | (state == SIZE)) & chroma_coded & ~size_over)
-                   | ((state == WRITEBACK) & (writeback_beats >= 5'(WRITEBACK_RELEASE)) & ~size_over)
-                   | ((state == PCM) & (pcm_issued >= 8'(PCM_RELEASE)))
-                   | ((state == SIZE) & pcm_done)
-                   | (state == LINES)
+                   | ((((state == RUN) & luma4x4_wins) | (state == SIZE)) & chroma_coded & (~size_over | edges_late))
+                   | ((state == WRITEBACK) & (writeback_beats >= 5'(WRITEBACK_RELEASE)) & (~size_over | edges_late))
                    | (state == HANDOVER);
 
 endmodule

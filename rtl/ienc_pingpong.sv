@@ -23,22 +23,38 @@ module ienc_pingpong #(
   input  logic [6:0]           rd_addr,
   output logic [63:0]          rd_data,
   output logic [127:0]         rd_nonzero,
-  input  logic                 rd_release
+  input  logic                 rd_release,
+  input  logic                 rd_keep,
+
+  // second reader of a kept bank
+  input  logic                 kept_rd_en,
+  input  logic [6:0]           kept_rd_addr,
+  output logic [63:0]          kept_rd_data,
+  input  logic                 kept_release
 );
 
   // --------------------------------------------------------------------------
   // Bank state
   // --------------------------------------------------------------------------
   logic [1:0]           bank_valid;
+  logic [1:0]           bank_kept;
   logic                 write_bank;
   logic                 read_bank;
+  logic                 kept_bank;
+  logic                 older_kept;
   logic [TAG_WIDTH-1:0] bank_tag [2];
+
+  // A release with rd_keep passes the bank to the second reader instead of
+  // the writer. Kept banks are read in the order they were kept.
+  assign older_kept = bank_kept[~read_bank] & ~kept_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_valid <= 2'b00;
+      bank_kept  <= 2'b00;
       write_bank <= 1'b0;
       read_bank  <= 1'b0;
+      kept_bank  <= 1'b0;
     end else begin
       if (wr_done) begin
         bank_valid[write_bank] <= 1'b1;
@@ -47,7 +63,18 @@ module ienc_pingpong #(
 
       if (rd_release) begin
         bank_valid[read_bank] <= 1'b0;
+        bank_kept[read_bank]  <= rd_keep;
         read_bank             <= ~read_bank;
+      end
+
+      if (kept_release) begin
+        bank_kept[kept_bank] <= 1'b0;
+      end
+
+      if (rd_release && rd_keep && !older_kept) begin
+        kept_bank <= read_bank;
+      end else if (kept_release) begin
+        kept_bank <= ~kept_bank;
       end
     end
   end
@@ -58,16 +85,17 @@ module ienc_pingpong #(
     end
   end
 
-  assign wr_ready = ~bank_valid[write_bank];
+  assign wr_ready = ~bank_valid[write_bank] & ~bank_kept[write_bank];
   assign rd_valid = bank_valid[read_bank];
   assign rd_tag   = bank_tag[read_bank];
 
-  // The writer only ever owns an empty bank and the reader a full one, so the
-  // two sides never meet on one macro.
+  // The writer only ever owns an empty bank, the reader a full one and the
+  // second reader a kept one, so no two sides meet on one macro.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(wr_en | wr_done) | wr_ready);
       assert (!(rd_en | rd_release) | rd_valid);
+      assert (!(kept_rd_en | kept_release) | bank_kept[kept_bank]);
     end
   end
 
@@ -95,14 +123,22 @@ module ienc_pingpong #(
   // --------------------------------------------------------------------------
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
+  logic [1:0]  bank_kept_read;
   logic [6:0]  bank_address [2];
   logic [63:0] bank_read_data [2];
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_write[bank]   = wr_en & (write_bank == bank[0]);
-      bank_enable[bank]  = bank_write[bank] | (rd_en & (read_bank == bank[0]));
-      bank_address[bank] = bank_write[bank] ? wr_addr : rd_addr;
+      bank_write[bank]     = wr_en & (write_bank == bank[0]);
+      bank_kept_read[bank] = kept_rd_en & (kept_bank == bank[0]);
+      bank_enable[bank]    = bank_write[bank] | bank_kept_read[bank] | (rd_en & (read_bank == bank[0]));
+      if (bank_write[bank]) begin
+        bank_address[bank] = wr_addr;
+      end else if (bank_kept_read[bank]) begin
+        bank_address[bank] = kept_rd_addr;
+      end else begin
+        bank_address[bank] = rd_addr;
+      end
     end
   end
 
@@ -131,14 +167,21 @@ module ienc_pingpong #(
   // --------------------------------------------------------------------------
   logic read_bank_1;
   logic read_bank_2;
+  logic kept_bank_1;
+  logic kept_bank_2;
 
   always_ff @(posedge clk) begin
     if (rd_en) begin
       read_bank_1 <= read_bank;
     end
+    if (kept_rd_en) begin
+      kept_bank_1 <= kept_bank;
+    end
     read_bank_2 <= read_bank_1;
+    kept_bank_2 <= kept_bank_1;
   end
 
-  assign rd_data = bank_read_data[read_bank_2];
+  assign rd_data      = bank_read_data[read_bank_2];
+  assign kept_rd_data = bank_read_data[kept_bank_2];
 
 endmodule

@@ -312,11 +312,13 @@ def macroblock_bits(rec, levels, context, bit_position):
     top = Context.top_from_record(rec["top_total_coeff"])
     left = context.left
     if rec["mb_kind"] == 2:
+        # the bank holds beats as received: bits above the sample are ignored
+        # and a sample of 0 is sent as 1
         bits = ue(25)
         while (bit_position + len(bits)) % 8:
             bits += "0"
         for sample in levels[0:512]:
-            bits += u(sample & 1023, 10)
+            bits += u((sample & 1023) or 1, 10)
         context.left = [16] * 12
         return bits, [16] * 8
 

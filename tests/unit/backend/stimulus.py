@@ -40,6 +40,8 @@ def late_levels(rng, style):
     'late' codes only the last Cr AC block, 'comb' adds a single +-1 to the
     last 4x4 block of every 8x8 luma block, as a coded_block_pattern of 47
     needs at least, and 'comb_high' puts that level at the highest position.
+    'first8x8' puts a level of 1 at the first scan position of every 8x8
+    block, which lands in the first of its four interleaved sets.
     """
     levels = [0] * 512
     sign = lambda: 1 if rng.random() < 0.5 else -1
@@ -47,6 +49,9 @@ def late_levels(rng, style):
         for group in range(4):
             position = 15 if style == "comb_high" else 0
             levels[16 * (4 * group + 3) + position] = sign()
+    if style == "first8x8":
+        for block in range(4):
+            levels[64 * block] = 1
     count = rng.randint(1, 15)
     for position in rng.sample(range(15), count):
         levels[497 + position] = sign() * rng.choice([1, 1, 2, 3, 5, 9])
@@ -57,7 +62,13 @@ def random_levels(rng, style):
     levels = [0] * 512
     if style == "empty":
         return levels
-    if style in ("late", "comb", "comb_high"):
+    if style == "single":
+        # +-1 at the first position of each luma 4x4 block or 8x8 set, the
+        # fewest bits for a block that has to be read
+        for block in range(16):
+            levels[16 * block] = rng.choice([1, -1])
+        return levels
+    if style in ("late", "comb", "comb_high", "first8x8"):
         return late_levels(rng, style)
     density = {"sparse": 0.06, "medium": 0.35, "dense": 1.0, "heavy": 1.0,
                "mixed": rng.random()}[style]
@@ -90,7 +101,7 @@ class ModeTracker:
             return grid[(block4 // 4) * 4 + (1 if is_left else 2)]
         return grid[block4]
 
-    def choose(self, rng, kind, left_ok, top_ok, mb_x):
+    def choose(self, rng, kind, left_ok, top_ok, mb_x, predicted_only=False):
         grid = [2] * 16
         flags, rems = [1] * 16, [0] * 16
         if kind == 2:
@@ -118,7 +129,7 @@ class ModeTracker:
                 mode_b = None
             predicted = 2 if mode_a is None or mode_b is None else min(mode_a, mode_b)
             allowed = [2] + ([0] if has_top else []) + ([1, 8] if has_left else [])
-            mode = rng.choice(allowed)
+            mode = predicted if predicted_only else rng.choice(allowed)
             slot = index // step
             if mode == predicted:
                 flags[slot] = 1
@@ -135,10 +146,12 @@ class ModeTracker:
 
 
 def make_frame(rng, width, height, slice_rows, frame_qp, deblock, idr_id,
-               frame_words, styles, pcm_share=0.1, context=None, cbp=None):
+               frame_words, styles, pcm_share=0.1, context=None, cbp=None, kind=None,
+               predicted_only=False, shortest_header=False):
     """One frame of records and banks with its reference stream, padded or cut."""
     context = context or Context()
     fixed_cbp = cbp
+    fixed_kind = kind
     modes = ModeTracker(width)
     bottoms = [[0] * 8 for _ in range(width)]
     records, banks, mb_ends, nals = [], [], [], [(0x67, sps_bits(width, height)), (0x68, pps_bits())]
@@ -155,12 +168,17 @@ def make_frame(rng, width, height, slice_rows, frame_qp, deblock, idr_id,
         top_ok = address - width >= slice_start
         roll = rng.random()
         kind = 2 if roll < pcm_share else (1 if roll < 0.5 else 0)
-        grid, flags, rems = modes.choose(rng, kind, left_ok, top_ok, mb_x)
+        if fixed_kind is not None:
+            kind = fixed_kind
+        grid, flags, rems = modes.choose(rng, kind, left_ok, top_ok, mb_x, predicted_only)
         chroma_allowed = [0] + ([1] if left_ok else []) + ([2] if top_ok else [])
         if left_ok and top_ok and address - width - 1 >= slice_start:
             chroma_allowed.append(3)
         if kind == 2:
-            levels = [rng.randint(1, 1023) for _ in range(512)]
+            # raw beats of the kept input bank, with zero samples and junk in
+            # the six bits above each sample
+            levels = [rng.choice([0, 1, rng.randint(0, 1023)]) | (rng.randint(0, 63) << 10)
+                      for _ in range(512)]
             cbp = 0
         else:
             levels = random_levels(rng, rng.choice(styles))
@@ -175,8 +193,9 @@ def make_frame(rng, width, height, slice_rows, frame_qp, deblock, idr_id,
                    slice_first=int(slice_first), slice_last=int(slice_last),
                    left_available=int(left_ok), top_available=int(top_ok),
                    mb_kind=kind, prev_mode_flag=flags, rem_mode=rems,
-                   chroma_mode=rng.choice(chroma_allowed), cbp=cbp,
-                   qp_delta=rng.randint(-4, 4), top_total_coeff=top_total, mb_bits=0)
+                   chroma_mode=0 if shortest_header else rng.choice(chroma_allowed), cbp=cbp,
+                   qp_delta=0 if shortest_header else rng.randint(-4, 4),
+                   top_total_coeff=top_total, mb_bits=0)
         if slice_first:
             slice_bits = slice_header_bits(address, frame_qp, deblock, idr_id)
         if not left_ok:

@@ -10,6 +10,10 @@ import sys
 
 QP = 28
 LAMBDA = 23
+LAMBDA_TABLE = [1, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 4, 5, 5, 6, 7, 7, 8,
+                9, 10, 12, 13, 15, 17, 19, 21, 23, 26, 29, 33, 37, 42, 47, 52,
+                59, 66, 74, 83, 93, 105, 118, 132, 148, 167, 187, 210, 236,
+                264, 297, 333]
 TOP = [400 + 20 * i for i in range(16)]
 TOP_RIGHT = TOP[:4]
 LEFT = [600 - 10 * i for i in range(16)]
@@ -137,11 +141,16 @@ def main(path):
     bank = {}
     levels = {}
     modes = right = bottom = None
+    qp_setting = QP
+    lambda_setting = LAMBDA
     for line in open(path):
         f = line.split()
         if not f:
             continue
-        if f[0] == "BANK":
+        if f[0] == "SETTINGS":
+            qp_setting = int(f[2])
+            lambda_setting = int(f[4])
+        elif f[0] == "BANK":
             bank[int(f[1])] = [int(v) for v in f[2:6]]
         elif f[0] == "LEVELS":
             levels[int(f[1])] = [int(v) for v in f[2:18]]
@@ -154,7 +163,10 @@ def main(path):
 
     orig = [[bank[4 * y + x // 4][x % 4] for x in range(16)] for y in range(16)]
     recon = [[None] * 16 for _ in range(16)]
-    qp = QP + 12
+    if lambda_setting != LAMBDA_TABLE[qp_setting]:
+        print(f"lambda {lambda_setting} for QP {qp_setting}, table {LAMBDA_TABLE[qp_setting]}")
+        return 1
+    qp = qp_setting + 12
     qbits = 15 + qp // 6
     rounding = (1 << qbits) // 3
     block_mode = [[2] * 4 for _ in range(4)]
@@ -189,7 +201,7 @@ def main(path):
         best = None
         for mode in range(9):
             pred = predict(mode, top, left, corner, True, True)
-            cost = satd(block, pred) + LAMBDA * (1 if mode == predicted else 4)
+            cost = satd(block, pred) + lambda_setting * (1 if mode == predicted else 4)
             if best is None or cost < best[0]:
                 best = (cost, mode, pred)
         _, mode, pred = best

@@ -5,6 +5,7 @@
 `timescale 1ns / 1ps
 
 module luma4x4_tb;
+  import ienc_s1_pkg::*;
 
   parameter int UNITS = 2;
 
@@ -27,6 +28,8 @@ module luma4x4_tb;
   logic         block_start;
   logic [159:0] top_row;
   logic [159:0] left_column;
+  logic [5:0]   qp;
+  logic [8:0]   lambda;
 
   always #0.4715 clk = ~clk;
 
@@ -38,8 +41,8 @@ module luma4x4_tb;
     .test_enable         (1'b0),
     .mb_start            (mb_start),
     .cancel              (1'b0),
-    .qp                  (6'd28),
-    .lambda              (9'd23),
+    .qp                  (qp),
+    .lambda              (lambda),
     .fallback            (1'b0),
     .no_input            (1'b0),
     .left_available      (1'b1),
@@ -116,11 +119,26 @@ module luma4x4_tb;
     end
   end
 
+  // The seed also picks the QP and the sample pattern, so that seeds 1 to 3
+  // cover the middle, the bottom and the top of the QP range. Seed 2 has
+  // samples of 0 and 1,023 only, for large residuals and levels.
   initial begin
     int seed;
     int first_cycle;
+    int qp_setting;
+    bit extreme;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    case (seed)
+      2:       qp_setting = 0;
+      3:       qp_setting = 51;
+      default: qp_setting = 28;
+    endcase
+    extreme = seed == 2;
+    void'($value$plusargs("qp=%d", qp_setting));
+    qp     = 6'(qp_setting);
+    lambda = lambda_of(qp);
+    $display("SETTINGS qp %0d lambda %0d", qp, lambda);
     cycle = 0;
     starts = 0;
     worst_period = 0;
@@ -131,7 +149,11 @@ module luma4x4_tb;
     end
     for (int w = 0; w < 128; w++) begin
       for (int s = 0; s < 4; s++) begin
-        bank[w][16 * s +: 16] = 16'($urandom(seed) % 1024);
+        if (extreme) begin
+          bank[w][16 * s +: 16] = ($urandom(seed) % 2 == 0) ? 16'd0 : 16'd1023;
+        end else begin
+          bank[w][16 * s +: 16] = 16'($urandom(seed) % 1024);
+        end
         seed = seed + 1;
       end
     end

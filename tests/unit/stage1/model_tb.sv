@@ -25,6 +25,7 @@ module model_tb;
   logic [6:0]  in_rd_addr;
   logic [63:0] in_rd_data;
   logic        in_rd_release;
+  logic        in_rd_keep;
   logic        co_wr_en;
   logic [6:0]  co_wr_addr;
   logic [63:0] co_wr_data;
@@ -54,6 +55,7 @@ module model_tb;
     .in_rd_addr        (in_rd_addr),
     .in_rd_data        (in_rd_data),
     .in_rd_release     (in_rd_release),
+    .in_rd_keep        (in_rd_keep),
     .co_wr_ready       (1'b1),
     .co_wr_en          (co_wr_en),
     .co_wr_addr        (co_wr_addr),
@@ -70,6 +72,7 @@ module model_tb;
   logic [63:0]  read_1;
   logic [63:0]  coeff   [128];
   logic [127:0] word_seen;
+  int           release_count = 0;
 
   always_ff @(posedge clk) begin
     if (in_rd_en) begin
@@ -83,7 +86,17 @@ module model_tb;
       coeff[co_wr_addr]     <= co_wr_data;
       word_seen[co_wr_addr] <= 1'b1;
     end
+    if (in_rd_release) begin
+      release_count <= release_count + 1;
+    end
   end
+
+  // I_PCM samples as stage 2 sends them from the kept input bank
+  function automatic logic [63:0] pcm_word(input logic [63:0] beat);
+    for (int i = 0; i < 4; i++) begin
+      pcm_word[16 * i +: 16] = (beat[16 * i +: 10] == 10'd0) ? 16'd1 : 16'(beat[16 * i +: 10]);
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Loop and macroblock timing
@@ -138,6 +151,10 @@ module model_tb;
     int          accept_cycle;
     int          handover_cycle;
     int          done_before;
+    int          releases_before;
+    int          early_releases;
+    logic        released;
+    logic        kept;
     logic [63:0] command;
     logic [63:0] settings;
     logic [63:0] record;
@@ -175,8 +192,9 @@ module model_tb;
     cmd.frame_first = command[24];
     cmd.frame_last  = command[25];
 
-    // With +misfire the early I_PCM copy starts in every macroblock that the
-    // model codes as I8x8, so that the write-back must replace the copy.
+    // With +misfire the 4x4 path counts as over the limit in every macroblock
+    // that the model codes as I8x8, so that I_PCM edges reach the 4x4 path
+    // before the 8x8 path wins.
     if (misfire && record[1:0] == MB_I8X8) begin
       force dut.size_low = 14'h3fff;
     end
@@ -184,8 +202,9 @@ module model_tb;
     @(negedge clk);
     cmd_valid = 1'b1;
     while (!cmd_ready) @(negedge clk);
-    accept_cycle = cycle;
-    done_before  = done_count;
+    accept_cycle    = cycle;
+    done_before     = done_count;
+    releases_before = release_count;
     @(negedge clk);
     cmd_valid = 1'b0;
     do begin
@@ -196,6 +215,9 @@ module model_tb;
     end while (!co_wr_done);
     release dut.size_low;
     handover_cycle = cycle;
+    early_releases = release_count - releases_before;
+    released       = in_rd_release;
+    kept           = in_rd_keep;
     if (handover_cycle - accept_cycle + 1 > worst_mb_cycles && co_wr_rec.mb_kind != MB_IPCM) begin
       worst_mb_cycles = handover_cycle - accept_cycle + 1;
     end
@@ -230,10 +252,17 @@ module model_tb;
       check("top_total_coeff", mb, 64'(co_wr_rec.top_total_coeff), 64'(top[39:0]));
     end
 
-    // coefficient bank
+    // coefficient bank, or for I_PCM the kept input bank
     @(posedge clk);
+    check("input bank releases before the hand-over", mb, 64'(early_releases), 64'd0);
+    check("input bank released at the hand-over", mb, 64'(released), 64'(!cmd.no_input));
+    if (!cmd.no_input) begin
+      check("input bank kept", mb, 64'(kept), 64'(record[1:0] == MB_IPCM));
+    end
     for (int w = 0; w < 128; w++) begin
-      if (!word_seen[w]) begin
+      if (record[1:0] == MB_IPCM) begin
+        check($sformatf("sample word %0d", w), mb, pcm_word(bank[w]), vectors[base + 136 + w]);
+      end else if (!word_seen[w]) begin
         check($sformatf("word %0d written", w), mb, 64'd0, 64'd1);
       end else begin
         check($sformatf("word %0d", w), mb, coeff[w], vectors[base + 136 + w]);
@@ -318,7 +347,7 @@ module model_tb;
     $display("FIGURE mb_cycles %0d", worst_mb_cycles);
     $display("macroblocks %0d: I4x4 %0d, I8x8 %0d, I_PCM %0d", count, kinds[0], kinds[1], kinds[2]);
     if (misfire) begin
-      $display("early I_PCM copies replaced by the write-back %0d", misfires);
+      $display("early I_PCM edges replaced by the write-back %0d", misfires);
       if (misfires != kinds[1]) begin
         failures++;
       end

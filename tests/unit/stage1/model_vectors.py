@@ -17,7 +17,8 @@ macroblock takes STRIDE words:
     4        top_total_coeff (40) and a flag that it is compared
     5        mb_bits of the record, done_bits
     8-135    input bank
-    136-263  coefficient bank
+    136-263  coefficient bank, or the I_PCM samples that stage 2 sends from
+             the kept input bank
     264-283  reconstructed edges, four samples a word: luma right column and
              bottom row, Cb and Cr right columns, Cb and Cr bottom rows
 """

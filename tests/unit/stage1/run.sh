@@ -6,7 +6,8 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/stage1"
-out="$root/build/stage1"
+out="${STAGE1_OUT:-$root/build/stage1}"
+jobs="${JOBS:-2}"
 mkdir -p "$out"
 cd "$out"
 
@@ -25,7 +26,7 @@ failed=0
 # ----------------------------------------------------------------------------
 # 4x4 loop alone
 # ----------------------------------------------------------------------------
-verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --assert \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTH --assert \
   --top-module luma4x4_tb -Mdir obj_luma \
   $common $here/luma4x4_tb.sv > luma4x4_build.log 2>&1
 for seed in 1 2 3; do
@@ -39,9 +40,24 @@ for seed in 1 2 3; do
 done
 
 # ----------------------------------------------------------------------------
+# Input bank pair with a kept bank
+# ----------------------------------------------------------------------------
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTH --assert \
+  --top-module pingpong_tb -Mdir obj_pingpong \
+  $rtl/ienc_sram_128x64.sv $root/tb/models/fakeram7_128x64.sv $rtl/ienc_pingpong.sv \
+  $here/pingpong_tb.sv > pingpong_build.log 2>&1
+./obj_pingpong/Vpingpong_tb > pingpong.log || true
+grep "BENCH\|^words" pingpong.log || true
+if grep -q "^BENCH PASS" pingpong.log; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
+# ----------------------------------------------------------------------------
 # Stage 1 plumbing and throughput
 # ----------------------------------------------------------------------------
-verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --assert \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTH --assert \
   --top-module mode_decision_tb -Mdir obj_md \
   $stage $here/mode_decision_tb.sv > mode_decision_build.log 2>&1
 ./obj_md/Vmode_decision_tb > mode_decision.log || true
@@ -58,7 +74,7 @@ fi
 python3 "$here/model_vectors.py" model_vectors.hex > model_vectors.log
 cat model_vectors.log
 count=$(sed -n 's/^macroblocks //p' model_vectors.log)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH --assert \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTH --assert \
   --top-module model_tb -Mdir obj_model \
   $stage $here/model_tb.sv > model_build.log 2>&1
 ./obj_model/Vmodel_tb +vectors=model_vectors.hex +count=$count > model.log || true
@@ -69,7 +85,7 @@ else
   failed=$((failed + 1))
 fi
 
-# early I_PCM copy started and then replaced by the 8x8 write-back
+# I_PCM edges sent to the 4x4 path early, then the 8x8 path wins
 ./obj_model/Vmodel_tb +vectors=model_vectors.hex +count=$count +misfire > model_misfire.log || true
 grep "FIGURE\|BENCH\|^early" model_misfire.log || true
 if grep -q "^BENCH PASS" model_misfire.log && ! grep -q "BENCH FAIL" model_misfire.log; then
