@@ -275,9 +275,12 @@ proc axil_lead {scene} {
   return [expr {($to_axil - $to_core) / 2.0}]
 }
 
-# The small axil_clk tree arrives early. A chain of buffers after its port,
-# sized from the delay of the first, brings it within 10 ps of clk at SS,
-# which keeps it within 30 ps at FF.
+# The small axil_clk tree arrives early, by about 380 ps on the full
+# design. Buffers go in after its port in rounds, each sized to half the lead
+# that is left at the delay per buffer measured so far, until axil_clk is
+# within 10 ps of clk at SS. A buffer that overshoots is taken out again.
+# Sizing all of them from one buffer's delay overshot by 80 to 130 ps,
+# because a longer chain adds more per buffer than the first one shows.
 proc delay_axil_clk {count} {
   global block dbu launch_cache
   set port [$block findBTerm axil_clk]
@@ -293,12 +296,28 @@ proc delay_axil_clk {count} {
 
 set axil_buffers 0
 set lead [axil_lead ss]
-if {$lead < -10.0} {
-  delay_axil_clk 1
-  set step [expr {max(1.0, [axil_lead ss] - $lead)}]
-  set axil_buffers [expr {max(1, round(-$lead / $step))}]
-  delay_axil_clk [expr {$axil_buffers - 1}]
+set step 20.0
+for {set round 0} {$round < 10 && $lead < -10.0} {incr round} {
+  set count [expr {max(1, int(-$lead / 2.0 / $step))}]
+  delay_axil_clk $count
+  incr axil_buffers $count
+  set previous $lead
   set lead [axil_lead ss]
+  set step [expr {max(4.0, ($lead - $previous) / $count)}]
+  puts [format "cts: %d buffers on axil_clk, lead %.1f ps at SS" $axil_buffers $lead]
+}
+while {$lead > 10.0 && $axil_buffers > 0} {
+  set port_net [[$block findBTerm axil_clk] getNet]
+  set first [[lindex [$port_net getITerms] 0] getInst]
+  if {![string match axil_clk_delay* [$first getName]]} {
+    break
+  }
+  remove_buffers [$first getName]
+  incr axil_buffers -1
+  estimate_parasitics -placement
+  set launch_cache [dict create]
+  set lead [axil_lead ss]
+  puts [format "cts: %d buffers on axil_clk, lead %.1f ps at SS" $axil_buffers $lead]
 }
 puts [format "cts: %d buffers on axil_clk, lead %.1f ps at SS, %.1f ps at FF" $axil_buffers $lead [axil_lead ff]]
 
