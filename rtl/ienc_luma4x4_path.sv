@@ -68,12 +68,11 @@ module ienc_luma4x4_path
   // Scales are kept by row parity. Lane x of an even row is class 0 when x is
   // even and class 2 when odd, and of an odd row class 2 or class 1.
   logic [3:0]  qp_div6;
-  logic [4:0]  qbits;
   logic [13:0] mf_even [2];
   logic [13:0] mf_odd  [2];
   logic [4:0]  v_even  [2];
   logic [4:0]  v_odd   [2];
-  logic [28:0] rounding;
+  logic [24:0] quant_rounding;
   logic [10:0] lambda_1;
   logic [10:0] lambda_4;
   logic        mb_fallback;
@@ -103,27 +102,26 @@ module ienc_luma4x4_path
   assign remainder = mod6(6'(qp + 6'd12));
 
   always_ff @(posedge setup_clk) begin
-    qp_div6       <= quotient;
-    qbits         <= 5'd15 + 5'(quotient);
-    rounding      <= 29'(third_of_power(5'd15 + 5'(quotient)));
-    mf_even[0]    <= mf4(remainder, 2'd0);
-    mf_even[1]    <= mf4(remainder, 2'd2);
-    mf_odd[0]     <= mf4(remainder, 2'd2);
-    mf_odd[1]     <= mf4(remainder, 2'd1);
-    v_even[0]     <= v4(remainder, 2'd0);
-    v_even[1]     <= v4(remainder, 2'd2);
-    v_odd[0]      <= v4(remainder, 2'd2);
-    v_odd[1]      <= v4(remainder, 2'd1);
-    lambda_1      <= 11'(lambda);
-    lambda_4      <= {lambda, 2'b00};
-    mb_fallback   <= fallback;
-    mb_no_input   <= no_input;
-    mb_left       <= left_available;
-    mb_top        <= top_available;
-    mb_top_right  <= top_right_available;
-    mb_top_left   <= top_left_available;
-    mb_top_modes  <= top_modes;
-    mb_left_modes <= left_modes;
+    qp_div6        <= quotient;
+    quant_rounding <= 25'(third_of_power(5'd15 + 5'(quotient)));
+    mf_even[0]     <= mf4(remainder, 2'd0);
+    mf_even[1]     <= mf4(remainder, 2'd2);
+    mf_odd[0]      <= mf4(remainder, 2'd2);
+    mf_odd[1]      <= mf4(remainder, 2'd1);
+    v_even[0]      <= v4(remainder, 2'd0);
+    v_even[1]      <= v4(remainder, 2'd2);
+    v_odd[0]       <= v4(remainder, 2'd2);
+    v_odd[1]       <= v4(remainder, 2'd1);
+    lambda_1       <= 11'(lambda);
+    lambda_4       <= {lambda, 2'b00};
+    mb_fallback    <= fallback;
+    mb_no_input    <= no_input;
+    mb_left        <= left_available;
+    mb_top         <= top_available;
+    mb_top_right   <= top_right_available;
+    mb_top_left    <= top_left_available;
+    mb_top_modes   <= top_modes;
+    mb_left_modes  <= left_modes;
     for (int i = 0; i < 4; i++) begin
       right_edge[i] <= top_right_row[10 * i +: 10];
     end
@@ -209,8 +207,10 @@ module ienc_luma4x4_path
   // --------------------------------------------------------------------------
   // Original samples
   // --------------------------------------------------------------------------
-  // The next block's rows are fetched once the residual of the current block
-  // is formed, the last use of its samples.
+  // The next block's rows are fetched once the last row of the vertical pass
+  // is formed, the last use of the samples. The input bank grants reads of
+  // the 4x4 path at once, so the four rows are back three cycles before the
+  // next gather.
   logic [3:0]  fetch_block;
   logic [1:0]  fetch_x;
   logic [1:0]  fetch_y;
@@ -239,7 +239,7 @@ module ienc_luma4x4_path
         return_row     <= '0;
         residual_taken <= 1'b0;
       end else begin
-        if (stage[0]) begin
+        if (stage[3]) begin
           residual_taken <= 1'b1;
         end
         if (rd_request && rd_grant) begin
@@ -282,8 +282,8 @@ module ienc_luma4x4_path
   logic [9:0]  top_edge     [16];
   logic [9:0]  left_edge    [16];
   logic [9:0]  corner_edge  [4];
-  logic [9:0]  recon_bottom [4];
-  logic [9:0]  recon_right  [4];
+  logic [3:0][9:0] recon_bottom;
+  logic [3:0][9:0] recon_right;
   logic [1:0]  block_x;
   logic [1:0]  block_y;
 
@@ -507,12 +507,18 @@ module ienc_luma4x4_path
   logic [3:0]         cost_mode   [UNITS];
   logic [14:0]        cost_satd   [UNITS];
   logic [15:0][9:0]   original_packed;
+  logic [159:0]       winner_pred;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       original_packed[i] = original[i];
     end
   end
+
+  // Unit 0 also rebuilds the winner's prediction, which the back end takes
+  // from its register. The other units score only their own modes, so their
+  // selects stay small.
+  assign winner_pred = pred_reg[0];
 
   ienc_s1_pred4x4 #(
     .MODES (UNITS)
@@ -527,7 +533,11 @@ module ienc_luma4x4_path
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     logic [15:0][9:0] pred_packed;
 
-    assign unit_mode[u] = reconstruct_pred ? final_mode : 4'(int'(score_count) * UNITS + u);
+    if (u == 0) begin : g_rebuild
+      assign unit_mode[u] = reconstruct_pred ? final_mode : 4'(int'(score_count) * UNITS);
+    end else begin : g_score
+      assign unit_mode[u] = 4'(int'(score_count) * UNITS + u);
+    end
 
     logic pred_clk;
 
@@ -688,10 +698,11 @@ module ienc_luma4x4_path
   // --------------------------------------------------------------------------
   // Back-end sequence
   // --------------------------------------------------------------------------
-  // stage[n] marks cycle n + 1 after the winner's prediction is rebuilt. The
-  // forward pass takes one cycle, then rows 0 to 3 follow each other through
-  // the vertical pass, quantizer, scaling and inverse row pass, and the
-  // inverse columns close the block.
+  // stage[n] marks cycle n + 1 after the winner's prediction is rebuilt. Rows
+  // 0 to 3 of the block follow each other a cycle apart through the vertical
+  // and horizontal passes, the two quantizer stages, the level stage,
+  // scaling, the inverse row pass and the edge sums, and the clipped edges
+  // are written in the cycle of stage[11].
   always_ff @(posedge clk) begin
     if (!rst_n || cancel) begin
       stage <= '0;
@@ -701,127 +712,215 @@ module ienc_luma4x4_path
   end
 
   logic [1:0]  vertical_row;
-  logic [13:0] quant_scale [4];
+  logic [1:0]  horizontal_row;
+  logic [13:0] quant_scale [2];
   logic        quant_odd   [3];
   logic        scale_odd;
 
+  assign vertical_row = stage[0] ? 2'd0 : 2'(horizontal_row + 2'd1);
+
   always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      vertical_row <= '0;
-    end else begin
-      vertical_row <= vertical_row + 2'd1;
-    end
-    quant_odd[0] <= vertical_row[0];
-    quant_odd[1] <= quant_odd[0];
-    quant_odd[2] <= quant_odd[1];
-    scale_odd    <= quant_odd[2];
-    for (int x = 0; x < 4; x++) begin
-      quant_scale[x] <= vertical_row[0] ? mf_odd[x & 1] : mf_even[x & 1];
+    horizontal_row <= vertical_row;
+    quant_odd[0]   <= horizontal_row[0];
+    quant_odd[1]   <= quant_odd[0];
+    quant_odd[2]   <= quant_odd[1];
+    scale_odd      <= quant_odd[2];
+    for (int parity = 0; parity < 2; parity++) begin
+      quant_scale[parity] <= horizontal_row[0] ? mf_odd[parity] : mf_even[parity];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Forward transform
+  // Forward transform, vertical pass
   // --------------------------------------------------------------------------
-  // Horizontal pass of the residual, all rows at once, held for the vertical
-  // pass that emits one coefficient row a cycle.
-  logic signed [13:0] residual_row [4][4];
-  logic signed [16:0] coeff_row    [4];
+  // Row v is formed in stage[v] straight from the samples, which hold until
+  // then. Even rows take (r0 + r3) and (r1 + r2), odd rows (r0 - r3) and
+  // (r1 - r2). Outputs stay within 6 x 1,023.
+  logic signed [13:0] column_pass [4];
 
-  logic residual_clk;
-
-  ienc_clock_gate u_residual_gate (
-    .clk         (clk),
-    .enable      (stage[0]),
-    .test_enable (test_enable),
-    .gated_clk   (residual_clk)
-  );
-
-  always_ff @(posedge residual_clk) begin
-    for (int y = 0; y < 4; y++) begin
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 4; x++) begin
       logic signed [10:0] r [4];
-      logic signed [11:0] s03;
-      logic signed [11:0] s12;
-      logic signed [11:0] d03;
-      logic signed [11:0] d12;
-      for (int x = 0; x < 4; x++) begin
-        r[x] = signed'({1'b0, original[4 * y + x]}) - signed'({1'b0, pred_reg[0][10 * (4 * y + x) +: 10]});
-      end
-      s03 = 12'(r[0]) + 12'(r[3]);
-      s12 = 12'(r[1]) + 12'(r[2]);
-      d03 = 12'(r[0]) - 12'(r[3]);
-      d12 = 12'(r[1]) - 12'(r[2]);
-      residual_row[y][0] <= 14'(s03) + 14'(s12);
-      residual_row[y][1] <= (14'(d03) <<< 1) + 14'(d12);
-      residual_row[y][2] <= 14'(s03) - 14'(s12);
-      residual_row[y][3] <= 14'(d03) - (14'(d12) <<< 1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 4; x++) begin
-      logic signed [16:0] r [4];
+      logic signed [11:0] outer;
+      logic signed [11:0] inner;
+      logic signed [13:0] first;
+      logic signed [13:0] second;
+      logic               odd;
+      logic               minus;
       for (int y = 0; y < 4; y++) begin
-        r[y] = 17'(residual_row[y][x]);
+        r[y] = signed'({1'b0, original[4 * y + x]}) - signed'({1'b0, winner_pred[10 * (4 * y + x) +: 10]});
       end
-      case (vertical_row)
-        2'd0:    coeff_row[x] <= r[0] + r[1] + r[2] + r[3];
-        2'd1:    coeff_row[x] <= (r[0] <<< 1) + r[1] - r[2] - (r[3] <<< 1);
-        2'd2:    coeff_row[x] <= r[0] - r[1] - r[2] + r[3];
-        default: coeff_row[x] <= r[0] - (r[1] <<< 1) + (r[2] <<< 1) - r[3];
-      endcase
+      odd    = vertical_row[0];
+      minus  = vertical_row[1];
+      outer  = 12'(r[0]) + (12'(r[3]) ^ {12{odd}}) + 12'(odd);
+      inner  = 12'(r[1]) + (12'(r[2]) ^ {12{odd}}) + 12'(odd);
+      first  = (vertical_row == 2'd1) ? (14'(outer) <<< 1) : 14'(outer);
+      second = (vertical_row == 2'd3) ? (14'(inner) <<< 1) : 14'(inner);
+      column_pass[x] <= first + (second ^ {14{minus}}) + 14'(minus);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Quantization, one row a cycle
+  // Forward transform, horizontal pass
   // --------------------------------------------------------------------------
-  // The magnitude is taken as one's complement and corrected by adding the
-  // scale once. The 16 x 14 bit product is split at scale bit 7 across a
-  // register.
-  logic [22:0] product_high [4];
-  logic [22:0] product_low  [4];
-  logic [13:0] product_scale [4];
-  logic [3:0]  product_sign;
-  logic [28:0] scaled_sum   [4];
-  logic [3:0]  sum_sign;
+  // Coefficients reach 36 x 1,023 and take 17 bits.
+  logic signed [16:0] coefficient [4];
 
   always_ff @(posedge clk) begin
-    for (int x = 0; x < 4; x++) begin
-      logic [15:0] ones;
-      logic [13:0] scale;
-      scale            = quant_scale[x];
-      ones             = coeff_row[x][15:0] ^ {16{coeff_row[x][16]}};
-      product_high[x]  <= 23'(ones) * 23'(scale[13:7]);
-      product_low[x]   <= 23'(ones) * 23'(scale[6:0]);
-      product_scale[x] <= coeff_row[x][16] ? scale : 14'd0;
-      product_sign[x]  <= coeff_row[x][16];
+    logic signed [14:0] s03;
+    logic signed [14:0] s12;
+    logic signed [14:0] d03;
+    logic signed [14:0] d12;
+    s03 = 15'(column_pass[0]) + 15'(column_pass[3]);
+    s12 = 15'(column_pass[1]) + 15'(column_pass[2]);
+    d03 = 15'(column_pass[0]) - 15'(column_pass[3]);
+    d12 = 15'(column_pass[1]) - 15'(column_pass[2]);
+    coefficient[0] <= 17'(s03) + 17'(s12);
+    coefficient[1] <= (17'(d03) <<< 1) + 17'(d12);
+    coefficient[2] <= 17'(s03) - 17'(s12);
+    coefficient[3] <= 17'(d03) - (17'(d12) <<< 1);
+  end
+
+  // --------------------------------------------------------------------------
+  // Quantizer, four lanes
+  // --------------------------------------------------------------------------
+  // A lane gives (|c| x MF + f) >> 15 in two stages. The magnitude is taken as
+  // one's complement, and MF is added once more for a negative coefficient.
+  // MF is recoded in radix-4 Booth digits, of which the last is never
+  // negative, and the +1 of a negative digit goes into the empty low bits of
+  // the next row. Each partial product has its sign bit inverted, so that no
+  // row needs sign extension, and the sum of those 2^(M+1) << 2i terms is
+  // taken off again in the correction row. The sum stays below 2^28.
+  function automatic void compress(
+    input  logic [27:0] a,
+    input  logic [27:0] b,
+    input  logic [27:0] c,
+    output logic [27:0] sum,
+    output logic [27:0] carry
+  );
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [27:0] sign_offset(input int magnitude_bits, input int digit_count);
+    logic [27:0] total;
+    total = '0;
+    for (int i = 0; i < digit_count; i++) begin
+      total = total + (28'd1 << (magnitude_bits + 1 + 2 * i));
+    end
+    sign_offset = -total;
+  endfunction
+
+  logic [3:0]         lane_negative;
+  logic [3:0][12:0]   lane_scaled;
+
+  // Even lanes hold classes 0 and 2 (|c| up to 24,552, MF up to 13,107), odd
+  // lanes classes 2 and 1 (|c| up to 36,828, MF up to 8,066).
+  for (genvar x = 0; x < 4; x++) begin : g_quant
+    localparam int          M           = (x % 2 == 0) ? 15 : 16;
+    localparam int          SCALE_BITS  = (x % 2 == 0) ? 14 : 13;
+    localparam int          DIGITS      = SCALE_BITS / 2 + 1;
+    localparam logic [27:0] SIGN_OFFSET = sign_offset(M, DIGITS);
+
+    logic [M-1:0]      ones;
+    logic [2*DIGITS:0] digits;
+    logic [27:0]       rows [10];
+
+    assign ones   = coefficient[x][M-1:0] ^ {M{coefficient[x][16]}};
+    assign digits = (2 * DIGITS + 1)'({quant_scale[x % 2][SCALE_BITS-1:0], 1'b0});
+
+    always_comb begin
+      logic minus_before;
+      minus_before = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        rows[i] = '0;
+      end
+      for (int i = 0; i < DIGITS; i++) begin
+        logic [2:0] triple;
+        logic       one;
+        logic       two;
+        logic       minus;
+        logic [M:0] selected;
+        triple   = digits[2 * i +: 3];
+        one      = triple[0] ^ triple[1];
+        two      = (triple == 3'b011) | (triple == 3'b100);
+        minus    = triple[2] & ~(triple[1] & triple[0]);
+        selected = one ? {1'b0, ones} : (two ? {ones, 1'b0} : '0);
+        rows[i]  = 28'({~minus, selected ^ {(M + 1){minus}}}) << (2 * i);
+        if (i > 0) begin
+          rows[i][2 * i - 2] = minus_before;
+        end
+        minus_before = minus;
+      end
+      rows[8] = SIGN_OFFSET | (coefficient[x][16] ? 28'(quant_scale[x % 2][SCALE_BITS-1:0]) : 28'd0);
+      rows[9] = 28'(quant_rounding);
+    end
+
+    // carry-save tree, ten rows to two
+    logic [27:0] level_1 [7];
+    logic [27:0] level_2 [5];
+    logic [27:0] level_3 [4];
+    logic [27:0] level_4 [3];
+    logic [27:0] tree_sum;
+    logic [27:0] tree_carry;
+
+    always_comb begin
+      compress(rows[0], rows[1], rows[2], level_1[0], level_1[1]);
+      compress(rows[3], rows[4], rows[5], level_1[2], level_1[3]);
+      compress(rows[6], rows[7], rows[8], level_1[4], level_1[5]);
+      level_1[6] = rows[9];
+
+      compress(level_1[0], level_1[1], level_1[2], level_2[0], level_2[1]);
+      compress(level_1[3], level_1[4], level_1[5], level_2[2], level_2[3]);
+      level_2[4] = level_1[6];
+
+      compress(level_2[0], level_2[1], level_2[2], level_3[0], level_3[1]);
+      level_3[2] = level_2[3];
+      level_3[3] = level_2[4];
+
+      compress(level_3[0], level_3[1], level_3[2], level_4[0], level_4[1]);
+      level_4[2] = level_3[3];
+
+      compress(level_4[0], level_4[1], level_4[2], tree_sum, tree_carry);
+    end
+
+    // final add, bits 15 and up
+    logic [27:0] sum_stage;
+    logic [27:0] carry_stage;
+    logic        sign_stage;
+    logic [27:0] total;
+
+    always_ff @(posedge clk) begin
+      sum_stage   <= tree_sum;
+      carry_stage <= tree_carry;
+      sign_stage  <= coefficient[x][16];
+    end
+
+    assign total = sum_stage + carry_stage;
+
+    always_ff @(posedge clk) begin
+      lane_negative[x] <= sign_stage;
+      lane_scaled[x]   <= total[27:15];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 4; x++) begin
-      scaled_sum[x] <= 29'({product_high[x], 7'd0}) + 29'(product_low[x]) + rounding + 29'(product_scale[x]);
-    end
-    sum_sign <= product_sign;
-  end
+  // --------------------------------------------------------------------------
+  // Levels
+  // --------------------------------------------------------------------------
+  // The level is the lane result shifted right by qP / 6. Scaling takes the
+  // lane result with the bits below qP / 6 cleared, which is the level
+  // shifted left by qP / 6, below 2^13.
+  logic signed [11:0] level_store [16];
+  logic [3:0][13:0]   level_shifted;
+  logic [12:0]        level_mask;
 
-  // Level magnitudes stay below 2,048 for QP 0 and up. The scaling stage
-  // takes the magnitude shifted left by qP / 6, which is the sum shifted
-  // right by 15 with the bits below qP / 6 cleared, and below 2^14.
-  logic signed [11:0] level_store   [16];
-  logic signed [14:0] level_shifted [4];
-  logic               level_enable;
-
-  assign level_enable = stage[4] | stage[5] | stage[6] | stage[7];
+  assign level_mask = ~((13'd1 << qp_div6) - 13'd1);
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
-      logic [13:0] shifted;
-      logic [13:0] mask;
-      mask    = ~((14'd1 << qp_div6) - 14'd1);
-      shifted = mb_fallback ? 14'd0 : (14'(scaled_sum[x] >> 15) & mask);
-      level_shifted[x] <= sum_sign[x] ? -15'(shifted) : 15'(shifted);
+      logic [12:0] kept;
+      kept = mb_fallback ? 13'd0 : (lane_scaled[x] & level_mask);
+      level_shifted[x] <= lane_negative[x] ? -14'(kept) : 14'(kept);
     end
   end
 
@@ -830,7 +929,7 @@ module ienc_luma4x4_path
 
   ienc_clock_gate u_level_gate (
     .clk         (clk),
-    .enable      (level_enable),
+    .enable      (stage[4] | stage[5] | stage[6] | stage[7]),
     .test_enable (test_enable),
     .gated_clk   (level_clk)
   );
@@ -838,11 +937,11 @@ module ienc_luma4x4_path
   always_ff @(posedge level_clk) begin
     for (int x = 0; x < 4; x++) begin
       logic [10:0] magnitude;
-      magnitude = mb_fallback ? 11'd0 : 11'(scaled_sum[x] >> qbits);
+      magnitude = mb_fallback ? 11'd0 : 11'(lane_scaled[x] >> qp_div6);
       for (int y = 0; y < 3; y++) begin
         level_store[4 * y + x] <= level_store[4 * (y + 1) + x];
       end
-      level_store[12 + x] <= sum_sign[x] ? -12'(magnitude) : 12'(magnitude);
+      level_store[12 + x] <= lane_negative[x] ? -12'(magnitude) : 12'(magnitude);
     end
   end
 
@@ -856,91 +955,142 @@ module ienc_luma4x4_path
   end
 
   // --------------------------------------------------------------------------
-  // Scaling and inverse transform
+  // Scaling
   // --------------------------------------------------------------------------
-  logic signed [19:0] dequant_row [4];
-  logic signed [21:0] inverse_row [4][4];
+  // The weight is recoded in three radix-4 Booth digits, and the top one is
+  // never negative. Scaled values stay within 98,304, so 18 bits.
+  logic signed [17:0] dequantized [4];
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
-      logic [4:0] weight;
-      weight = scale_odd ? v_odd[x & 1] : v_even[x & 1];
-      dequant_row[x] <= 20'(level_shifted[x]) * 20'($signed({1'b0, weight}));
-    end
-  end
-
-  // horizontal pass, rows shift in one a cycle
-  always_ff @(posedge clk) begin
-    logic signed [21:0] d [4];
-    logic signed [21:0] e;
-    logic signed [21:0] f;
-    logic signed [21:0] g;
-    logic signed [21:0] h;
-    for (int x = 0; x < 4; x++) begin
-      d[x] = 22'(dequant_row[x]);
-    end
-    e = d[0] + d[2];
-    f = d[0] - d[2];
-    g = (d[1] >>> 1) - d[3];
-    h = d[1] + (d[3] >>> 1);
-    for (int y = 0; y < 3; y++) begin
-      inverse_row[y] <= inverse_row[y + 1];
-    end
-    inverse_row[3][0] <= e + h;
-    inverse_row[3][1] <= f + g;
-    inverse_row[3][2] <= f - g;
-    inverse_row[3][3] <= e - h;
-  end
-
-  // Vertical pass, first butterfly. The rounding term and the prediction,
-  // scaled by 64, join the even terms of the outputs that are kept: the
-  // bottom row and the right column.
-  logic signed [23:0] bottom_even [4];
-  logic signed [23:0] bottom_odd  [4];
-  logic signed [23:0] right_even  [3];
-  logic signed [23:0] right_odd   [3];
-
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 4; x++) begin
-      logic signed [23:0] r [4];
-      for (int y = 0; y < 4; y++) begin
-        r[y] = 24'(inverse_row[y][x]);
+      logic signed [17:0] value;
+      logic        [4:0]  weight;
+      logic        [6:0]  digits;
+      logic        [17:0] rows [3];
+      logic               minus_before;
+      value        = 18'($signed(level_shifted[x]));
+      weight       = scale_odd ? v_odd[x % 2] : v_even[x % 2];
+      digits       = {1'b0, weight, 1'b0};
+      minus_before = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        logic [2:0]  triple;
+        logic        one;
+        logic        two;
+        logic        minus;
+        logic [17:0] selected;
+        triple   = digits[2 * i +: 3];
+        one      = triple[0] ^ triple[1];
+        two      = (triple == 3'b011) | (triple == 3'b100);
+        minus    = triple[2] & ~(triple[1] & triple[0]);
+        selected = one ? value : (two ? (value <<< 1) : 18'd0);
+        rows[i]  = (selected ^ {18{minus}}) << (2 * i);
+        if (i > 0) begin
+          rows[i][2 * i - 2] = minus_before;
+        end
+        minus_before = minus;
       end
-      bottom_even[x] <= r[0] + r[2] + 24'({pred_reg[0][10 * (12 + x) +: 10], 6'd32});
-      bottom_odd[x]  <= r[1] + (r[3] >>> 1);
-      if (x == 3) begin
-        right_even[0] <= r[0] + r[2] + 24'({pred_reg[0][10 * 3 +: 10], 6'd32});
-        right_even[1] <= r[0] - r[2] + 24'({pred_reg[0][10 * 7 +: 10], 6'd32});
-        right_even[2] <= r[0] - r[2] + 24'({pred_reg[0][10 * 11 +: 10], 6'd32});
-        right_odd[0]  <= r[1] + (r[3] >>> 1);
-        right_odd[1]  <= (r[1] >>> 1) - r[3];
-        right_odd[2]  <= (r[1] >>> 1) - r[3];
-      end
+      dequantized[x] <= rows[0] + rows[1] + rows[2];
     end
   end
 
-  // vertical pass, second butterfly, scaling and clipping
+  // --------------------------------------------------------------------------
+  // Inverse transform, horizontal pass
+  // --------------------------------------------------------------------------
+  // qP / 6 is at least 2, so every scaled value is a multiple of 4 and every
+  // row output is even. The halvings of both passes are therefore exact, and
+  // the vertical pass can add the rows in one at a time.
+  logic signed [19:0] row_pass [4];
+
+  always_ff @(posedge clk) begin
+    logic signed [18:0] e;
+    logic signed [18:0] f;
+    logic signed [18:0] g;
+    logic signed [18:0] h;
+    e = 19'(dequantized[0]) + 19'(dequantized[2]);
+    f = 19'(dequantized[0]) - 19'(dequantized[2]);
+    g = 19'(dequantized[1] >>> 1) - 19'(dequantized[3]);
+    h = 19'(dequantized[1]) + 19'(dequantized[3] >>> 1);
+    row_pass[0] <= 20'(e) + 20'(h);
+    row_pass[1] <= 20'(f) + 20'(g);
+    row_pass[2] <= 20'(f) - 20'(g);
+    row_pass[3] <= 20'(e) - 20'(h);
+  end
+
+  // --------------------------------------------------------------------------
+  // Inverse transform, vertical pass of the edges
+  // --------------------------------------------------------------------------
+  // Sums 0 to 3 are the bottom row and 4 to 6 the right column above it. Row y
+  // enters each sum in stage[7 + y] with the weight of the inverse transform
+  // (1 or 1/2, either sign), and each sum starts from the prediction scaled
+  // by 64 and the rounding term. Sums reach 21 bits and a sign.
+  localparam logic [27:0] EDGE_HALF     = {4'b0010, 4'b0010, 4'b1000, 4'b1000, 4'b1000, 4'b1000, 4'b1000};
+  localparam logic [27:0] EDGE_SUBTRACT = {4'b0110, 4'b1100, 4'b0000, 4'b1010, 4'b1010, 4'b1010, 4'b1010};
+
+  logic [1:0]         edge_row;
+  logic signed [21:0] edge_sum [7];
+
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      recon_bottom[x] = clip_sample(bottom_even[x] - bottom_odd[x]);
+    edge_row = 2'd0;
+    for (int y = 1; y < 4; y++) begin
+      if (stage[7 + y]) begin
+        edge_row = 2'(y);
+      end
     end
-    recon_right[0] = clip_sample(right_even[0] + right_odd[0]);
-    recon_right[1] = clip_sample(right_even[1] + right_odd[1]);
-    recon_right[2] = clip_sample(right_even[2] - right_odd[2]);
-    recon_right[3] = recon_bottom[3];
   end
 
-  function automatic logic [9:0] clip_sample(input logic signed [23:0] value);
-    logic signed [17:0] sum;
-    sum = 18'(value >>> 6);
-    if (sum < 0) begin
+  logic edge_clk;
+
+  ienc_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (stage[7] | stage[8] | stage[9] | stage[10]),
+    .test_enable (test_enable),
+    .gated_clk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk) begin
+    for (int k = 0; k < 7; k++) begin
+      int                 column;
+      int                 sample;
+      logic signed [19:0] term;
+      logic signed [21:0] base;
+      logic               minus;
+      column = (k < 4) ? k : 3;
+      sample = (k < 4) ? 12 + k : 4 * k - 13;
+      term   = row_pass[column];
+      if (EDGE_HALF[4 * k + int'(edge_row)]) begin
+        term = term >>> 1;
+      end
+      minus = EDGE_SUBTRACT[4 * k + int'(edge_row)];
+      if (stage[7]) begin
+        base = 22'({winner_pred[10 * sample +: 10], 6'd32});
+      end else begin
+        base = edge_sum[k];
+      end
+      edge_sum[k] <= base + (22'(term) ^ {22{minus}}) + 22'(minus);
+    end
+  end
+
+  function automatic logic [9:0] clip_sample(input logic signed [21:0] value);
+    logic signed [15:0] sample;
+    sample = 16'(value >>> 6);
+    if (sample < 0) begin
       clip_sample = 10'd0;
-    end else if (sum > 18'sd1023) begin
+    end else if (sample > 16'sd1023) begin
       clip_sample = 10'd1023;
     end else begin
-      clip_sample = 10'(sum);
+      clip_sample = 10'(sample);
     end
   endfunction
+
+  always_comb begin
+    for (int x = 0; x < 4; x++) begin
+      recon_bottom[x] = clip_sample(edge_sum[x]);
+    end
+    for (int y = 0; y < 3; y++) begin
+      recon_right[y] = clip_sample(edge_sum[4 + y]);
+    end
+    recon_right[3] = recon_bottom[3];
+  end
 
   // --------------------------------------------------------------------------
   // Macroblock result

@@ -32,35 +32,44 @@ module ienc_s1_pred4x4 #(
   // --------------------------------------------------------------------------
   // Filtered references
   // --------------------------------------------------------------------------
+  // Each pair holds the sum of two adjacent samples plus one. An average is
+  // then a pair shifted right by one, a smoothed sample two adjacent pairs
+  // shifted right by two, and the +1 of each pair makes up the rounding of
+  // the DC sums too.
+  logic [10:0] pair    [14];
   logic [9:0]  average [15];
   logic [9:0]  smooth  [15];
-  logic [12:0] top_sum;
-  logic [12:0] left_sum;
+  logic [11:0] top_sum;
+  logic [11:0] left_sum;
   logic [9:0]  dc;
 
   always_comb begin
+    for (int i = 0; i < 14; i++) begin
+      pair[i] = 11'(line[i]) + 11'(line[i + 1]) + 11'd1;
+    end
+
     for (int i = 0; i < 15; i++) begin
       average[i] = '0;
       smooth[i]  = '0;
     end
 
     for (int i = 1; i < 13; i++) begin
-      average[i] = 10'((11'(line[i]) + 11'(line[i + 1]) + 11'd1) >> 1);
+      average[i] = pair[i][10:1];
     end
 
     for (int i = 1; i < 14; i++) begin
-      smooth[i] = 10'((12'(line[i - 1]) + {1'b0, line[i], 1'b0} + 12'(line[i + 1]) + 12'd2) >> 2);
+      smooth[i] = 10'((12'(pair[i - 1]) + 12'(pair[i])) >> 2);
     end
   end
 
   always_comb begin
-    top_sum  = 13'(line[6]) + 13'(line[7]) + 13'(line[8]) + 13'(line[9]);
-    left_sum = 13'(line[1]) + 13'(line[2]) + 13'(line[3]) + 13'(line[4]);
+    top_sum  = 12'(pair[6]) + 12'(pair[8]);
+    left_sum = 12'(pair[1]) + 12'(pair[3]);
 
     case ({top_available, left_available})
-      2'b11:   dc = 10'((top_sum + left_sum + 13'd4) >> 3);
-      2'b10:   dc = 10'((top_sum + 13'd2) >> 2);
-      2'b01:   dc = 10'((left_sum + 13'd2) >> 2);
+      2'b11:   dc = 10'((13'(top_sum) + 13'(left_sum)) >> 3);
+      2'b10:   dc = 10'(top_sum >> 2);
+      2'b01:   dc = 10'(left_sum >> 2);
       default: dc = 10'd512;
     endcase
   end
