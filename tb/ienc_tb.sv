@@ -8,7 +8,6 @@ module ienc_tb;
   import ienc_tb_pkg::*;
 
   localparam int LATENCY_LIMIT   = 1080;
-  localparam int MB_CYCLES_LIMIT = 512;
   localparam int SETTLE_CYCLES   = 24;
   localparam int COMMIT_POLLS    = 16;
 
@@ -214,7 +213,7 @@ module ienc_tb;
   // Vectors
   // --------------------------------------------------------------------------
   logic [31:0] case_words [0:CASE_WORDS-1];
-  logic [95:0] mb_table [0:MAX_MBS-1];
+  logic [MB_BITS-1:0] mb_table [0:MAX_MBS-1];
   string       test_name;
   string       case_dir;
 
@@ -227,7 +226,7 @@ module ienc_tb;
   endfunction
 
   function automatic int frame_word(input int frame, input int field);
-    return int'(case_words[FRAME_BASE + 8 * frame + field]);
+    return int'(case_words[FRAME_BASE + FRAME_STRIDE * frame + field]);
   endfunction
 
   task automatic load_case();
@@ -318,13 +317,19 @@ module ienc_tb;
     wait_register(REG_STATUS, 32'h1, 32'h1, "commit");
   endtask
 
-  // offer each frame's beats from its start time on
+  // Each frame's beats are offered from its start time on. A frame with
+  // other settings than the one before waits until that one has left, so
+  // that its commit cannot reach the earlier frame start.
   task automatic feed_frames(input int first, input int last);
     for (int frame = first; frame <= last; frame++) begin
       longint unsigned start_ps;
       start_ps = longint'(frame_word(frame, F_START_NS)) * 1000;
       if (start_ps > 0) begin
         u_isp.wait_until_ps(start_ps);
+      end
+      if (frame > first && frame_word(frame, F_SET) != frame_word(frame - 1, F_SET)) begin
+        wait_frames_done(frame);
+        commit_set(frame_word(frame, F_SET));
       end
       u_mb.limit = frame_word(frame, F_FIRST_BEAT) + frame_word(frame, F_BEATS);
     end
@@ -426,42 +431,96 @@ module ienc_tb;
   longint unsigned worst_latency;
   longint unsigned interval_sum;
   longint unsigned interval_count;
+  int              latency_misses;
+  int              rate_misses;
+
+  function automatic int record_field(input int index, input int lsb, input int width);
+    return int'((mb_table[index] >> lsb) & ((128'h1 << width) - 1));
+  endfunction
+
+  function automatic int mb_frame(input int index);
+    return record_field(index, M_FRAME_LSB, 16);
+  endfunction
+
+  function automatic int mb_size(input int index);
+    return record_field(index, M_SIZE_LSB, 16);
+  endfunction
+
+  function automatic int mb_beat(input int index);
+    return record_field(index, M_BEAT_LSB, 32);
+  endfunction
+
+  function automatic int mb_word(input int index);
+    return record_field(index, M_WORD_LSB, 32);
+  endfunction
+
+  function automatic int mb_pause(input int index);
+    return record_field(index, M_PAUSE_LSB, 16);
+  endfunction
 
   task automatic measure_macroblocks();
-    int              previous_frame;
-    longint unsigned previous_leave;
-
     worst_latency  = 0;
     interval_sum   = 0;
     interval_count = 0;
-    previous_frame = -1;
-    previous_leave = 0;
+    latency_misses = 0;
+    rate_misses    = 0;
+    for (int frame = 0; frame < header(H_FRAMES); frame++) begin
+      if (!frame_word(frame, F_FLAGS)[FF_PARTIAL]) begin
+        measure_frame(frame);
+      end
+    end
+    if (latency_misses > 0) begin
+      bench_fail($sformatf("%0d macroblocks over the latency limit of %0d cycles, worst %0d",
+                           latency_misses, LATENCY_LIMIT, worst_latency));
+    end
+    if (rate_misses > 0) begin
+      bench_fail($sformatf("macroblock rate missed in %0d of %0d frames", rate_misses,
+                           header(H_FRAMES)));
+    end
+  endtask
 
-    for (int index = 0; index < header(H_MBS); index++) begin
-      int              frame;
-      int              bits;
-      int              beat;
-      int              word;
-      int              flags;
+  task automatic measure_frame(input int frame);
+    int              flags;
+    int              first;
+    int              count;
+    int              pcm_count;
+    int              pcm_run;
+    int              pcm_longest;
+    longint unsigned output_sum;
+    longint unsigned input_sum;
+    longint unsigned mean;
+
+    flags       = frame_word(frame, F_FLAGS);
+    first       = first_mb_of(frame);
+    count       = 0;
+    pcm_count   = 0;
+    pcm_run     = 0;
+    pcm_longest = 0;
+    output_sum  = 0;
+    input_sum   = 0;
+
+    for (int index = first; index < header(H_MBS) && mb_frame(index) == frame; index++) begin
       longint unsigned leave;
       longint unsigned latency;
+      int              beat;
 
-      frame = int'(mb_table[index][95:80]);
-      bits  = int'(mb_table[index][79:64]);
-      beat  = int'(mb_table[index][63:32]);
-      word  = int'(mb_table[index][31:0]);
-      flags = frame_word(frame, F_FLAGS);
-      if (flags[FF_PARTIAL]) begin
-        continue;
+      count++;
+      leave = u_bs.leave_cycle[mb_word(index)];
+      beat  = mb_beat(index);
+      if (index > first) begin
+        output_sum = output_sum + (leave - u_bs.leave_cycle[mb_word(index - 1)]);
+        if (beat >= 0 && mb_beat(index - 1) >= 0) begin
+          input_sum = input_sum + (u_mb.accept_cycle[beat] - u_mb.accept_cycle[mb_beat(index - 1)]);
+        end
       end
-      leave = u_bs.leave_cycle[word];
 
-      if (frame == previous_frame) begin
-        interval_sum   = interval_sum + (leave - previous_leave);
-        interval_count = interval_count + 1;
+      if (mb_table[index][M_PCM]) begin
+        pcm_count++;
+        pcm_run++;
+        pcm_longest = (pcm_run > pcm_longest) ? pcm_run : pcm_longest;
+      end else begin
+        pcm_run = 0;
       end
-      previous_frame = frame;
-      previous_leave = leave;
 
       if (beat < 0) begin
         continue;
@@ -470,9 +529,39 @@ module ienc_tb;
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
+      if (mb_pause(index) > 0) begin
+        note($sformatf("frame %0d macroblock %0d (%0d bits), next last beat %0d cycles later: latency %0d",
+                       frame, index - first, mb_size(index),
+                       u_mb.accept_cycle[mb_beat(index + 1)] - u_mb.accept_cycle[beat], latency));
+      end
       if (flags[FF_LATENCY] && latency > LATENCY_LIMIT) begin
-        bench_fail($sformatf("macroblock %0d of frame %0d (%0d bits): latency %0d cycles over %0d",
-                             index - first_mb_of(frame), frame, bits, latency, LATENCY_LIMIT));
+        latency_misses++;
+        note($sformatf("frame %0d macroblock %0d (%0d bits): latency %0d cycles over %0d",
+                       frame, index - first, mb_size(index), latency, LATENCY_LIMIT));
+      end
+    end
+
+    interval_sum   = interval_sum + output_sum;
+    interval_count = interval_count + count - 1;
+    if (pcm_count > 0) begin
+      note($sformatf("frame %0d: %0d I_PCM macroblocks of %0d, %0d in a row at most",
+                     frame, pcm_count, count, pcm_longest));
+    end
+
+    // mean interval within the frame, at the output or at the paced input
+    if (frame_word(frame, F_RATE) > 0 && count > 1) begin
+      string side;
+      if (flags[FF_RATE_INPUT]) begin
+        side = "input";
+        mean = (input_sum + (count - 1) / 2) / (count - 1);
+      end else begin
+        side = "output";
+        mean = (output_sum + (count - 1) / 2) / (count - 1);
+      end
+      note($sformatf("frame %0d: %0d cycles a macroblock at the %s, limit %0d", frame, mean,
+                     side, frame_word(frame, F_RATE)));
+      if (mean > longint'(frame_word(frame, F_RATE))) begin
+        rate_misses++;
       end
     end
   endtask
@@ -506,11 +595,11 @@ module ienc_tb;
 
     first = first_mb_of(frame);
     last  = first;
-    while (last + 1 < header(H_MBS) && int'(mb_table[last + 1][95:80]) == frame) begin
+    while (last + 1 < header(H_MBS) && mb_frame(last + 1) == frame) begin
       last++;
     end
-    from_cycle = u_bs.leave_cycle[int'(mb_table[first][31:0])];
-    to_cycle   = u_mb.accept_cycle[int'(mb_table[last][63:32])];
+    from_cycle = u_bs.leave_cycle[mb_word(first)];
+    to_cycle   = u_mb.accept_cycle[mb_beat(last)];
     if (to_cycle <= from_cycle + 1000) begin
       bench_fail($sformatf("power window of frame %0d: cycles %0d to %0d hold no steady coding",
                            frame, from_cycle, to_cycle));
@@ -522,7 +611,7 @@ module ienc_tb;
 
   function automatic int first_mb_of(input int frame);
     for (int index = 0; index < header(H_MBS); index++) begin
-      if (int'(mb_table[index][95:80]) == frame) begin
+      if (mb_frame(index) == frame) begin
         return index;
       end
     end
@@ -542,7 +631,7 @@ module ienc_tb;
   task automatic run_stream();
     int last_frame;
     last_frame = header(H_FRAMES) - 1;
-    commit_set(0);
+    commit_set(frame_word(0, F_SET));
     u_axil.write(REG_IRQ_ENABLE, 32'hFF);
     u_mb.gap = header(H_BEAT_GAP);
     fork
@@ -558,8 +647,8 @@ module ienc_tb;
     logic [31:0] status;
 
     last_frame = header(H_FRAMES) - 1;
-    partial    = header(H_EVENT_0);
-    reset_beat = header(H_EVENT_1);
+    partial    = header(H_EVENT);
+    reset_beat = header(H_EVENT + 1);
 
     commit_set(0);
     u_axil.write(REG_IRQ_ENABLE, 32'hFF);
@@ -594,15 +683,76 @@ module ienc_tb;
 
   task automatic run_side_reset();
     int last_frame;
+    int core_frame;
     last_frame = header(H_FRAMES) - 1;
+    core_frame = header(H_EVENT + 3);
     commit_set(0);
     u_axil.write(REG_IRQ_ENABLE, 32'hFF);
     fork
       feed_frames(0, last_frame);
-      axil_reset_at_beat(header(H_EVENT_0));
-      isp_reset_at_beat(header(H_EVENT_1));
+      axil_reset_at_beat(header(H_EVENT));
+      isp_reset_at_beat(header(H_EVENT + 1), header(H_EVENT + 2));
     join_none
-    check_frames(0, last_frame);
+    check_frames(0, core_frame);
+    core_reset_between_frames(core_frame + 1, header(H_EVENT + 4), header(H_EVENT + 5));
+    check_frames(core_frame + 1, last_frame);
+  endtask
+
+  // irq must stay low from the reset to well after its end
+  bit quiet_watch;
+  bit irq_seen;
+
+  task automatic watch_quiet();
+    irq_seen = 1'b0;
+    while (quiet_watch) begin
+      @(negedge axil_clk);
+      if (irq !== 1'b0) begin
+        irq_seen = 1'b1;
+      end
+    end
+  endtask
+
+  // The core reset starts phase_ps after an axil_clk rising edge and ends at
+  // a clk edge on which axil_clk falls, while ISP beats are arriving.
+  task automatic core_reset_between_frames(input int next_frame, input int phase_ps,
+                                           input int length);
+    logic [31:0] count;
+
+    if (u_mb.next != frame_word(next_frame, F_FIRST_BEAT)
+        || u_bs.next != frame_word(next_frame, F_FIRST_WORD)) begin
+      bench_fail("core reset: frame traffic had not paused before the reset");
+    end
+    u_axil.acquire();
+    u_axil.read_held(REG_FRAME_COUNT, count);
+    expect_held(REG_IRQ_STATUS, 32'h0, "core reset, before");
+    quiet_watch = 1'b1;
+    fork
+      watch_quiet();
+    join_none
+
+    @(posedge axil_clk);
+    #(phase_ps / 1000.0);
+    rst_n = 1'b0;
+    note($sformatf("core reset at %0.3f ns, %0d ps after an axil_clk edge, for %0d cycles",
+                   $realtime, phase_ps, length));
+    wait_clk(length);
+    @(posedge axil_clk);
+    #0.3;
+    rst_n = 1'b1;
+
+    // read in the first axil_clk cycle after the reset ends
+    @(negedge axil_clk);
+    expect_held(REG_STATUS,      32'h1, "core reset, commit pending and no taken set");
+    expect_held(REG_IRQ_STATUS,  32'h0, "core reset, no event");
+    expect_held(REG_FRAME_COUNT, count, "core reset, frame count kept");
+    wait_axil(64);
+    expect_held(REG_IRQ_STATUS,  32'h0, "core reset, no event after it");
+    quiet_watch = 1'b0;
+    wait_axil(1);
+    u_axil.release_bus();
+    if (irq_seen) begin
+      bench_fail("core reset: irq rose with no event");
+    end
   endtask
 
   task automatic expect_held(input logic [11:0] address, input logic [31:0] expected,
@@ -666,14 +816,16 @@ module ienc_tb;
     commit_set(0);
   endtask
 
-  task automatic isp_reset_at_beat(input int beat);
+  task automatic isp_reset_at_beat(input int beat, input int phase_ps);
     while (u_isp.sent < beat) begin
       @(negedge isp_clk);
     end
-    #0.1;
+    @(posedge isp_clk);
+    #(phase_ps / 1000.0);
     isp_rst_n = 1'b0;
-    repeat (12) @(negedge isp_clk);
-    #0.1;
+    note($sformatf("isp reset at %0.3f ns, %0d ps after an isp_clk edge", $realtime, phase_ps));
+    repeat (12) @(posedge isp_clk);
+    #(phase_ps / 1000.0);
     isp_rst_n = 1'b1;
   endtask
 
@@ -948,21 +1100,14 @@ module ienc_tb;
     if (test_name == "workload") begin
       note($sformatf("FIGURE mb_cycles %0d", mean_interval()));
       note($sformatf("FIGURE mb_latency_cycles %0d", worst_latency));
-      report_power_window(header(H_EVENT_0));
+      report_power_window(header(H_EVENT));
     end else begin
       note($sformatf("mb_cycles %0d, worst latency %0d cycles", mean_interval(), worst_latency));
-    end
-    if (check_throughput() && mean_interval() > MB_CYCLES_LIMIT) begin
-      bench_fail($sformatf("mb_cycles %0d over %0d", mean_interval(), MB_CYCLES_LIMIT));
     end
     note($sformatf("%0d frames, %0d words and %0d macroblocks checked",
                    header(H_FRAMES), header(H_WORDS), header(H_MBS)));
     note("BENCH PASS");
     $finish;
   end
-
-  function automatic bit check_throughput();
-    return test_name == "workload" || test_name == "pcm" || test_name == "paced";
-  endfunction
 
 endmodule

@@ -50,6 +50,9 @@ module ienc_tb_isp_source
   // reset as seen by the rising edge before a transfer
   always @(posedge isp_clk) begin
     reset_at_edge = !isp_rst_n || !rst_n;
+    if (tvalid && tready && reset_at_edge) begin
+      bench_fail("isp source: beat taken at an edge with a reset low");
+    end
   end
 
   task automatic load(input string path, input int frame_count, input int beats_per_line,

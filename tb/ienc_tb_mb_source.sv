@@ -17,7 +17,7 @@ module ienc_tb_mb_source
   output logic            tuser
 );
 
-  logic [67:0]     beats [0:MAX_BEATS-1];
+  logic [BEAT_BITS-1:0] beats [0:MAX_BEATS-1];
   longint unsigned accept_cycle [0:MAX_BEATS-1];
 
   int  beat_count;
@@ -26,16 +26,23 @@ module ienc_tb_mb_source
   int  next;
   int  idle;
 
+  longint unsigned frame_cycle;
+  longint unsigned end_cycle;
+  bit              first_macroblock;
+
   initial begin
-    tdata      = '0;
-    tvalid     = 1'b0;
-    tlast      = 1'b0;
-    tuser      = 1'b0;
-    beat_count = 0;
-    limit      = 0;
-    gap        = 0;
-    next       = 0;
-    idle       = 0;
+    tdata            = '0;
+    tvalid           = 1'b0;
+    tlast            = 1'b0;
+    tuser            = 1'b0;
+    beat_count       = 0;
+    limit            = 0;
+    gap              = 0;
+    next             = 0;
+    idle             = 0;
+    frame_cycle      = 0;
+    end_cycle        = 0;
+    first_macroblock = 1'b0;
   end
 
   task automatic load(input string path, input int count);
@@ -66,12 +73,32 @@ module ienc_tb_mb_source
     taking_in_reset = !rst_n;
   end
 
+  // A beat with a hold waits until that many cycles after the last beat of
+  // the previous macroblock, or of the first macroblock of its frame, was
+  // taken. The first beat of a frame can be taken long before its frame
+  // starts, so it is no base.
+  function automatic bit held(input int index);
+    longint unsigned base;
+    base = beats[index][B_FROM_FRAME] ? frame_cycle : end_cycle;
+    return cycle < base + longint'(beats[index][BEAT_BITS-1:B_HOLD_LSB]);
+  endfunction
+
   always @(negedge clk) begin
     if (taking) begin
       if (taking_in_reset) begin
         bench_fail($sformatf("mb source: beat %0d accepted while rst_n was low", next));
       end
       accept_cycle[next] = cycle;
+      if (beats[next][B_USER]) begin
+        first_macroblock = 1'b1;
+      end
+      if (beats[next][B_LAST]) begin
+        end_cycle = cycle;
+        if (first_macroblock) begin
+          frame_cycle      = cycle;
+          first_macroblock = 1'b0;
+        end
+      end
       next = next + 1;
       idle = gap;
     end
@@ -80,11 +107,11 @@ module ienc_tb_mb_source
       if (idle > 0) begin
         idle   = idle - 1;
         tvalid = 1'b0;
-      end else if (next < limit && next < beat_count) begin
+      end else if (next < limit && next < beat_count && !held(next)) begin
         tvalid = 1'b1;
         tdata  = beats[next][63:0];
-        tlast  = beats[next][64];
-        tuser  = beats[next][65];
+        tlast  = beats[next][B_LAST];
+        tuser  = beats[next][B_USER];
       end else begin
         tvalid = 1'b0;
       end

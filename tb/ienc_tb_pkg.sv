@@ -39,7 +39,7 @@ package ienc_tb_pkg;
   localparam int STATUS_CONFIG_VALID   = 1;
 
   // --------------------------------------------------------------------------
-  // Vector layout, shared with tests/gen_cases.py
+  // Vector layout, as written by tests/gen_cases.py
   // --------------------------------------------------------------------------
   localparam int CASE_WORDS   = 512;
   localparam int MAX_BEATS    = 65536;
@@ -48,41 +48,40 @@ package ienc_tb_pkg;
   localparam int MAX_MBS      = 1024;
   localparam int MAX_FRAMES   = 16;
   localparam int MAX_SETS     = 4;
+  localparam int MAX_EVENTS   = 8;
 
-  localparam logic [31:0] CASE_MAGIC = 32'h4945_0002;
+  localparam logic [31:0] CASE_MAGIC = 32'h4945_0003;
 
   // header words
-  localparam int H_MAGIC         = 0;
-  localparam int H_FRAMES        = 1;
-  localparam int H_BEATS         = 2;
-  localparam int H_WORDS         = 3;
-  localparam int H_MBS           = 4;
-  localparam int H_ISP_BEATS     = 5;
-  localparam int H_ISP_FRAMES    = 6;
-  localparam int H_SETS          = 7;
-  localparam int H_BEAT_GAP      = 8;
-  localparam int H_ISP_START_NS  = 9;
-  localparam int H_ISP_PERIOD_NS = 10;
-  localparam int H_ISP_LINE_PS   = 11;
+  localparam int H_MAGIC          = 0;
+  localparam int H_FRAMES         = 1;
+  localparam int H_BEATS          = 2;
+  localparam int H_WORDS          = 3;
+  localparam int H_MBS            = 4;
+  localparam int H_ISP_BEATS      = 5;
+  localparam int H_ISP_FRAMES     = 6;
+  localparam int H_SETS           = 7;
+  localparam int H_BEAT_GAP       = 8;
+  localparam int H_ISP_START_NS   = 9;
+  localparam int H_ISP_PERIOD_NS  = 10;
+  localparam int H_ISP_LINE_PS    = 11;
   localparam int H_ISP_LINE_BEATS = 12;
-  localparam int H_ISP_LINES     = 13;
-  localparam int H_READY_PATTERN = 14;
-  localparam int H_LIMIT_CYCLES  = 15;
-  localparam int H_EVENT_0       = 16;
-  localparam int H_EVENT_1       = 17;
-  localparam int H_EVENT_2       = 18;
-  localparam int H_EVENT_3       = 19;
+  localparam int H_ISP_LINES      = 13;
+  localparam int H_READY_PATTERN  = 14;
+  localparam int H_LIMIT_CYCLES   = 15;
+  localparam int H_EVENT          = 16;
 
   // settings sets, eight words each
-  localparam int SET_BASE     = 32;
-  localparam int S_CONTROL    = 0;
-  localparam int S_PICTURE    = 1;
+  localparam int SET_BASE      = 32;
+  localparam int S_CONTROL     = 0;
+  localparam int S_PICTURE     = 1;
   localparam int S_FRAME_WORDS = 2;
-  localparam int S_SLICE_ROWS = 3;
-  localparam int S_QP         = 4;
+  localparam int S_SLICE_ROWS  = 3;
+  localparam int S_QP          = 4;
 
-  // frame table, eight words each
+  // frame table, sixteen words each
   localparam int FRAME_BASE   = 64;
+  localparam int FRAME_STRIDE = 16;
   localparam int F_FIRST_WORD = 0;
   localparam int F_WORDS      = 1;
   localparam int F_BYTES      = 2;
@@ -91,10 +90,29 @@ package ienc_tb_pkg;
   localparam int F_FIRST_BEAT = 5;
   localparam int F_BEATS      = 6;
   localparam int F_START_NS   = 7;
+  localparam int F_RATE       = 8;
 
   // frame flag word: IRQ bits expected in 7:0, allowed in 15:8
-  localparam int FF_PARTIAL   = 16;
-  localparam int FF_LATENCY   = 17;
+  localparam int FF_PARTIAL    = 16;
+  localparam int FF_LATENCY    = 17;
+  localparam int FF_RATE_INPUT = 18;
+
+  // beat record: data, tlast, tuser, hold base and hold cycles
+  localparam int BEAT_BITS      = 96;
+  localparam int B_LAST         = 64;
+  localparam int B_USER         = 65;
+  localparam int B_FROM_FRAME   = 66;
+  localparam int B_HOLD_LSB     = 72;
+
+  // macroblock record: frame, bits, last beat, last word, kind and pause
+  localparam int MB_BITS        = 120;
+  localparam int M_WORD_LSB     = 0;
+  localparam int M_BEAT_LSB     = 32;
+  localparam int M_SIZE_LSB     = 64;
+  localparam int M_FRAME_LSB    = 80;
+  localparam int M_PCM          = 96;
+  localparam int M_FALLBACK     = 97;
+  localparam int M_PAUSE_LSB    = 104;
 
   // --------------------------------------------------------------------------
   // Reporting
