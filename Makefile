@@ -46,7 +46,7 @@ define openroad_stage
 	fi
 endef
 
-.PHONY: ci ci-function ci-model all kit synth floorplan pdn gplace place cts grt route eco finish views \
+.PHONY: ci ci-function ci-model directed all kit synth floorplan pdn gplace place cts grt route eco finish views \
         rc-correlation fit-rc fit-margins check-margins signoff ci-flow check-floorplan early pictures clean-flow FORCE
 
 all: finish
@@ -215,6 +215,10 @@ ci-flow:
 	$(PYTHON) scripts/check_floorplan.py --odb $(CI_BUILD)/4_gplace.odb \
 	  --chains $(CI_BUILD)/scan_chains.json
 	$(SIGNOFF) run signoff/ienc.toml --early $(CI_BUILD)/4_gplace.odb
+
+# Directed top-level runs outside the sign-off list; pause is an open miss
+directed:
+	sh tests/directed/run.sh
 
 check-floorplan: $(FLOW_BUILD)/4_gplace.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/4_gplace.odb \
