@@ -29,10 +29,11 @@ flow_timing_report 6_2_grt_before_repair global_routing
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
+# A first pass (FLOW_SETUP_REPAIR 0) repairs hold once, after the tree: at
+# global route the full design's hold repair ran over half an hour on the
+# 2,100 endpoints that the tree's repair had left.
 if {$::env(FLOW_SETUP_REPAIR)} {
   repair_timing -setup_margin [expr {max(0.0, $stage_margin(grt))}] -hold_margin $hold_margin -max_utilization 75
-} else {
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 }
 detailed_placement
 check_placement
