@@ -458,25 +458,67 @@ Step                                            Cycles
 Wait after the last input beat                  32
 Stage 1, the macroblock itself                  464
 Stage 1, next macroblock                        464
-CAVLC coder to the bits that complete the word  88
+CAVLC coder to the bits that complete the word  33
 Packer and output register                      32
-Total                                           1,080
+Total                                           1,025
 ==============================================  ======
 
-The word that completes a macroblock can need up to 63 bits of the next one,
-and those bits can sit behind its empty blocks. The coder takes an empty block
-in one cycle and a block with a single level in three (token, level, then
-total_zeros and runs), and it skips blocks outside the coded block pattern,
-which bounds that step at 88 cycles. The worst constructed case is an I8x8
-macroblock with predicted modes, one level in each 8x8 block and chroma levels
-only in the last Cr AC block. Its header and first 33 blocks give about 54
-bits, and its 63rd bit leaves 60 cycles after its hand-over. The bound leaves
-no margin to the 1,080 cycles, and it holds only while the last beat of each
-macroblock arrives within 496 cycles (1,080 - 464 - 88 - 32) of the one
-before. At the design point of 512 cycles a macroblock the worst case is 1,096
-cycles, and at the real-time feed of 545 cycles it is 1,129 (1,101 with the
-measured 60 cycles). This is listed as open in the review table (Ranchi-IENC
-Design Review, row 18).
+The total holds while the last beat of each macroblock arrives within 551
+cycles (1,080 - 464 - 33 - 32) of the one before. This covers the design point
+of 512 cycles and the real-time feed of 545 cycles, at which the worst latency
+is 1,074 cycles (545 + 464 + 33 + 32).
+
+The word that completes a macroblock can need 63 bits of the next one. The
+accumulator of stage 2 passes a full 32-bit chunk only while more than 32 bits
+wait, so the 63rd bit leaves once 65 bits of the macroblock are coded. The
+coder issues one group of codes a cycle. A group holds the token and first two
+levels of a nonzero block behind up to four empty blocks, or the next two
+levels of a block, or four empty blocks alone, and a block's total_zeros and
+run_before codes go with its last two levels. Every group carries at least 4
+bits, and a nonzero block gives at least 4 bits for each bank word that it
+reads. Both minimums come from a single level of 1 at the first scan position
+(2 bits of coeff_token, the sign and 1 bit of total_zeros), and they hold for
+every pattern of nonzero levels in luma, chroma DC and chroma AC blocks.
+
+The step is therefore set by the bank reads. The coder reads one word a cycle
+from cycle 2 after the hand-over and keeps up to three blocks in flight. A
+block whose last word is read in cycle r issues its first group in cycle r + 4,
+and that group's bits leave in cycle r + 9. The shortest header is 9 bits
+(I8x8 with predicted modes, DC chroma, coded_block_pattern 47 and mb_qp_delta
+0), so at most 13 words of earlier blocks are read before the block that
+holds the 65th bit, which itself takes up to four reads in luma. The cases
+that set the bound are given below.
+
+============================================================  ============  ======
+Case                                                          Reads up to   Cycles
+                                                              the 65th bit
+============================================================  ============  ======
+16 luma blocks with a single level                            14            24
+13 such blocks, then a block with a level in each word        17            27
+AC blocks with a level at position 1, coded_block_pattern 32  23            33
+============================================================  ============  ======
+
+The chroma case comes from the packing of the AC blocks 15 levels apart, so
+that neighbouring blocks share a word. The coefficient bank keeps one flag a
+word, so a word that holds only the next block's level is read for the block
+before it as well, and a single level at position 1 costs two reads for 4 bits.
+The worst arrangement of such AC blocks holds 23 reads up to the 65th bit. A
+nonzero flag for each AC block beside the word flags would remove these reads
+and bring the bound to 27 cycles. The 24 cycles once planned for this step
+therefore hold only while at most 14 words are read ahead of the 65th bit.
+
+The unit benches of stage 2 measure the following tails, with a macroblock
+every 545 cycles.
+
+============================================================  ======
+Case                                                          Cycles
+============================================================  ======
+I8x8, one level per 8x8 block, chroma in the last AC block    20
+16 luma blocks with a single level, I8x8                      24
+16 luma blocks with a single level, I4x4                      21
+13 such blocks and a block of four words                      27
+AC blocks with a level at position 1, coded_block_pattern 32  33
+============================================================  ======
 
 6.3 Frame boundaries
 --------------------

@@ -62,15 +62,6 @@ module ienc_cavlc
   logic  step_valid;
   logic  step_done;
 
-  // group register towards the accumulator
-  logic        align_valid;
-  logic        align_ready;
-  logic        align_load;
-  logic [1:0]  align_kind;
-  logic [55:0] align_value;
-  logic [6:0]  align_length;
-  logic        align_flush;
-  logic        align_mb_last;
 
   // --------------------------------------------------------------------------
   // Macroblock start and held record fields
@@ -79,7 +70,6 @@ module ienc_cavlc
   logic        blocks_done;
   logic        reader_done;
   logic        block_held;
-  logic        coder_busy;
   logic        released;
   logic [14:0] mb_address;
   logic        header_ahead;
@@ -287,6 +277,21 @@ module ienc_cavlc
   // Step sequence
   // --------------------------------------------------------------------------
   logic        field_load;
+
+  // two field registers towards the accumulator
+  logic        align_valid;
+  logic        align_ready;
+  logic [1:0]  align_kind;
+  logic [55:0] align_value;
+  logic [6:0]  align_length;
+  logic        align_flush;
+  logic        align_mb_last;
+  logic        spare_valid;
+  logic [1:0]  spare_kind;
+  logic [55:0] spare_value;
+  logic [6:0]  spare_length;
+  logic        spare_flush;
+  logic        spare_mb_last;
   logic [1:0]  field_kind;
   logic [55:0] field_value;
   logic [6:0]  field_length;
@@ -394,7 +399,7 @@ module ienc_cavlc
     endcase
   end
 
-  assign field_load = step_valid & (~align_valid | align_ready);
+  assign field_load = step_valid & ~spare_valid;
   assign pcm_ready  = (step == STEP_PCM_SAMPLES) & field_load;
 
   // next step
@@ -477,7 +482,6 @@ module ienc_cavlc
   // --------------------------------------------------------------------------
   logic [33:0] coded_now;
   logic [33:0] nonzero_now;
-  logic [33:0] block_nonzero;
 
   always_comb begin
     for (int block = 0; block < 16; block++) begin
@@ -498,27 +502,26 @@ module ienc_cavlc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mb_start) begin
-      block_nonzero <= nonzero_now;
-    end
-  end
+  logic [33:0] start_coded;
+
+  assign start_coded = (co_rd_rec.mb_kind == MB_IPCM) ? 34'd0 : coded_now;
 
   // --------------------------------------------------------------------------
-  // Bank reads and analysis of the nonzero blocks
+  // Bank reads and block coding
   // --------------------------------------------------------------------------
   logic         assembly_complete;
   logic [1:0]   assembly_kind;
   logic [255:0] assembly_coeffs;
   logic [255:0] staged_coeffs;
   logic         staged_take;
+  logic         staged_room;
 
   ienc_cavlc_reader u_reader (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (mb_start),
     .start_pcm      (co_rd_rec.mb_kind == MB_IPCM),
-    .start_blocks   (coded_now & nonzero_now),
+    .start_blocks   (start_coded & nonzero_now),
     .done           (reader_done),
     .held           (block_held),
     .co_rd_en       (co_rd_en),
@@ -530,298 +533,133 @@ module ienc_cavlc
     .block_coeffs   (assembly_coeffs),
     .staged_coeffs  (staged_coeffs),
     .block_take     (staged_take),
+    .block_room     (staged_room),
     .pcm_valid      (pcm_valid),
     .pcm_ready      (pcm_ready),
     .pcm_word       (pcm_word)
   );
 
-  logic        stats_valid;
-  logic        stats_held;
-  logic        stats_ready;
-  logic [1:0]  stats_kind_unused;
-  logic [15:0] stats_nonzero;
-  logic [15:0] stats_trailing;
-  logic [15:0] stats_first_level;
-  logic [4:0]  stats_total_coeff;
-  logic [1:0]  stats_trailing_ones;
-  logic [3:0]  stats_total_zeros;
-  logic [3:0]  stats_top;
-  logic [3:0]  stats_bottom;
-
-  // The analysis starts as the block moves to the staging register, and its
-  // results stay in place until the next block moves.
-  ienc_cavlc_analysis u_analysis (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .in_valid          (assembly_complete),
-    .in_kind           (assembly_kind),
-    .in_coeffs         (assembly_coeffs),
-    .out_valid         (stats_valid),
-    .out_kind          (stats_kind_unused),
-    .out_nonzero       (stats_nonzero),
-    .out_trailing      (stats_trailing),
-    .out_first_level   (stats_first_level),
-    .out_total_coeff   (stats_total_coeff),
-    .out_trailing_ones (stats_trailing_ones),
-    .out_total_zeros   (stats_total_zeros),
-    .out_top           (stats_top),
-    .out_bottom        (stats_bottom)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || staged_take) begin
-      stats_held <= 1'b0;
-    end else if (stats_valid) begin
-      stats_held <= 1'b1;
-    end
-  end
-
-  assign stats_ready = stats_valid | stats_held;
-
-  // --------------------------------------------------------------------------
-  // Coding order
-  // --------------------------------------------------------------------------
-  // Every coded block passes here in order. A block without a nonzero word
-  // goes to the coder at once with no coefficients, and any other block waits
-  // for its analysis.
-  logic [33:0] walk_left;
-  logic [5:0]  walk_lowest;
-  logic        walk_valid;
-  logic [5:0]  walk_id;
-  logic        walk_empty;
-  logic [1:0]  walk_kind;
-  logic        block_take;
-  logic        block_valid;
-  logic [4:0]  block_total;
-
-  always_comb begin
-    walk_lowest = 6'd0;
-    for (int block = 33; block >= 0; block--) begin
-      if (walk_left[block]) begin
-        walk_lowest = 6'(block);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_left  <= '0;
-      walk_valid <= 1'b0;
-    end else if (mb_start) begin
-      walk_left  <= (co_rd_rec.mb_kind == MB_IPCM) ? 34'd0 : coded_now;
-      walk_valid <= 1'b0;
-    end else if (~walk_valid | block_take) begin
-      walk_left  <= walk_left & ~(34'd1 << walk_lowest);
-      walk_valid <= (walk_left != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (~walk_valid | block_take) begin
-      walk_id    <= walk_lowest;
-      walk_empty <= ~block_nonzero[walk_lowest];
-    end
-  end
-
-  always_comb begin
-    if (walk_id < 6'd16) begin
-      walk_kind = 2'd0;
-    end else if (walk_id < 6'd18) begin
-      walk_kind = 2'd2;
-    end else begin
-      walk_kind = 2'd1;
-    end
-  end
-
-  assign block_valid = walk_valid & (walk_empty | stats_ready);
-  assign block_total = walk_empty ? 5'd0 : stats_total_coeff;
-  assign staged_take = block_take & ~walk_empty;
-
-  // --------------------------------------------------------------------------
-  // Neighbour totals and nC
-  // --------------------------------------------------------------------------
-  logic [4:0]        luma_total [16];
-  logic [4:0]        chroma_total [2][8];
-  logic [4:0]        left_total [12];
-  logic [4:0]        count_a;
-  logic [4:0]        count_b;
-  logic              available_a;
-  logic              available_b;
-  logic signed [5:0] block_nc;
-
-  // luma 4x4 block index to column and row
-  function automatic logic [3:0] luma_index(input logic [1:0] x, input logic [1:0] y);
-    return {y[1], x[1], y[0], x[0]};
-  endfunction
-
-  always_comb begin
-    logic [1:0] x;
-    logic [1:0] y;
-    logic       component;
-    logic [2:0] block;
-    x           = {walk_id[2], walk_id[0]};
-    y           = {walk_id[3], walk_id[1]};
-    component   = (walk_id >= 6'd26);
-    block       = component ? 3'(walk_id - 6'd26) : 3'(walk_id - 6'd18);
-    count_a     = 5'd0;
-    count_b     = 5'd0;
-    available_a = 1'b0;
-    available_b = 1'b0;
-    if (walk_id < 6'd16) begin
-      if (x != 2'd0) begin
-        count_a     = luma_total[luma_index(x - 2'd1, y)];
-        available_a = 1'b1;
-      end else begin
-        count_a     = left_total[4'(y)];
-        available_a = left_available;
-      end
-      if (y != 2'd0) begin
-        count_b     = luma_total[luma_index(x, y - 2'd1)];
-        available_b = 1'b1;
-      end else begin
-        count_b     = top_total[5*x +: 5];
-        available_b = top_available;
-      end
-    end else begin
-      if (block[0]) begin
-        count_a     = chroma_total[component][block - 3'd1];
-        available_a = 1'b1;
-      end else begin
-        count_a     = left_total[{component ? 2'd2 : 2'd1, block[2:1]}];
-        available_a = left_available;
-      end
-      if (block[2:1] != 2'd0) begin
-        count_b     = chroma_total[component][block - 3'd2];
-        available_b = 1'b1;
-      end else begin
-        count_b     = top_total[20 + 10*component + 5*block[0] +: 5];
-        available_b = top_available;
-      end
-    end
-  end
-
-  always_comb begin
-    if (walk_kind == 2'd2) begin
-      block_nc = -6'sd2;
-    end else if (available_a & available_b) begin
-      block_nc = 6'((6'(count_a) + 6'(count_b) + 6'd1) >> 1);
-    end else if (available_a) begin
-      block_nc = 6'(count_a);
-    end else if (available_b) begin
-      block_nc = 6'(count_b);
-    end else begin
-      block_nc = 6'sd0;
-    end
-  end
-
-  // is_pcm still describes the previous macroblock here
-  always_ff @(posedge clk) begin
-    if (mb_start) begin
-      for (int i = 0; i < 4; i++) begin
-        left_total[i]     <= is_pcm ? 5'd16 : luma_total[luma_index(2'd3, 2'(i))];
-        left_total[4 + i] <= is_pcm ? 5'd16 : chroma_total[0][2*i + 1];
-        left_total[8 + i] <= is_pcm ? 5'd16 : chroma_total[1][2*i + 1];
-      end
-      for (int i = 0; i < 16; i++) begin
-        luma_total[i] <= 5'd0;
-      end
-      for (int i = 0; i < 8; i++) begin
-        chroma_total[0][i] <= 5'd0;
-        chroma_total[1][i] <= 5'd0;
-      end
-    end else if (staged_take) begin
-      if (walk_id < 6'd16) begin
-        luma_total[walk_id[3:0]] <= stats_total_coeff;
-      end else if (walk_id >= 6'd26) begin
-        chroma_total[1][3'(walk_id - 6'd26)] <= stats_total_coeff;
-      end else if (walk_id >= 6'd18) begin
-        chroma_total[0][3'(walk_id - 6'd18)] <= stats_total_coeff;
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Block coder
-  // --------------------------------------------------------------------------
   logic        coder_valid;
   logic        coder_ready;
   logic [55:0] coder_value;
   logic [6:0]  coder_length;
+  logic        coder_done;
 
+  // is_pcm still describes the previous macroblock at the start
   ienc_cavlc_block_coder u_block_coder (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .block_valid         (block_valid),
-    .block_take          (block_take),
-    .block_kind          (walk_kind),
-    .block_nc            (block_nc),
-    .block_coeffs        (staged_coeffs),
-    .block_nonzero       (stats_nonzero),
-    .block_trailing      (stats_trailing),
-    .block_first_level   (stats_first_level),
-    .block_total_coeff   (block_total),
-    .block_trailing_ones (walk_empty ? 2'd0 : stats_trailing_ones),
-    .block_total_zeros   (stats_total_zeros),
-    .block_top           (stats_top),
-    .block_bottom        (stats_bottom),
-    .out_valid           (coder_valid),
-    .out_ready           (coder_ready),
-    .out_value           (coder_value),
-    .out_length          (coder_length),
-    .busy                (coder_busy)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (mb_start),
+    .left_pcm       (is_pcm),
+    .start_coded    (start_coded),
+    .start_nonzero  (start_coded & nonzero_now),
+    .left_available (left_available),
+    .top_available  (top_available),
+    .top_total      (top_total),
+    .block_move     (assembly_complete),
+    .block_kind     (assembly_kind),
+    .block_coeffs   (assembly_coeffs),
+    .staged_coeffs  (staged_coeffs),
+    .block_take     (staged_take),
+    .block_room     (staged_room),
+    .out_valid      (coder_valid),
+    .out_ready      (coder_ready),
+    .out_value      (coder_value),
+    .out_length     (coder_length),
+    .done           (coder_done)
   );
 
-  assign blocks_done = ~walk_valid & (walk_left == '0) & reader_done & ~block_held & ~coder_busy;
+  assign blocks_done = coder_done & reader_done & ~block_held;
 
   // --------------------------------------------------------------------------
-  // Group register: header fields, I_PCM samples or block codes
+  // Field registers and accumulator input
   // --------------------------------------------------------------------------
-  assign align_load  = (~align_valid | align_ready) & (step_valid | coder_valid);
-  assign coder_ready = (~align_valid | align_ready) & ~step_valid;
+  // Header fields and I_PCM samples pass two field registers, while block
+  // codes come straight from the coder's group queue. A field loads while
+  // the second register is free, so the accumulator's ready only moves the
+  // registers and never reaches the step sequence. The step sequence is idle
+  // while blocks are coded, so fields and block codes never meet.
+  logic        coder_turn;
+  logic        group_valid;
+  logic        group_ready;
+  logic [1:0]  group_kind;
+  logic [55:0] group_value;
+  logic [6:0]  group_length;
+  logic        field_to_align;
+  logic        field_to_spare;
 
-  // The step sequence is idle while blocks are coded, so the two never meet.
-  // Kind and length are reset because the accumulator's ready decodes them
-  // while no group is valid.
+  assign coder_turn  = ~align_valid & (step == STEP_BLOCKS);
+  assign coder_ready = coder_turn & group_ready;
+  assign align_ready = align_valid & group_ready;
+
+  assign group_valid  = align_valid | (coder_turn & coder_valid);
+  assign group_kind   = align_valid ? align_kind : CHUNK_BITS;
+  assign group_value  = align_valid ? align_value : coder_value;
+  assign group_length = align_valid ? align_length : coder_length;
+
+  // a new field goes behind the fields that stay
+  assign field_to_align = field_load & (align_ready ? ~spare_valid : ~align_valid);
+  assign field_to_spare = field_load & ~field_to_align;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_valid  <= 1'b0;
-      align_kind   <= CHUNK_BITS;
-      align_length <= 7'd0;
+      spare_valid  <= 1'b0;
       nal_position <= 3'd0;
     end else begin
-      if (align_load) begin
-        align_valid  <= 1'b1;
-        align_kind   <= step_valid ? field_kind : CHUNK_BITS;
-        align_length <= step_valid ? field_length : coder_length;
+      if (field_to_align) begin
+        align_valid <= 1'b1;
       end else if (align_ready) begin
-        align_valid <= 1'b0;
+        align_valid <= spare_valid;
+      end
+      if (field_to_spare) begin
+        spare_valid <= 1'b1;
+      end else if (align_ready) begin
+        spare_valid <= 1'b0;
       end
       if (field_load & (field_kind == CHUNK_NAL_START)) begin
         nal_position <= 3'd0;
-      end else if (align_load) begin
-        nal_position <= nal_position + (step_valid ? field_length[2:0] : coder_length[2:0]);
+      end else if (field_load) begin
+        nal_position <= nal_position + field_length[2:0];
+      end else if (coder_valid & coder_ready) begin
+        nal_position <= nal_position + coder_length[2:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (align_load) begin
-      align_value   <= step_valid ? field_value : coder_value;
-      align_flush   <= step_valid & field_flush;
-      align_mb_last <= step_valid & field_mb_last;
+    if (field_to_align) begin
+      align_kind    <= field_kind;
+      align_value   <= field_value;
+      align_length  <= field_length;
+      align_flush   <= field_flush;
+      align_mb_last <= field_mb_last;
+    end else if (align_ready) begin
+      align_kind    <= spare_kind;
+      align_value   <= spare_value;
+      align_length  <= spare_length;
+      align_flush   <= spare_flush;
+      align_mb_last <= spare_mb_last;
+    end
+    if (field_to_spare) begin
+      spare_kind    <= field_kind;
+      spare_value   <= field_value;
+      spare_length  <= field_length;
+      spare_flush   <= field_flush;
+      spare_mb_last <= field_mb_last;
     end
   end
 
   ienc_cavlc_accumulator u_accumulator (
     .clk           (clk),
     .rst_n         (rst_n),
-    .in_valid      (align_valid),
-    .in_ready      (align_ready),
-    .in_kind       (align_kind),
-    .in_value      (align_value),
-    .in_length     (align_length),
-    .in_flush      (align_flush),
-    .in_mb_last    (align_mb_last),
+    .in_valid      (group_valid),
+    .in_ready      (group_ready),
+    .in_kind       (group_kind),
+    .in_value      (group_value),
+    .in_length     (group_length),
+    .in_flush      (align_valid & align_flush),
+    .in_mb_last    (align_valid & align_mb_last),
     .chunk_valid   (chunk_valid),
     .chunk_ready   (chunk_ready),
     .chunk_kind    (chunk_kind),

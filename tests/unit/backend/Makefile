@@ -3,9 +3,10 @@
 # Backend unit tests: block counter, CAVLC coder and packer
 # ============================================================================
 ROOT     := $(abspath ../../..)
-BUILD    := $(ROOT)/build/backend
+BUILD    ?= $(ROOT)/build/backend
+JOBS     ?= 2
 RTL      := $(ROOT)/rtl
-VERILATE := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
+VERILATE := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
 
 CAVLC_TABLES := $(RTL)/ienc_cavlc_level.sv $(RTL)/ienc_cavlc_run_before.sv \
                 $(RTL)/ienc_cavlc_total_zeros.sv $(RTL)/ienc_cavlc_coeff_token.sv \
@@ -13,7 +14,7 @@ CAVLC_TABLES := $(RTL)/ienc_cavlc_level.sv $(RTL)/ienc_cavlc_run_before.sv \
 
 .PHONY: all block_bits block_bits_bad
 
-all: model block_bits cavlc packer stream packer_reset cavlc_reset cavlc_ports
+all: model block_bits cavlc tail8x8 tail_reads packer stream packer_reset cavlc_reset cavlc_ports
 
 # ----------------------------------------------------------------------------
 # Block counter
@@ -57,10 +58,8 @@ define cavlc_run
 endef
 
 # Banks are handed over every 464 cycles, as stage 1 does. The tail, from a
-# hand-over to the 63rd bit of that macroblock leaving, may take the 88 cycles
-# that the 1,080-cycle latency leaves after both stage 1 macroblocks, the
-# input wait and the packer.
-TAIL := +period=464 +tail_limit=88
+# hand-over to the 63rd bit of that macroblock leaving, may take 33 cycles.
+TAIL := +period=464 +tail_limit=33
 
 cavlc: $(BUILD)/obj_cavlc/cavlc_tb
 	$(call cavlc_run,random,1,$(TAIL))
@@ -71,11 +70,35 @@ cavlc: $(BUILD)/obj_cavlc/cavlc_tb
 	$(call cavlc_run,tail,8,$(TAIL))
 	$(call cavlc_run,tail,9,$(TAIL))
 
-# the constructed tail passes 40 cycles, so that limit must fail
+# Directed cases of the word completion, with macroblocks every 545 cycles:
+# the 8x8 case with its bits in the last block and 16 single-level luma
+# blocks must reach the 63rd bit within 24 cycles of the hand-over, and the
+# cases with the most bank reads ahead of that bit within 33.
+.PHONY: tail8x8 tail_reads
+
+tail8x8: $(BUILD)/obj_cavlc/cavlc_tb
+	$(call cavlc_run,tail8x8,10,+period=545 +tail_limit=24)
+
+tail_reads: $(BUILD)/obj_cavlc/cavlc_tb
+	$(call cavlc_run,reads,11,+period=545 +tail_limit=33)
+
+# the chroma case of tail_reads takes 33 cycles, so a limit of 32 must fail
 tail_bad: $(BUILD)/obj_cavlc/cavlc_tb
-	python3 gen_cavlc_vectors.py --case tail --seed 8 $(BUILD)/tail_bad
-	$< +prefix=$(BUILD)/tail_bad +period=464 +tail_limit=40 | tee $(BUILD)/tail_bad.log
+	python3 gen_cavlc_vectors.py --case reads --seed 11 $(BUILD)/tail_bad
+	$< +prefix=$(BUILD)/tail_bad +period=545 +tail_limit=32 | tee $(BUILD)/tail_bad.log
 	grep -q "BENCH FAIL" $(BUILD)/tail_bad.log
+
+# The argued bound: the fewest bits a read and a group over every pattern,
+# and the most reads ahead of the 65th bit over every block arrangement.
+# It takes about three minutes.
+.PHONY: bound bound_bad
+
+bound:
+	python3 bound.py --limit 33
+
+# the bound is 33 cycles, so a limit of 32 must fail
+bound_bad:
+	! python3 bound.py --limit 32
 
 # one level in the bank differs from the reference, so the check must fail
 cavlc_bad: $(BUILD)/obj_cavlc/cavlc_tb
@@ -194,4 +217,13 @@ model:
 model_bad:
 	! python3 check_model.py --corrupt
 
-bad: block_bits_bad cavlc_bad tail_bad packer_bad stream_bad model_bad
+bad: block_bits_bad cavlc_bad tail_bad bound_bad packer_bad stream_bad model_bad
+
+# ----------------------------------------------------------------------------
+# Cell counts and a rough setup check at SS
+# ----------------------------------------------------------------------------
+.PHONY: timing
+
+timing:
+	BUILD_DIR=$(BUILD) bash synth_cells.sh
+	BUILD_DIR=$(BUILD) bash timing.sh

@@ -43,7 +43,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--case", default="random",
-                        choices=["random", "worst", "headers", "stream", "tail"])
+                        choices=["random", "worst", "headers", "stream", "tail", "tail8x8",
+                                 "reads"])
     parser.add_argument("--corrupt", action="store_true",
                         help="change one level in the bank after the reference is coded")
     parser.add_argument("prefix")
@@ -79,6 +80,30 @@ def main():
         frames.append(make_frame(rng, 8, 4, 4, 26, 0, 1, 8000, ["comb", "comb_high"],
                                  pcm_share=0.0, cbp=47))
         frames.append(make_frame(rng, 8, 4, 4, 26, 0, 0, 8000, ["late"], pcm_share=0.0, cbp=47))
+    elif args.case == "tail8x8":
+        # I8x8 with predicted modes, one level in each 8x8 block and chroma
+        # levels only in the last Cr AC block, so that the bits that complete
+        # the word come from the last of the 34 blocks
+        frames.append(make_frame(rng, 8, 4, 4, 26, 0, 0, 8000, ["first8x8"], pcm_share=0.0,
+                                 cbp=47, kind=1, predicted_only=True))
+        # A +-1 in each of the 16 luma blocks, with the shortest header. Under
+        # I8x8 with a coded_block_pattern of 47 the header is 9 bits, so the
+        # 14th block completes the word, and every block is a bank read.
+        for kind, cbp in ((1, 47), (1, 15), (0, 47), (0, 15)):
+            frames.append(make_frame(rng, 8, 4, 4, 26, 0, kind & 1, 8000, ["single"],
+                                     pcm_share=0.0, cbp=cbp, kind=kind, predicted_only=True,
+                                     shortest_header=True))
+    elif args.case == "reads":
+        # The most bank reads ahead of the bits that complete the word, with
+        # the shortest header: 13 single-word luma blocks and then a block of
+        # four words, and chroma AC blocks whose shared words are flagged by
+        # their neighbours.
+        for cbp in (47, 15):
+            frames.append(make_frame(rng, 8, 4, 4, 26, 0, cbp & 1, 8000, ["single_wide"],
+                                     pcm_share=0.0, cbp=cbp, kind=1, predicted_only=True,
+                                     shortest_header=True))
+        frames.append(make_frame(rng, 8, 4, 4, 26, 0, 0, 8000, ["ac_chain"], pcm_share=0.0,
+                                 cbp=32, kind=1, predicted_only=True, shortest_header=True))
     else:
         # every macroblock coded with all 512 levels nonzero, short and long codes
         frames.append(make_frame(rng, 4, 2, 1, 0, 0, 0, 8000, ["dense"], pcm_share=0.0, cbp=47))

@@ -68,6 +68,27 @@ def random_levels(rng, style):
         for block in range(16):
             levels[16 * block] = rng.choice([1, -1])
         return levels
+    if style == "single_wide":
+        # the same, except that block 13 has a +-1 in each of its four words,
+        # so that the block after 52 bits of singles takes four reads
+        for block in range(16):
+            levels[16 * block] = rng.choice([1, -1])
+        for position in (4, 8, 12):
+            levels[16 * 13 + position] = rng.choice([1, -1])
+        return levels
+    if style == "ac_chain":
+        # +-1 at AC position 1, which shares its word with the block before,
+        # so that most AC blocks also read a last word that holds only the
+        # next block's level. Every fourth block starts on a word of its own
+        # and stays empty, and block 13 adds a level at position 12.
+        for block in range(15):
+            if block % 4 == 0 and block > 0:
+                continue
+            base = 272 + 15 * block if block < 8 else 392 + 15 * (block - 8)
+            levels[base] = rng.choice([1, -1])
+        base = 392 + 15 * 5
+        levels[base + 11] = rng.choice([1, -1])
+        return levels
     if style in ("late", "comb", "comb_high", "first8x8"):
         return late_levels(rng, style)
     density = {"sparse": 0.06, "medium": 0.35, "dense": 1.0, "heavy": 1.0,
