@@ -68,7 +68,7 @@ and has run.
      - Model case and bench run pcm (noise at the lowest QP), which
        check that every macroblock is at most 5,248 bits, take the I_PCM path
        and decode with the reference decoder.
-     - Open: the model holds every case to 5,248 bits and decodes; bench run pcm fails on latency
+     - Closed: the model holds every case to 5,248 bits and decodes; bench run pcm passes (row 21)
 
    * - 4
      - With 90 lines of ISP blanking, a macroblock feed that starts its frame
@@ -228,7 +228,9 @@ and has run.
        Its noise must include macroblocks with all 512 levels nonzero that
        stay under 5,248 bits, because stronger noise goes to I_PCM and
        bypasses the coder's level path.
-     - Open: bench run pcm fails on latency
+     - Open: bench run pcm passes, but its frames are all I_PCM, so the
+       coder's dense unit case (290 cycles a macroblock) stands in for the
+       512-level macroblock that the run should hold
 
    * - 16
      - Software commits and then writes new values before the frame start
@@ -266,13 +268,15 @@ and has run.
        worst latency is 32 + 464 + 464 + 88 + 32 = 1,080 only while the next
        last beat arrives within 496 cycles, and 1,096 at 512.
      - Medium
-     - The coder takes an empty block in one cycle, skips blocks outside the
-       coded block pattern and reads only words that hold a nonzero level
-       (word flags in the coefficient banks). The remaining 16 cycles need
-       stage 1 under 464 cycles or a shorter coder pipeline, and are open.
-     - Unit bench of the coder with its tail limit of 88 cycles on constructed
-       worst cases; bench runs workload and paced, with every latency checked.
-     - Open
+     - The coder codes runs of empty blocks with the next block's token and
+       two levels a group, with three blocks in flight (row 24). The argued
+       tail is 33 cycles, and the table adds to 1,025 cycles while each last
+       beat follows the one before within 551 cycles, 1,074 at a real-time
+       feed of 545.
+     - Unit bench of the coder with its tail limit of 33 cycles on constructed
+       worst cases and the bound search; bench runs workload and paced, with
+       every latency checked.
+     - Closed: all pass; a source that pauses longer is row 25
    * - 19
      - The plan clocks the SRAMs about 50 ps after the flops that drive them to
        spare the macros' 50 ps input hold. A late capture clock adds to the
@@ -286,3 +290,129 @@ and has run.
      - The clock tree check's SRAM offset and the hold buffer count of the
        final run.
      - Open
+
+2 Second review
+===============
+
+A second reading of the plan worked six more cases through it. Each held for
+the plan as written and is listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 28 26 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 20
+     - The plan's in-flight bound of 5,264 bits allowed two
+       emulation-prevention bytes a macroblock. At the minimum ``FRAME_WORDS``
+       a fallback choosing rem_intra4x4_pred_mode 0 would hold 65 zero bits
+       and gain three bytes, and an I_PCM macroblock with runs of zero samples
+       about 160 bytes. In the design the fallback never sends rem 0 and
+       I_PCM sends a zero sample as 1, so those two cases hold, but a coded
+       macroblock of 1,874 bits needed three bytes, and a replay of the guard
+       at worst-case sizes put 37 of 180 frames over by up to 7,743 bits.
+     - High
+     - The in-flight bound is 7,872 bits (1.5 x 5,248), the allowance keeps
+       back one more slice end of 116 bits and the tail reserve is three
+       in-flight bounds and one slice end (Specification, sections 5.7 to
+       5.9). The minimum ``FRAME_WORDS`` stays 36,699 words
+       at 240x135 with one-row slices.
+     - Conformance cases minimum_flat, pcm_zero_runs, escape_runs and
+       guard_replay (every admitted macroblock at its worst size), and the
+       rate controller's unit test against the model (9,216 macroblocks).
+     - Closed: all pass; rate_150 stays open under row 17
+
+   * - 21
+     - A noisy macroblock at a low QP passes 5,248 bits only after start-up,
+       the 4x4 loop and the 8x8 write-back, about 456 cycles, and the plan
+       then copied its 128 sample words into the coefficient bank. Stage 1
+       took up to 673 cycles, a run of such macroblocks at one every 545
+       cycles waited 128 cycles each, and one alone broke the latency limit
+       (bench run pcm, 1,217 cycles).
+     - High
+     - Stage 1 releases an I_PCM macroblock's input bank to stage 2, which
+       reads the samples from it, and the bank returns to the input port
+       after those reads (Specification, sections 3.1 and 3.2). Stage 1
+       pushes only the 53 edge words into the paths' neighbour state.
+     - Bench run pcm, both frames all I_PCM, the second fed at one macroblock
+       every 545 cycles; the stage 1 unit bench's paced I_PCM run and its
+       bank-pair bench.
+     - Closed: pcm passes at 1,034 cycles; an I8x8 winner that turns I_PCM
+       still takes 478 cycles in stage 1, listed open
+
+   * - 22
+     - ``rst_n`` falling near an ``axil_clk`` edge reached live ``axil_clk``
+       flops without a clock, because the synchronized reset asserted
+       asynchronously and was used directly there. One flop could take it and
+       another miss it, giving a false event or interrupt. The ISP resets
+       could clear one FIFO pointer while the other side ran. Timing analysis
+       covers only the release, and RTL simulation switches every flop at once.
+     - High
+     - Every reset synchronizer samples its port with two plain flops, so
+       assertion and release both reach a domain on its own clock edges. The
+       reset ports close the handshake outputs at once, bounded in the SDC,
+       and reach no flop (Specification, section 4.2).
+     - ``scripts/check_reset_domains.py`` in CI (seven failures on the old
+       RTL). Unit bench tb_resets with 300 core resets at random phases.
+       Bench run side_reset with the core reset 1,215 ps after an
+       ``axil_clk`` edge and a read in the first cycle after it.
+     - Closed: all pass
+
+   * - 23
+     - With the ISP running before recording, the two maps fill with ISP
+       frames 0 and 1 and stay complete and untaken, so every later map is
+       stopped. Recording that starts at frame 1000 is coded with the maps of
+       frames 1 and 0, and no status is flagged.
+     - Medium
+     - Only the newest complete untaken map is protected. When both are
+       complete and untaken, pre-analysis overwrites the older one
+       (Specification, section 8).
+     - Unit bench tb_maps at four preview lags. Bench run lag190, which
+       starts with three ISP-only frames and checks that every frame is coded
+       with its own map.
+     - Closed: both pass, both failed on the old RTL
+
+   * - 24
+     - With macroblocks every 545 cycles, macroblock n leaves one bit of a
+       word open and macroblock n+1 (I8x8, predicted modes, one level of 1 in
+       each 8x8 block, its only chroma levels in the last Cr AC block) reaches
+       63 bits only in its 34th block. Read at one bank word a cycle, that bit
+       came about 124 cycles after stage 2 started, for a latency of about
+       1,165 cycles against 1,080.
+     - High
+     - The coder codes a run of up to four empty blocks with the next block's
+       token and two levels a group, with three blocks in flight. The case
+       takes 20 cycles. A block's token needs all of its bank words, so 24
+       cycles can't hold for every macroblock: the argued bound is 27 cycles
+       for luma and 33 with chroma AC levels that share bank words, and the
+       latency table adds to 1,074 cycles at a 545-cycle feed
+       (Specification, section 6.2). This also settles row 18.
+     - Coder unit bench cases tail8x8 (24-cycle limit, with 16 single-level
+       blocks), tail_reads (33-cycle limit) and the bound search
+       ``tests/unit/backend/bound.py``. Bench run flat, which holds the
+       constructed macroblock, with every latency checked.
+     - Closed: all pass; a nonzero flag for each chroma AC block would bring
+       the bound to 27
+
+   * - 25
+     - Macroblock n has about 100 bits and leaves a word open, and the
+       source pauses so that the last beat of n+1 arrives 700 cycles after
+       that of n. Nothing completes n's word until n+1 is coded, so it
+       leaves about 1,220 cycles after its own last beat. The requirement
+       counts 1,080 cycles from n's own last sample, with no condition on
+       n+1, and the plan's 560-cycle arrival condition leaves 15 cycles of
+       jitter on a real-time feed.
+     - High
+     - None yet. The candidate fix ends n's slice when n+1 has not entered
+       stage 1 within 560 cycles of n's last beat, so that its trailing bits
+       and the next slice header complete the word, with that header
+       reserved in the size guard. It needs the model, stage 1, the coder
+       and the guard to agree on the cut.
+     - Directed run ``make directed`` (pause), with the source paused 560 to
+       2,000 cycles inside a frame: 1,128 to 2,496 cycles of latency.
+     - Open: listed in signoff/pending
