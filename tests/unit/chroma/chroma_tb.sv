@@ -7,7 +7,7 @@
 module chroma_tb;
 
   localparam int STRIDE = 291;
-  localparam int MAX_MB = 128;
+  localparam int MAX_MB = 320;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -61,6 +61,9 @@ module chroma_tb;
   int          corrupt;
   int          failures = 0;
   int          worst_cycles = 0;
+  int          worst_word = 0;
+  int          worst_count = 0;
+  int          deadline;
   int          seed;
 
   function automatic logic [63:0] vector(int mb, int index);
@@ -115,6 +118,25 @@ module chroma_tb;
     end
   end
 
+  // cycles after mb_start of the last bank word and the last count request
+  int cycle = 0;
+  int start_cycle = 0;
+  int last_word;
+  int last_count;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (mb_start) begin
+      start_cycle = cycle;
+    end
+    if (wr_valid) begin
+      last_word = cycle - start_cycle;
+    end
+    if (count_valid && count_ready) begin
+      last_count = cycle - start_cycle;
+    end
+  end
+
   task automatic check(int mb, string what, logic [255:0] got, logic [255:0] want);
     if (got !== want) begin
       $display("BENCH FAIL mb %0d %s: got %h, model %h", mb, what, got, want);
@@ -152,6 +174,8 @@ module chroma_tb;
     top_row            = {vector(mb, 4)[31:0], vector(mb, 3), vector(mb, 2)};
     written            = '0;
     requests           = 0;
+    last_word          = 0;
+    last_count         = 0;
     mb_start           = 1'b1;
     @(negedge clk);
     mb_start = 1'b0;
@@ -164,8 +188,19 @@ module chroma_tb;
     if (cycles > worst_cycles) begin
       worst_cycles = cycles;
     end
-    $display("mb %0d qp %0d mode %0d cbp %0d cycles %0d%s", mb, qp, chroma_mode, chroma_cbp, cycles,
-             pcm ? " pcm" : "");
+    if (last_word > worst_word) begin
+      worst_word = last_word;
+    end
+    if (last_count > worst_count) begin
+      worst_count = last_count;
+    end
+    $display("mb %0d qp %0d mode %0d cbp %0d cycles %0d word %0d count %0d%s", mb, qp, chroma_mode, chroma_cbp,
+             cycles, last_word, last_count, pcm ? " pcm" : "");
+    if (deadline > 0 && (last_word > deadline || last_count > deadline)) begin
+      $display("BENCH FAIL mb %0d late: last word %0d, last count %0d, deadline %0d", mb, last_word, last_count,
+               deadline);
+      failures++;
+    end
 
     if (!pcm) begin
       check(mb, "chroma_mode", 256'(chroma_mode), 256'(command[33:32]));
@@ -222,6 +257,9 @@ module chroma_tb;
     if (!$value$plusargs("corrupt=%d", corrupt)) begin
       corrupt = 0;
     end
+    if (!$value$plusargs("deadline=%d", deadline)) begin
+      deadline = 0;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -251,6 +289,8 @@ module chroma_tb;
     join_any
 
     $display("FIGURE chroma_cycles %0d", worst_cycles);
+    $display("FIGURE chroma_last_word %0d", worst_word);
+    $display("FIGURE chroma_last_count %0d", worst_count);
     if (count == 0 || failures != 0) begin
       $display("BENCH FAIL %0d mismatches", failures);
     end else begin

@@ -6,7 +6,7 @@
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/chroma"
-out="$root/build/chroma/unit"
+out="${CHROMA_BUILD:-$root/build/chroma}/unit"
 mkdir -p "$out"
 cd "$out"
 
@@ -14,16 +14,17 @@ python3 "$here/chroma_vectors.py" chroma_vectors.hex > vectors.log
 count=$(sed -n 's/^macroblocks //p' vectors.log)
 echo "macroblocks $count"
 
-verilator --binary --timing -j 4 --assert -Wno-fatal -Wno-WIDTH \
+verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-WIDTH \
   --top-module chroma_tb -Mdir obj_chroma \
-  "$root/rtl/ienc_s1_pkg.sv" "$root/rtl/ienc_pred_chroma.sv" "$root/rtl/ienc_mode_cost.sv" \
+  "$root/rtl/ienc_s1_pkg.sv" "$root/rtl/ienc_pred_chroma.sv" \
   "$root/rtl/ienc_chroma_path.sv" "$here/chroma_tb.sv" > build.log 2>&1
 
-# input bank grant and counter ready rates
-for rates in "100 100" "50 60" "20 30"; do
+# input bank grant and counter ready rates, with the delivery deadline at
+# full grant
+for rates in "100 100 360" "50 60 0" "20 30 0"; do
   set -- $rates
   ./obj_chroma/Vchroma_tb +vectors=chroma_vectors.hex +count="$count" +grant=$1 +ready=$2 +seed=$1 \
-    > run_$1.log 2>&1
+    +deadline=$3 > run_$1.log 2>&1
   echo "grant $1% ready $2%: $(grep "FIGURE\|BENCH" run_$1.log | tr '\n' ' ')"
   grep -q "^BENCH PASS" run_$1.log
   ! grep -q "Assertion failed" run_$1.log

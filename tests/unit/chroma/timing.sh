@@ -6,8 +6,8 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-cells="$root/build/chroma/cells"
-out="$root/build/chroma/timing"
+cells="${CHROMA_BUILD:-$root/build/chroma}/cells"
+out="${CHROMA_BUILD:-$root/build/chroma}/timing"
 top=${1:-ienc_chroma_path}
 mkdir -p "$out"
 cd "$root"
@@ -19,7 +19,7 @@ if [ ! -f "$cells/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" ]; then
 fi
 liberty=$(for lib in "$cells"/asap7sc7p5t_*.lib; do printf -- '-liberty %s ' "$lib"; done)
 
-sources=$(echo rtl/ienc_s1_pkg.sv rtl/ienc_pred_chroma.sv rtl/ienc_mode_cost.sv rtl/ienc_chroma_path.sv)
+sources=$(echo rtl/ienc_s1_pkg.sv rtl/ienc_pred_chroma.sv rtl/ienc_chroma_path.sv)
 
 cat > "$out/$top.ys" <<YOSYS
 read_liberty -lib $cells/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
@@ -41,3 +41,17 @@ if ! grep -q "^wns" "$out/$top.sta.log"; then
   echo "no timing result"
   exit 1
 fi
+
+# setup met at the ports, and at most about 650 ps of logic between flops
+# before placement
+arrival=$(awk '/data arrival time/ {print $1; exit}' "$out/$top.sta.log")
+if [ -z "$arrival" ]; then
+  echo "no register path in the report"
+  exit 1
+fi
+echo "register to register arrival $arrival ps, limit 650 ps"
+wns=$(awk '/^wns/ {print $3}' "$out/$top.sta.log")
+status=0
+awk -v value="$wns" 'BEGIN {exit !(value >= 0)}' || status=1
+awk -v value="$arrival" 'BEGIN {exit !(value <= 650)}' || status=1
+exit $status
