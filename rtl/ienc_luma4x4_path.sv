@@ -1115,7 +1115,13 @@ module ienc_luma4x4_path
     if (reconstruct_pred) begin
       modes[block] <= final_mode;
       prev_mode_flag[block] <= final_mode == reference_predicted;
-      rem_mode[3 * block +: 3] <= (final_mode < reference_predicted) ? 3'(final_mode) : 3'(final_mode - 4'd1);
+      // constant-index writes, since a variable part-select write comes
+      // back from Yosys as a select that Verilator reads wrongly
+      for (int b = 0; b < 16; b++) begin
+        if (block == 4'(b)) begin
+          rem_mode[3 * b +: 3] <= (final_mode < reference_predicted) ? 3'(final_mode) : 3'(final_mode - 4'd1);
+        end
+      end
     end
   end
 

@@ -729,7 +729,11 @@ module ienc_luma8x8_path
     if (state == REGENERATE && quarter == 2'd0) begin
       block_modes[block]          <= best_mode;
       prev_mode_flag[block]       <= best_mode == block_predicted;
-      rem_mode[3 * block +: 3]    <= (best_mode < block_predicted) ? 3'(best_mode) : 3'(best_mode - 4'd1);
+      for (int b = 0; b < 4; b++) begin
+        if (block == 2'(b)) begin
+          rem_mode[3 * b +: 3] <= (best_mode < block_predicted) ? 3'(best_mode) : 3'(best_mode - 4'd1);
+        end
+      end
       total_cost                  <= ((block == 2'd0) ? 20'd0 : total_cost) + 20'(best_cost);
     end
   end

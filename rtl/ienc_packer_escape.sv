@@ -34,27 +34,52 @@ module ienc_packer_escape (
   logic [63:0] escaped;
   logic [3:0]  escaped_count;
   logic        take;
+  logic [7:0]  byte_value [4];
+  logic [3:0]  byte_valid;
+  logic [3:0]  byte_escape;
+  logic [1:0]  zeros_before [5];
+  logic [3:0]  slot [5];
 
   assign in_ready = ~out_valid | out_ready;
   assign take     = in_valid & in_ready;
 
-  // A payload holds at most four bytes here, so at most two 03 bytes go in.
+  // Output places are counted first, so that every byte lane is written at a
+  // constant index. Yosys turns a write at a moving index into a negative
+  // shift, which Verilator reads wrongly.
   always_comb begin
-    escaped       = '0;
-    escaped_count = 4'd0;
-    zeros_next    = zeros;
+    zeros_before[0] = zeros;
+    slot[0]         = 4'd0;
     for (int i = 0; i < 4; i++) begin
-      logic [7:0] value;
-      value = in_bytes[8*i +: 8];
-      if (3'(i) < in_count) begin
-        if ((zeros_next == 2'd2) && (value <= 8'd3)) begin
-          escaped[8*escaped_count +: 8] = 8'h03;
-          escaped_count                 = escaped_count + 4'd1;
-          zeros_next                    = 2'd0;
+      byte_value[i]     = in_bytes[8*i +: 8];
+      byte_valid[i]     = 3'(i) < in_count;
+      byte_escape[i]    = byte_valid[i] && (zeros_before[i] == 2'd2) && (byte_value[i] <= 8'd3);
+      zeros_before[i+1] = zeros_before[i];
+      if (byte_valid[i]) begin
+        zeros_before[i+1] = (byte_value[i] != 8'd0) ? 2'd0
+                          : byte_escape[i]          ? 2'd1
+                          :                           zeros_before[i] + 2'd1;
+      end
+      slot[i+1] = slot[i] + 4'(byte_valid[i]) + 4'(byte_escape[i]);
+    end
+    zeros_next    = zeros_before[4];
+    escaped_count = slot[4];
+  end
+
+  // A payload holds at most four bytes here, so at most two 03 bytes go in.
+  // No two bytes in a row are escaped, so byte i lands in places i to i + 2
+  // and its 03 in place i or i + 1. Places 6 and 7 stay zero.
+  always_comb begin
+    escaped = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = i; k < i + 2; k++) begin
+        if (byte_escape[i] && (slot[i] == 4'(k))) begin
+          escaped[8*k +: 8] = 8'h03;
         end
-        escaped[8*escaped_count +: 8] = value;
-        escaped_count                 = escaped_count + 4'd1;
-        zeros_next                    = (value == 8'd0) ? zeros_next + 2'd1 : 2'd0;
+      end
+      for (int k = i; k < i + 3; k++) begin
+        if (byte_valid[i] && (slot[i] + 4'(byte_escape[i]) == 4'(k))) begin
+          escaped[8*k +: 8] = byte_value[i];
+        end
       end
     end
   end

@@ -564,9 +564,15 @@ module ienc_preanalysis #(
 
   // current line packed six samples to a word, lowest column first
 
+  // Each lane is written at a constant index, because Yosys turns a write at
+  // a moving index into a negative shift that Verilator reads wrongly.
   always_comb begin
     packing_next = packing;
-    packing_next[20*position_1 +: 20] = {sample_1_1, sample_0_1};
+    for (int lane = 0; lane < 3; lane++) begin
+      if (position_1 == 2'(lane)) begin
+        packing_next[20*lane +: 20] = {sample_1_1, sample_0_1};
+      end
+    end
   end
 
   always_ff @(posedge stage_2_clk) begin
