@@ -14,7 +14,8 @@ import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "dsp"
+BUILD = Path(os.environ.get("DSP_BUILD", ROOT / "build" / "dsp")).resolve()
+JOBS = os.environ.get("DSP_JOBS", "4")
 
 
 def pack(values, width):
@@ -170,7 +171,7 @@ class Unit:
         sources = [work / "unit_tb.sv"] + self.files
         stamp = max(os.path.getmtime(path) for path in sources)
         if not binary.exists() or os.path.getmtime(binary) < stamp:
-            command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal",
+            command = ["verilator", "--binary", "--timing", "-j", JOBS, "-Wno-fatal",
                        "-Wno-lint", "-Wno-style", "--top-module", "unit_tb",
                        "-Mdir", str(work / "obj")] + [str(path) for path in sources]
             build = subprocess.run(command, cwd=work, capture_output=True, text=True)

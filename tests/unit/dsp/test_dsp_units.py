@@ -13,5 +13,6 @@ def test_unit(name):
     assert not errors, "\n".join(errors[:8])
 
 
-def test_flipped_input_is_caught():
-    assert TESTS["mode_cost"](True, 1)
+@pytest.mark.parametrize("name", ["mode_cost", "pred_chroma"])
+def test_flipped_input_is_caught(name):
+    assert TESTS[name](True, 1)

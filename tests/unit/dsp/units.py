@@ -161,49 +161,166 @@ def pred8x8(inject, seed):
 # ----------------------------------------------------------------------------
 # Chroma prediction
 # ----------------------------------------------------------------------------
+# cycles from setup to plane_ready[0] and plane_ready[1]
+PLANE_READY = (17, 33)
+
+RISING_PLANE = [0] * 8 + [1023] * 8 + [0] * 4 + [1023] * 4 + [0]
+FALLING_PLANE = [1023] * 8 + [0] * 8 + [1023] * 4 + [0] * 4 + [1023]
+
+
+def chroma_expectations(edge, left_ok, top_ok):
+    """Model prediction of each mode and the block terms, for both components."""
+    hadamard = transform._HADAMARD4
+    predictions = []
+    terms = []
+    for component in range(2):
+        samples = edge[25 * component:25 * component + 25]
+        left, top, corner = samples[0:16], samples[16:24], samples[24]
+
+        # only DC sees the flags, the other modes take the samples as given
+        modes = [intra.predict_chroma(0, top if top_ok else None, left if left_ok else None,
+                                      corner)]
+        modes += [intra.predict_chroma(mode, top, left, corner) for mode in (1, 2, 3)]
+        predictions.append(modes)
+
+        # A horizontal or vertical block transforms to one column or row,
+        # at four times the module's term.
+        block_terms = []
+        for block in range(8):
+            y0 = 4 * (block >> 1)
+            x0 = 4 * (block & 1)
+            horizontal = hadamard @ modes[1][y0:y0 + 4, x0:x0 + 4] @ hadamard.T
+            vertical = hadamard @ modes[2][y0:y0 + 4, x0:x0 + 4] @ hadamard.T
+            block_terms.append({"term_left": [int(v) // 4 for v in horizontal[:, 0]],
+                                "term_top": [int(v) // 4 for v in vertical[0, :]],
+                                "term_dc": int(modes[0][y0, x0])})
+        terms.append(block_terms)
+    return predictions, terms
+
+
 @unit_test
 def pred_chroma(inject, seed):
     generator = random.Random(seed)
     unit = Unit("ienc_pred_chroma", ["ienc_pred_chroma.sv"],
-                inputs=[Port("mode", 2), Port("block", 3), Port("left", 10, 16), Port("top", 10, 8),
-                        Port("top_left", 10), Port("left_available", 1), Port("top_available", 1),
-                        Port("top_left_available", 1)],
-                outputs=[Port("mode_available", 1), Port("predicted", 10, 16)],
-                latency=6)
-    edges = corner_blocks(generator, 200, size=25)
+                inputs=[Port("setup", 1), Port("row_valid", 1), Port("row_mode", 2),
+                        Port("row_component", 1), Port("row_block", 3), Port("row_index", 2),
+                        Port("term_valid", 1), Port("term_component", 1), Port("term_block", 3),
+                        Port("term_index", 2), Port("left_available", 1),
+                        Port("top_available", 1), Port("left", 10, 32), Port("top_left", 10, 2),
+                        Port("top", 10, 16)],
+                outputs=[Port("plane_ready", 2), Port("predicted", 10, 4),
+                         Port("term_left", 13, signed=True), Port("term_top", 13, signed=True),
+                         Port("term_dc", 10)],
+                latency=2, handshake=False, ties={"rst_n": "rst_n"})
+
     # steepest planes, clipped at both ends
-    edges[4] = [0] * 8 + [1023] * 8 + [0] * 4 + [1023] * 4 + [0]
-    edges[5] = [1023] * 8 + [0] * 8 + [1023] * 4 + [0] * 4 + [1023]
+    edges = corner_blocks(generator, 200, size=50)
+    edges[4] = RISING_PLANE + FALLING_PLANE
+    edges[5] = FALLING_PLANE + RISING_PLANE
+    steep = intra.predict_chroma(3, RISING_PLANE[16:24], RISING_PLANE[0:16], 0)
+    if steep.min() != 0 or steep.max() != 1023:
+        return ["the steepest plane does not reach both clip levels"]
+
+    quiet = {"setup": 0, "row_valid": 0, "row_mode": 0, "row_component": 0, "row_block": 0,
+             "row_index": 0, "term_valid": 0, "term_component": 0, "term_block": 0,
+             "term_index": 0}
     beats = []
-    expected_blocks = []
+    row_requests = []
+    term_requests = []
+    setups = []
     for index, edge in enumerate(edges):
-        left_ok, top_ok, corner_ok = random_flags(generator, index % 8, 3)
-        common = {"left": edge[0:16], "top": edge[16:24], "top_left": edge[24],
-                  "left_available": left_ok, "top_available": top_ok,
-                  "top_left_available": corner_ok}
-        # requests may start at once, and the neighbours are held until the
-        # last output has left
-        for mode in range(4):
+        left_ok, top_ok = random_flags(generator, index % 4, 2)
+        held = {"left": edge[0:16] + edge[25:41], "top": edge[16:24] + edge[41:49],
+                "top_left": [edge[24], edge[49]], "left_available": left_ok,
+                "top_available": top_ok}
+        predictions, terms = chroma_expectations(edge, left_ok, top_ok)
+        start = len(beats)
+        frame = []
+
+        def request(offset, **fields):
+            while len(frame) <= offset:
+                frame.append(dict(quiet))
+            frame[offset].update(fields)
+
+        def row(offset, mode, component, block, row_index):
+            request(offset, row_valid=1, row_mode=mode, row_component=component,
+                    row_block=block, row_index=row_index)
+            y0 = 4 * (block >> 1) + row_index
+            x0 = 4 * (block & 1)
+            values = [int(v) for v in predictions[component][mode][y0, x0:x0 + 4]]
+            row_requests.append((start + offset, values))
+
+        def term(offset, component, block, term_index):
+            request(offset, term_valid=1, term_component=component, term_block=block,
+                    term_index=term_index)
+            values = terms[component][block]
+            term_requests.append((start + offset, term_index, values))
+
+        # score phase: terms of all 16 blocks, plane rows as each plane_ready rises
+        request(0, setup=1)
+        setups.append(start)
+        offset = 0
+        for component in range(2):
             for block in range(8):
-                beats.append(dict(common, mode=mode, block=block))
-        beats += [dict(common, mode=0, block=0, idle=True)] * 6
-    driven = beats
-    expected = []
-    for slot, beat in enumerate(driven):
-        if beat.get("idle"):
-            continue
-        top = beat["top"] if beat["top_available"] else None
-        left = beat["left"] if beat["left_available"] else None
-        corner = beat["top_left"] if beat["top_left_available"] else None
-        modes = intra.available_chroma_modes(top is not None, left is not None, corner is not None)
-        values = {"mode_available": int(beat["mode"] in modes)}
-        if beat["mode"] in modes:
-            block = intra.predict_chroma(beat["mode"], top, left, corner)
-            x0 = 4 * (beat["block"] % 2)
-            y0 = 4 * (beat["block"] // 2)
-            values["predicted"] = [int(v) for v in block[y0:y0 + 4, x0:x0 + 4].flat]
-        expected.append((slot, values))
-    return unit.run("pred_chroma", driven, expected, inject)
+                for term_index in range(4):
+                    while generator.random() < 0.2:
+                        offset += 1
+                    term(offset, component, block, term_index)
+                    offset += 1
+
+        plane_rows = [(0, block, row_index) for block in range(8) for row_index in range(4)]
+        offset = PLANE_READY[0]
+        while offset < PLANE_READY[1]:
+            row(offset, 3, *plane_rows.pop(0))
+            offset += 1
+        plane_rows = [(1, block, row_index) for block in range(8)
+                      for row_index in range(4)] + plane_rows
+        for component, block, row_index in plane_rows:
+            row(offset, 3, component, block, row_index)
+            offset += 1
+
+        # code phase: 16 DC terms back to back, then the rows of every mode
+        offset = len(frame) + generator.randrange(4)
+        for block in range(16):
+            term(offset + block, block >> 3, block & 7, 0)
+        offset += 16
+
+        # A block's first row must follow the last row of the block before by
+        # two cycles, because it reloads the neighbour group that row still reads.
+        for mode in range(4):
+            for component in range(2):
+                for block in range(8):
+                    offset += 1 + generator.randrange(3)
+                    for row_index in range(4):
+                        while generator.random() < 0.2:
+                            offset += 1
+                        row(offset, mode, component, block, row_index)
+                        offset += 1
+
+        # neighbours held until the last outputs have left
+        request(offset + 4)
+        beats += [dict(beat, **held) for beat in frame]
+
+    # Every beat is logged two cycles later. A row lands one entry after its
+    # request, its terms on the request's own entry and term_dc one after.
+    expected = [{} for _ in beats]
+    for slot, values in row_requests:
+        expected[slot + 1]["predicted"] = values
+    for slot, term_index, values in term_requests:
+        expected[slot]["term_left"] = values["term_left"][term_index]
+        expected[slot]["term_top"] = values["term_top"][term_index]
+        if term_index == 0:
+            expected[slot + 1]["term_dc"] = values["term_dc"]
+
+    setup_index = 0
+    for entry in range(len(beats)):
+        cycle = entry + 2
+        while setup_index + 1 < len(setups) and setups[setup_index + 1] < cycle:
+            setup_index += 1
+        elapsed = cycle - setups[setup_index]
+        expected[entry]["plane_ready"] = sum(1 << bit for bit in range(2)
+                                             if elapsed >= PLANE_READY[bit])
+    return unit.run("pred_chroma", beats, list(enumerate(expected)), inject)
 
 
 # ----------------------------------------------------------------------------
