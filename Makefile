@@ -194,12 +194,12 @@ signoff: finish views rc-correlation check-margins
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# CI: function, model, then the flow through global placement
+# CI: function with mutants, model, then the flow through global placement
 # ----------------------------------------------------------------------------
 ci: ci-function ci-model ci-flow
 
 ci-function:
-	$(SIGNOFF) run signoff/ienc.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ienc.toml --only lock,design,bench,mutants
 	$(PYTHON) scripts/check_reset_domains.py
 
 ci-model:

@@ -636,6 +636,24 @@ def run_guard():
     assert all(record.fallback for record in result.trace)
     assert not result.flags.overflow
     check_decodes(case.name, result, width, height)
+
+    # I_PCM tiles beside coded macroblocks, read out against a stalling sink
+    mixed = case.add_setting(Setting(width, height,
+                                     budget_words(width, height, 1, ratecontrol.PCM_REPORTED_BITS),
+                                     frame_qp=0, rc_enable=False))
+    frame = case.add_frame(pictures.noise_patches(width, height, seed=141), mixed)
+    trace = case.frames[frame]["result"].trace
+    assert any(left.kind == "IPCM" and right.kind == "I4x4" and right.mb_x > 0
+               for left, right in zip(trace, trace[1:]))
+
+    # A model miss with the rate control on. The fallbacks must stay out of
+    # the bit model, and coded macroblocks follow them.
+    missed = case.add_setting(Setting(width, height, frame_words=minimum + 400, frame_qp=12))
+    frame = case.add_frame(natural(width, height, 51), missed)
+    trace = case.frames[frame]["result"].trace
+    assert any(record.fallback for record in trace[:-2])
+    assert any(trace[index].fallback and not trace[index + 2].fallback
+               for index in range(len(trace) - 2))
     return case
 
 
