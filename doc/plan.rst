@@ -69,16 +69,30 @@ pads the frame to its own size.
 2.2 Stage 1 budget
 ------------------
 
-The stage 1 budget is built up as shown below.
+The stage 1 budget of an I8x8 macroblock, the longest coded case, is built up
+as shown below. Cycles are counted from the cycle in which stage 1 takes the
+command, and the hand-over cycle is included.
 
 ==================================================  ======  =======
 Step                                                Cycles  Total
 ==================================================  ======  =======
-Macroblock start-up                                 16      16
-16 luma 4x4 blocks at 23 cycles                     368     384
-Write-back of the 8x8 levels when that path wins    72      456
-Hand-over to stage 2                                8       464
+Line reads and neighbour availability               3       3
+16 luma 4x4 blocks at 23 cycles                     368     371
+End of the chroma and 8x8 paths                     10      381
+Write-back of 16 level blocks, one every 4 cycles   61      442
+Size count of the last block                        14      456
+Size sum and hand-over to stage 2                   4       460
+Reserve                                             4       464
 ==================================================  ======  =======
+
+The write-back starts once the 8x8 path has won and is done and the chroma
+path is writing its last word, because every block of the write-back needs the
+write port and the counter. In the stage 1 unit bench both paths end within
+381 cycles. With left and top neighbours the 8x8 path scores all nine modes and
+ends last, so its first eight input bank reads go ahead of the chroma path.
+Each block is counted as it passes, 11 cycles from the counter's input to its
+result, and it can wait up to 3 cycles for a count already in the counter. An
+I4x4 macroblock is handed over within about 400 cycles.
 
 The 4x4 path is a closed loop. The nine predictions of a block are scored, and
 the winner is transformed, quantized, dequantized, inverse transformed and
@@ -91,8 +105,8 @@ The 8x8 path does the same over the four 8x8 blocks with filtered references.
 The chroma path scores the four chroma modes on Cb and Cr together and codes
 the 2x4 DC and 4x4 AC blocks. The macroblock then takes the cheaper luma path.
 Only the chosen luma levels go to the coefficient bank. The 8x8 path therefore
-keeps its four modes and the edge samples of its reconstruction, and derives
-its levels again open-loop when it wins, which is the 72-cycle step.
+keeps its four modes, the edge samples of its reconstruction and its levels,
+and writes the levels back when it wins.
 
 Each cost unit is an ``ienc_mode_cost`` instance. Their number is the sizing
 parameter ``COST_UNITS``, from 3 to 5, with 3 as the first value and at least
@@ -116,9 +130,9 @@ edges then serve only an I_PCM macroblock. Each luma word waits for the last
 4x4 block that writes it. The 34 chroma words wait until I_PCM is certain,
 which is when the 4x4 path wins over the limit or when the running count of
 the 8x8 write-back passes it. An I_PCM macroblock decided in the 4x4 loop is
-handed over after about 430 cycles. When the 8x8 count passes the limit only
-with its last block, the chroma words come after the write-back and add up to
-37 cycles to it, which the budget above does not hold.
+handed over after about 425 cycles. When the 8x8 count passes the limit only
+with its last block, the chroma words follow that count, and the macroblock
+takes up to about 495 cycles, which the budget above does not hold.
 
 2.3 Units
 ---------

@@ -20,11 +20,11 @@ module ienc_cavlc_block_bits (
   // --------------------------------------------------------------------------
   // Input register, one block every four cycles
   // --------------------------------------------------------------------------
+  // The analysis takes a block straight from the inputs, and the register
+  // holds it for the scan, which reads it three cycles later.
   logic              accept;
   logic [1:0]        hold_count;
-  logic              input_valid;
   logic signed [5:0] input_nc;
-  logic [1:0]        input_kind;
   logic [255:0]      input_coeffs;
 
   assign in_ready = (hold_count == 2'd0);
@@ -32,21 +32,16 @@ module ienc_cavlc_block_bits (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_count  <= 2'd0;
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= accept;
-      if (accept) begin
-        hold_count <= 2'd3;
-      end else if (hold_count != 2'd0) begin
-        hold_count <= hold_count - 2'd1;
-      end
+      hold_count <= 2'd0;
+    end else if (accept) begin
+      hold_count <= 2'd3;
+    end else if (hold_count != 2'd0) begin
+      hold_count <= hold_count - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      input_kind   <= in_kind;
       input_nc     <= in_nc;
       input_coeffs <= in_coeffs;
     end
@@ -68,9 +63,9 @@ module ienc_cavlc_block_bits (
   ienc_cavlc_analysis u_analysis (
     .clk               (clk),
     .rst_n             (rst_n),
-    .in_valid          (input_valid),
-    .in_kind           (input_kind),
-    .in_coeffs         (input_coeffs),
+    .in_valid          (accept),
+    .in_kind           (in_kind),
+    .in_coeffs         (in_coeffs),
     .out_valid         (stats_valid),
     .out_kind          (stats_kind),
     .out_nonzero       (stats_nonzero),

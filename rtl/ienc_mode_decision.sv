@@ -41,7 +41,8 @@ module ienc_mode_decision
   output mb_rec_t     co_wr_rec
 );
 
-  localparam int LUMA4X4_UNITS = COST_UNITS - 2;
+  localparam int LUMA4X4_UNITS      = COST_UNITS - 2;
+  localparam int LUMA8X8_LEAD_READS = 8;
 
   // --------------------------------------------------------------------------
   // Clock gate for macroblock work
@@ -71,11 +72,12 @@ module ienc_mode_decision
   mb_state_t  state;
   mb_cmd_t    mb_cmd;
   frame_cfg_t mb_cfg;
-  logic [2:0] head_count;
+  logic [1:0] head_count;
   logic       accept;
   logic       path_start;
   logic       size_ready;
   logic       choose_pcm;
+  logic       size_pcm;
   logic       edges_settled;
   logic       writes_idle;
   logic       luma_settled;
@@ -90,7 +92,6 @@ module ienc_mode_decision
   // counts and write state that the sequence reads
   logic [2:0]  luma_words_left;
   logic        count_pending;
-  logic [4:0]  luma_requested;
   logic [4:0]  luma_counted;
   logic [12:0] quadrant_bits [4];
   logic [3:0]  quadrant_coded;
@@ -99,12 +100,13 @@ module ienc_mode_decision
   logic        chroma_dc_coded;
   logic        chroma_ac_coded;
   logic        pcm_early;
+  logic        parts_valid;
   logic        size_valid;
   logic        size_over;
 
   assign cmd_ready   = (state == IDLE) & co_wr_ready & (cmd.no_input | in_rd_valid);
   assign accept      = cmd_valid & cmd_ready;
-  assign path_start  = (state == HEAD) & (head_count == 3'd5);
+  assign path_start  = (state == HEAD) & (head_count == 2'd2);
   assign work_enable = (state != IDLE) | cmd_valid | ~rst_n;
 
   always_ff @(posedge clk) begin
@@ -121,7 +123,7 @@ module ienc_mode_decision
         end
 
         HEAD: begin
-          head_count <= head_count + 3'd1;
+          head_count <= head_count + 2'd1;
           if (path_start) begin
             state <= RUN;
           end
@@ -229,14 +231,15 @@ module ienc_mode_decision
   logic [63:0]  context_write_data;
   logic [63:0]  context_read_data;
 
+  // above-right entry in the accept cycle, above entry next
   always_comb begin
     line_enable  = 1'b0;
     line_write   = 1'b0;
     line_address = mb_cmd.mb_x;
-    if (state == HEAD && head_count == 3'd0) begin
+    if (accept) begin
       line_enable  = 1'b1;
-      line_address = 8'(mb_cmd.mb_x + 8'd1);
-    end else if (state == HEAD && head_count == 3'd1) begin
+      line_address = 8'(cmd.mb_x + 8'd1);
+    end else if (state == HEAD && head_count == 2'd0) begin
       line_enable = 1'b1;
     end else if (state == HANDOVER) begin
       line_enable = 1'b1;
@@ -266,8 +269,9 @@ module ienc_mode_decision
     .read_data  (context_read_data)
   );
 
-  // above-right data arrives first and is kept, the above data stays in the
-  // wrappers' output registers until the next macroblock reads
+  // Above-right data arrives first and is kept. The above data stays in the
+  // wrappers' output registers until the next macroblock reads, and the
+  // paths take their availability from it in the path_start cycle.
   logic [79:0] top_right_luma;
   logic [7:0]  top_right_slice;
   logic [9:0]  above_last_luma;
@@ -280,30 +284,37 @@ module ienc_mode_decision
   logic        top_available;
   logic        top_right_available;
   logic        top_left_available;
+  logic        left_available_now;
+  logic        top_available_now;
+  logic        top_right_available_now;
+  logic        top_left_available_now;
   logic        row_has_top;
   logic        has_right;
 
   assign row_has_top = mb_cmd.mb_y != 8'd0;
   assign has_right   = 8'(mb_cmd.mb_x + 8'd1) < mb_cfg.width_mbs;
 
+  assign left_available_now      = (mb_cmd.mb_x != 8'd0) & ~slice_first;
+  assign top_available_now       = row_has_top & (context_read_data[63:56] == slice_number);
+  assign top_right_available_now = row_has_top & has_right & (top_right_slice == slice_number);
+  assign top_left_available_now  = row_has_top & (mb_cmd.mb_x != 8'd0) & (top_left_slice == slice_number);
+
   always_ff @(posedge clk) begin
-    if (state == HEAD && head_count == 3'd2) begin
-      top_right_luma  <= line_read_data[79:0];
-      top_right_slice <= context_read_data[63:56];
-    end
-    if (state == HEAD && head_count == 3'd3) begin
+    if (state == HEAD && head_count == 2'd1) begin
+      top_right_luma    <= line_read_data[79:0];
+      top_right_slice   <= context_read_data[63:56];
       top_left_luma     <= above_last_luma;
       top_left_chroma   <= above_last_chroma;
       top_left_slice    <= above_slice;
-      above_last_luma   <= line_read_data[159:150];
-      above_last_chroma <= {line_read_data[319:310], line_read_data[239:230]};
-      above_slice     <= context_read_data[63:56];
     end
-    if (state == HEAD && head_count == 3'd4) begin
-      left_available      <= (mb_cmd.mb_x != 8'd0) & ~slice_first;
-      top_available       <= row_has_top & (above_slice == slice_number);
-      top_right_available <= row_has_top & has_right & (top_right_slice == slice_number);
-      top_left_available  <= row_has_top & (mb_cmd.mb_x != 8'd0) & (top_left_slice == slice_number);
+    if (path_start) begin
+      above_last_luma     <= line_read_data[159:150];
+      above_last_chroma   <= {line_read_data[319:310], line_read_data[239:230]};
+      above_slice         <= context_read_data[63:56];
+      left_available      <= left_available_now;
+      top_available       <= top_available_now;
+      top_right_available <= top_right_available_now;
+      top_left_available  <= top_left_available_now;
     end
   end
 
@@ -313,6 +324,10 @@ module ienc_mode_decision
   // The 4x4 loop reads first, because its next block waits on the data. The
   // chroma and 8x8 paths take turns in the remaining cycles, so that both
   // finish near the end of the 4x4 loop. I_PCM edge reads come last.
+  //
+  // With left and top neighbours the 8x8 path scores all nine modes and
+  // finishes last, so its first eight reads go ahead of the chroma path. The
+  // count is tuned so that both finish about together.
   logic        luma_rd_request;
   logic [6:0]  luma_rd_address;
   logic        luma_rd_grant;
@@ -330,12 +345,24 @@ module ienc_mode_decision
   logic [1:0]  return_luma;
   logic [1:0]  return_edge;
   logic [63:0] pcm_samples;
+  logic [3:0]  luma8x8_reads;
+  logic        luma8x8_ahead;
 
   assign luma_rd_grant    = luma_rd_request;
-  assign chroma_rd_grant  = chroma_rd_request & ~luma_rd_request & (chroma_turn | ~luma8x8_rd_request);
+  assign chroma_rd_grant  = chroma_rd_request & ~luma_rd_request & ~(luma8x8_rd_request & (luma8x8_ahead | ~chroma_turn));
   assign luma8x8_rd_grant = luma8x8_rd_request & ~luma_rd_request & ~chroma_rd_grant;
   assign edge_rd_grant    = edge_rd_request & ~luma_rd_request & ~luma8x8_rd_request & ~chroma_rd_request;
   assign in_rd_en         = luma_rd_request | luma8x8_rd_request | chroma_rd_request | edge_rd_request;
+
+  assign luma8x8_ahead = (luma8x8_reads != 4'(LUMA8X8_LEAD_READS)) & left_available & top_available;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || path_start) begin
+      luma8x8_reads <= '0;
+    end else if (luma8x8_rd_grant && luma8x8_ahead) begin
+      luma8x8_reads <= luma8x8_reads + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,10 +440,10 @@ module ienc_mode_decision
     .lambda              (lambda),
     .fallback            (mb_cmd.fallback),
     .no_input            (mb_cmd.no_input),
-    .left_available      (left_available),
-    .top_available       (top_available),
-    .top_right_available (top_right_available),
-    .top_left_available  (top_left_available),
+    .left_available      (left_available_now),
+    .top_available       (top_available_now),
+    .top_right_available (top_right_available_now),
+    .top_left_available  (top_left_available_now),
     .top_row             (line_read_data[159:0]),
     .top_right_row       (top_right_luma[39:0]),
     .top_left_sample     (top_left_luma),
@@ -472,10 +499,10 @@ module ienc_mode_decision
     .mb_start            (path_start & ~mb_cmd.fallback),
     .qp                  (mb_cmd.qp),
     .lambda              (lambda),
-    .left_available      (left_available),
-    .top_available       (top_available),
-    .top_right_available (top_right_available),
-    .top_left_available  (top_left_available),
+    .left_available      (left_available_now),
+    .top_available       (top_available_now),
+    .top_right_available (top_right_available_now),
+    .top_left_available  (top_left_available_now),
     .top_row             (line_read_data[159:0]),
     .top_right_row       (top_right_luma),
     .top_left_sample     (top_left_luma),
@@ -537,24 +564,34 @@ module ienc_mode_decision
 
   // The 8x8 path wins only when strictly cheaper. The 4x4 cost only grows
   // block by block, so the 8x8 path can win before the 4x4 loop ends, which
-  // then stops. The write-back waits for the chroma path to send its last
-  // words and counts, because its blocks come every four cycles and need the
-  // write port and the counter in each of them. No 4x4 count may still be in
-  // flight, or its result would join the 8x8 sizes.
-  // The 8x8 cost is compared in its done cycle already, so that the
-  // write-back starts in the cycle after the decision.
-  logic        luma_quiet;
+  // then stops. The 8x8 cost is compared in its done cycle already.
+  //
+  // The write-back brings a block every four cycles and needs the write port
+  // and the counter in each of them, so it starts once the chroma path has
+  // issued its last count and is writing its last word. A block may wait up
+  // to three cycles for a count still in the counter, and the later blocks
+  // then keep that lag. 4x4 levels are no longer counted once the 8x8 path
+  // has won, and 4x4 counts still in flight are discarded by tag. The flag is
+  // registered to keep the cost compare out of the counter's input select.
   logic        luma8x8_known;
   logic [19:0] luma8x8_known_cost;
+  logic        luma4x4_dropped;
+  logic        chroma_closing;
 
   assign luma8x8_known      = luma8x8_done_seen | luma8x8_done;
   assign luma8x8_known_cost = luma8x8_done_seen ? luma8x8_done_cost : luma8x8_cost;
 
   assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_known & (luma8x8_known_cost < luma4x4_cost);
   assign luma4x4_wins    = luma4x4_cost_final & (mb_cmd.fallback | (luma8x8_known & ~luma8x8_wins));
-  assign luma_quiet      = (luma_words_left == 3'd0) & ~count_pending & ~luma4x4_levels_valid
-                         & (luma_requested == luma_counted);
-  assign writeback_start = (state == RUN) & luma8x8_wins & chroma_coded & luma_quiet;
+  assign writeback_start = (state == RUN) & luma8x8_wins & chroma_closing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || path_start || writeback_start) begin
+      luma4x4_dropped <= 1'b0;
+    end else if (state == RUN && luma8x8_wins) begin
+      luma4x4_dropped <= 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Winning luma path
@@ -612,9 +649,9 @@ module ienc_mode_decision
     .lambda             (lambda),
     .fallback           (mb_cmd.fallback),
     .no_input           (mb_cmd.no_input),
-    .left_available     (left_available),
-    .top_available      (top_available),
-    .top_left_available (top_left_available),
+    .left_available     (left_available_now),
+    .top_available      (top_available_now),
+    .top_left_available (top_left_available_now),
     .top_row            (line_read_data[319:160]),
     .top_left_sample    (top_left_chroma),
     .top_total_coeff    (context_read_data[55:36]),
@@ -655,7 +692,7 @@ module ienc_mode_decision
   assign writes_idle = (luma_words_left == 3'd0) & ~chroma_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || writeback_start) begin
       luma_words_left <= '0;
       luma_word       <= '0;
     end else begin
@@ -724,11 +761,11 @@ module ienc_mode_decision
     end
   end
 
-  // Registered, so that it acts a cycle late. It restarts with the 8x8
-  // counts, because the 4x4 sums are still in the register when the
-  // write-back starts.
+  // The 4x4 flag is registered, so that it acts a cycle late. During the
+  // write-back the sums restart from the 8x8 counts and the bound is used
+  // at once, because the chroma edges wait for it.
   always_ff @(posedge clk) begin
-    if (!rst_n || path_start || writeback_start) begin
+    if (!rst_n || path_start) begin
       size_low_over <= 1'b0;
     end else begin
       size_low_over <= size_low > 14'(PCM_LIMIT_BITS);
@@ -749,8 +786,8 @@ module ienc_mode_decision
     if (!rst_n || path_start) begin
       pcm_sure <= 1'b0;
     end else if (((state == RUN) & luma4x4_wins & pcm_early)
-                 | ((state == WRITEBACK) & size_low_over)
-                 | ((state == SIZE) & size_valid & choose_pcm)) begin
+                 | ((state == WRITEBACK) & (size_low > 14'(PCM_LIMIT_BITS)))
+                 | ((state == SIZE) & parts_valid & size_pcm)) begin
       pcm_sure <= 1'b1;
     end
   end
@@ -872,7 +909,8 @@ module ienc_mode_decision
 
   // A coded macroblock leaves once no edge read is in flight, an I_PCM one
   // once every edge is written.
-  assign edges_settled = choose_pcm ? (edge_written == 6'(EDGE_WORDS)) : (return_edge == 2'b00);
+  assign edges_settled = size_pcm ? ((edge_written == 6'(EDGE_WORDS)) | ((edge_written == 6'(EDGE_WORDS - 1)) & edge_write))
+                                   : (return_edge == 2'b00);
 
   // --------------------------------------------------------------------------
   // Residual size count
@@ -938,7 +976,7 @@ module ienc_mode_decision
   logic luma_count_request;
   logic luma_count_grant;
 
-  assign luma_count_request = count_pending | luma_levels_valid;
+  assign luma_count_request = (count_pending | luma_levels_valid) & ~luma4x4_dropped;
   assign count_luma         = luma_count_request & ~chroma_count_valid;
   assign luma_count_grant   = count_luma & count_ready;
   assign count_valid        = luma_count_request | chroma_count_valid;
@@ -958,7 +996,7 @@ module ienc_mode_decision
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || luma4x4_dropped || writeback_start) begin
       count_pending <= 1'b0;
     end else begin
       if (luma_levels_valid) begin
@@ -970,26 +1008,22 @@ module ienc_mode_decision
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || path_start || writeback_start) begin
-      luma_requested <= '0;
-    end else if (luma_count_grant) begin
-      luma_requested <= luma_requested + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (luma_levels_valid) begin
       count_block <= luma_levels_block;
     end
   end
 
-  // request kinds in flight, luma with its block number
-  logic [5:0] count_tag [4];
+  // request kinds in flight, luma with its block number and its path
+  logic [6:0] count_tag [4];
   logic [1:0] tag_write;
   logic [1:0] tag_read;
-  logic [5:0] result_tag;
+  logic [6:0] result_tag;
+  logic       luma_result;
+  logic       chroma_result;
 
-  assign result_tag = count_tag[tag_read];
+  assign result_tag    = count_tag[tag_read];
+  assign luma_result   = count_done & (result_tag[5:4] == 2'd0) & (result_tag[6] | (state != WRITEBACK));
+  assign chroma_result = count_done & (result_tag[5:4] != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1007,7 +1041,7 @@ module ienc_mode_decision
 
   always_ff @(posedge clk) begin
     if (count_valid && count_ready) begin
-      count_tag[tag_write] <= {count_kind, luma_count_block};
+      count_tag[tag_write] <= {state == WRITEBACK, count_kind, luma_count_block};
     end
   end
 
@@ -1037,7 +1071,7 @@ module ienc_mode_decision
       end
       quadrant_coded <= '0;
       luma_counted   <= '0;
-    end else if (count_done && result_tag[5:4] == 2'd0) begin
+    end else if (luma_result) begin
       luma_counted                    <= luma_counted + 5'd1;
       quadrant_bits[result_tag[3:2]]  <= quadrant_bits[result_tag[3:2]] + 13'(count_bits);
       quadrant_coded[result_tag[3:2]] <= quadrant_coded[result_tag[3:2]] | (count_total != 5'd0);
@@ -1049,7 +1083,7 @@ module ienc_mode_decision
       for (int i = 0; i < 16; i++) begin
         total_coeff[i] <= luma8x8_total_coeff[5 * i +: 5];
       end
-    end else if (count_done && result_tag[5:4] == 2'd0) begin
+    end else if (luma_result) begin
       total_coeff[result_tag[3:0]] <= count_total;
     end
   end
@@ -1059,7 +1093,9 @@ module ienc_mode_decision
   logic [4:0] chroma_requested;
   logic [6:0] chroma_words;
 
-  assign chroma_coded = (chroma_requested == 5'd18) & (chroma_words == 7'd64);
+  assign chroma_coded   = (chroma_requested == 5'd18) & (chroma_words == 7'd64);
+  assign chroma_closing = (chroma_requested == 5'd18)
+                        & ((chroma_words == 7'd64) | ((chroma_words == 7'd63) & chroma_wr_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_n || path_start) begin
@@ -1088,7 +1124,7 @@ module ienc_mode_decision
       chroma_ac_bits <= '0;
       chroma_dc_coded <= 1'b0;
       chroma_ac_coded <= 1'b0;
-    end else if (count_done && result_tag[5:4] != 2'd0) begin
+    end else if (chroma_result) begin
       chroma_counted <= chroma_counted + 5'd1;
       if (result_tag[5:4] == 2'd2) begin
         chroma_dc_bits  <= chroma_dc_bits + 13'(count_bits);
@@ -1116,15 +1152,14 @@ module ienc_mode_decision
   logic [13:0] mb_bits;
   logic [12:0] coded_bits;
 
-  assign size_ready = size_valid;
+  assign size_ready = parts_valid;
 
+  // A predicted mode takes one bit and any other four. The path is chosen
+  // after the count, to keep the fanout of use_8x8 out of the sum.
   always_comb begin
-    mode_bits = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (i < 4 || !use_8x8) begin
-        mode_bits = mode_bits + (luma_prev_mode_flag[i] ? 13'd1 : 13'd4);
-      end
-    end
+    logic [4:0] predicted_modes;
+    predicted_modes = use_8x8 ? 5'($countones(luma8x8_prev_mode_flag)) : 5'($countones(luma4x4_prev_mode_flag));
+    mode_bits       = (use_8x8 ? 13'd16 : 13'd64) - 13'(3 * predicted_modes);
 
     residual_bits = '0;
     for (int q = 0; q < 4; q++) begin
@@ -1157,15 +1192,16 @@ module ienc_mode_decision
   end
 
   // The size fields are registered first and summed in the next cycle, to
-  // keep the code tables and the adder tree in separate cycles. mb_type and
-  // the transform flag take one bit each.
-  logic        parts_valid;
+  // keep the code tables and the adder tree in separate cycles. The sum
+  // decides the hand-over and I_PCM in that cycle, and is registered for the
+  // hand-over itself. mb_type and the transform flag take one bit each.
   logic [6:0]  mode_part;
   logic [3:0]  chroma_part;
   logic [3:0]  cbp_part;
   logic [3:0]  qp_part;
   logic [12:0] residual_part;
   logic        size_enter;
+  logic [13:0] size_sum;
 
   // After a write-back every field is final once the last luma count is in,
   // so the fields are taken in the cycle that moves to SIZE.
@@ -1186,11 +1222,13 @@ module ienc_mode_decision
       end
       if (parts_valid && !size_valid) begin
         size_valid <= 1'b1;
-        mb_bits    <= 14'd2 + 14'(chroma_part) + 14'(mode_part) + 14'(cbp_part) + 14'(qp_part) + 14'(residual_part);
+        mb_bits    <= size_sum;
       end
     end
   end
 
+  assign size_sum   = 14'd2 + 14'(chroma_part) + 14'(mode_part) + 14'(cbp_part) + 14'(qp_part) + 14'(residual_part);
+  assign size_pcm   = size_sum > 14'(PCM_LIMIT_BITS);
   assign choose_pcm = mb_bits > 14'(PCM_LIMIT_BITS);
 
   // I_PCM size is mb_type, the worst-case alignment and the samples
@@ -1280,9 +1318,9 @@ module ienc_mode_decision
   // at most 32 cycles to go. A size bound, with 512 bits for each block still
   // to be counted, must also rule out I_PCM, unless I_PCM is certain and its
   // last 26 edge reads are under way. The write-back sends a block every four
-  // cycles and hands over 15 cycles after its last block, and an I_PCM
-  // macroblock hands over 4 cycles after its last edge read.
-  localparam int WRITEBACK_RELEASE = 13;
+  // cycles and hands over 14 to 17 cycles after its last block, and an I_PCM
+  // macroblock hands over 3 cycles after its last edge read.
+  localparam int WRITEBACK_RELEASE = 12;
   localparam int EDGE_RELEASE      = EDGE_WORDS - 26;
 
   logic [5:0]  blocks_open;

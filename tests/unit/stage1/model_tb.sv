@@ -128,6 +128,55 @@ module model_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Phase trace
+  // --------------------------------------------------------------------------
+  // With +trace each macroblock also prints the cycle, from its accept cycle,
+  // at which each phase of stage 1 ends, or -1 for a phase it skips.
+  bit trace;
+  int phase_start;
+  int phase_luma4x4;
+  int phase_luma8x8;
+  int phase_chroma;
+  int phase_writeback;
+  int phase_last_block;
+  int phase_last_count;
+
+  always_ff @(posedge clk) begin
+    if (dut.path_start) begin
+      phase_start      <= cycle;
+      phase_luma4x4    <= -1;
+      phase_luma8x8    <= -1;
+      phase_chroma     <= -1;
+      phase_writeback  <= -1;
+      phase_last_block <= -1;
+      phase_last_count <= -1;
+    end else begin
+      if (dut.luma4x4_cost_final && phase_luma4x4 < 0) begin
+        phase_luma4x4 <= cycle;
+      end
+      if (dut.luma8x8_done) begin
+        phase_luma8x8 <= cycle;
+      end
+      if (dut.chroma_coded && phase_chroma < 0) begin
+        phase_chroma <= cycle;
+      end
+      if (dut.writeback_start) begin
+        phase_writeback <= cycle;
+      end
+      if (dut.luma8x8_levels_valid) begin
+        phase_last_block <= cycle;
+      end
+      if (dut.count_done) begin
+        phase_last_count <= cycle;
+      end
+    end
+  end
+
+  function automatic int since(input int event_cycle, input int start_cycle);
+    return (event_cycle < 0) ? -1 : event_cycle - start_cycle;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // One macroblock
   // --------------------------------------------------------------------------
   int failures;
@@ -298,6 +347,13 @@ module model_tb;
              mb, cmd.mb_x, cmd.mb_y, cmd.qp, co_wr_rec.mb_kind, co_wr_rec.chroma_mode, co_wr_rec.cbp,
              co_wr_rec.mb_bits, co_wr_rec.slice_first, co_wr_rec.slice_last,
              handover_cycle - accept_cycle + 1, (mb_failures == 0) ? "match" : "MISMATCH");
+    if (trace) begin
+      $display("phase mb %0d: start %0d, 4x4 loop %0d, 8x8 path %0d, chroma %0d, write-back %0d, last block %0d, last count %0d, hand-over %0d",
+               mb, since(phase_start, accept_cycle), since(phase_luma4x4, accept_cycle),
+               since(phase_luma8x8, accept_cycle), since(phase_chroma, accept_cycle),
+               since(phase_writeback, accept_cycle), since(phase_last_block, accept_cycle),
+               since(phase_last_count, accept_cycle), since(handover_cycle, accept_cycle));
+    end
     failures += mb_failures;
   endtask
 
@@ -323,6 +379,7 @@ module model_tb;
       count = 0;
     end
     misfire  = $test$plusargs("misfire");
+    trace    = $test$plusargs("trace");
     misfires = 0;
     $readmemh(path, vectors);
 

@@ -77,7 +77,7 @@ count=$(sed -n 's/^macroblocks //p' model_vectors.log)
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTH --assert \
   --top-module model_tb -Mdir obj_model \
   $stage $here/model_tb.sv > model_build.log 2>&1
-./obj_model/Vmodel_tb +vectors=model_vectors.hex +count=$count > model.log || true
+./obj_model/Vmodel_tb +vectors=model_vectors.hex +count=$count +trace > model.log || true
 grep "^mb \|FIGURE\|BENCH\|^macroblocks" model.log || true
 if grep -q "^BENCH PASS" model.log && ! grep -q "BENCH FAIL" model.log; then
   passed=$((passed + 1))
