@@ -130,6 +130,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 # The reset ports are sampled by the first stage of each reset synchronizer,
 # which retimes both assertion and release. Bound them to one core period and
 # drop hold.
+set_input_delay {*}$clk_outside  0 [get_ports rst_n]
+set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
+set_input_delay {*}$isp_outside  0 [get_ports isp_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 
