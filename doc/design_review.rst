@@ -215,7 +215,9 @@ and has run.
        ``COST_UNITS`` is set by the closure of the 4x4 loop first.
      - The run records, with hold buffers and placed cells, and the clock tree
        report, with the offset of the SRAM clock pins.
-     - Open: no clock tree on the full design yet
+     - Open: run 10 (netlist of 82a8b09) needed 19,181 hold buffers with
+       the SRAM clocks 29 to 78 ps after their flops, and still missed hold
+       by 79 ps
 
    * - 15
      - A worst-case macroblock at the lowest QP has 512 nonzero levels and 34
@@ -295,7 +297,9 @@ and has run.
 ===============
 
 A second reading of the plan worked six more cases through it. Each held for
-the plan as written and is listed below in the same form.
+the plan as written and is listed below in the same form. The fixes of rows
+21 and 24, and the chroma path's cost from the Hadamard sums of its samples,
+change the architecture and have not yet had a review of their own.
 
 .. list-table::
    :header-rows: 1

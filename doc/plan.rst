@@ -108,9 +108,12 @@ Only the chosen luma levels go to the coefficient bank. The 8x8 path therefore
 keeps its four modes, the edge samples of its reconstruction and its levels,
 and writes the levels back when it wins.
 
-Each cost unit is an ``ienc_mode_cost`` instance. Their number is the sizing
-parameter ``COST_UNITS``, from 3 to 5, with 3 as the first value and at least
-one unit on each path. Neighbour samples are registered once for each path,
+Each luma cost unit is an ``ienc_mode_cost`` instance. Their number with the
+chroma path's own cost lane is the sizing parameter ``COST_UNITS``, from 3 to
+5, with 3 as the first value and at least one unit on each path. The chroma
+path takes its DC, horizontal and vertical costs from the Hadamard sums of the
+source samples with small corrections and runs only plane mode through its
+lane, so it needs no ``ienc_mode_cost``. Neighbour samples are registered once for each path,
 close to the prediction generators of that path, so that no net fans out to all
 of them. Prediction outputs are registered before the cost units.
 
@@ -802,10 +805,27 @@ and the placed count is reported against 50,000.
 
 ``COST_UNITS`` is 4: with three units the 4x4 loop takes 26 cycles, over its
 bound of 24, and with four it takes 23 (run 07). The design is far above the
-estimate: run 08 synthesized 207,332 cells with about 26,200 flops and placed
-211,463, because stage 1 holds three parallel datapaths with their own
-transforms, quantizers and transpose stores. Sharing one datapath between the
-8x8 and chroma paths is the next step toward the planned size.
+estimate, because stage 1 holds three parallel datapaths with their own
+transforms, quantizers and level stores. The measured sizes of the main parts
+are given below (Yosys against the ASAP7 LVT SS Liberty, each part flattened
+alone).
+
+==========================================  ==========  ==========
+Part                                        First RTL   Now
+==========================================  ==========  ==========
+Luma 4x4 path with two cost units           45,646      32,398
+Luma 8x8 path with one cost unit            58,560      59,433
+Chroma path                                 39,090      29,077
+CAVLC coder                                 14,101      23,358
+Whole design, synthesized (runs 08, 11)     207,332     197,112
+==========================================  ==========  ==========
+
+The 4x4 path's two cost units are now 57% of it, the 8x8 path's quantizer
+(12,000 cells) and inverse (15,000) are fixed by its 360-cycle window, and the
+coder grew by the cost of its 33-cycle word bound (section 6.2). Sharing one
+transform and quantizer datapath between the 8x8 and chroma paths, and a
+narrower 8x8 quantizer with the next block's modes scored during the previous
+block's transform, are the next steps toward the planned size.
 
 10 Clock tree and power grid
 ============================

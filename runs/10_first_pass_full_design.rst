@@ -19,8 +19,8 @@ Stage           Parasitics      clk WNS (ps)  Hold (ps)   Cells     Notes
 Placement       placement       -653.5        ideal       211,427   7,794 failing endpoints
 Clock tree      placement       -737.3        -82.8       234,003   19,181 hold buffers
 Global route    global route    -688.1        -91.9       234,005   no overflow, 23.6% usage
-Detailed route  none yet        --            --          234,005   63,367 violations after
-                                                                    the first of its passes
+Detailed route  none            --            --          234,005   63,367 violations after
+                                                                    the first pass, stopped
 ==============  ==============  ============  ==========  ========  ===========================
 
 Global routing took 4 minutes and left no overflow: M2 is 44.9% used, M3
@@ -37,9 +37,11 @@ keep-outs, shorts and spacing on M2:
    eolKeepOut           0      0  21303      0   2808      0   1463
    [INFO DRT-0267] cpu time = 05:51:47, elapsed time = 00:56:55, memory = 27847.66 (MB)
 
-The router's later passes were still running when this record was written,
-so the run has no routed database, extraction, GDS or sign-off yet. The
-global-route picture is below.
+The second pass had brought the count to 47,642 at 30% of its work after 12
+minutes when the run was stopped, to free the machine for the landing's CI
+run: at that rate the router needed about two more hours, and the netlist is
+no longer the design's. The run therefore has no routed database,
+extraction, GDS or sign-off. The global-route picture is below.
 
 .. image:: 10_first_pass_full_design.png
    :width: 100%
