@@ -136,11 +136,6 @@ set_input_delay {*}$isp_outside  0 [get_ports isp_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 
-# The reset ports also close the handshake outputs without a clock. Each value
-# is one core period of feedthrough on top of the output budget, because the
-# output delay is taken from it.
-set_max_delay 1323 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports s_mb_tready]
-set_max_delay 1368 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_bs_tvalid]
-set_max_delay 1773 -ignore_clock_latency -from [get_ports {rst_n isp_rst_n}] -to [get_ports s_isp_tready]
-set_max_delay 1983 -ignore_clock_latency -from [get_ports axil_rst_n] \
-  -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
+# The reset ports also close the handshake outputs without a clock. Those
+# paths fall under the one-period bound above, output budget included, which
+# the AXI4-Lite outputs (1,040 ps of budget) can't meet.

@@ -104,9 +104,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 # hold, as the tester never changes it next to a clock edge.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
-
-# The handshake gates get one core period of feedthrough on top of the 3 ns
-# output budget, because the output delay is taken from the bound.
-set_max_delay 3943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}] \
-  -to [get_ports {s_mb_tready m_bs_tvalid s_isp_tready s_axil_awready s_axil_wready s_axil_arready
-                  s_axil_bvalid s_axil_rvalid}]
