@@ -9,3 +9,4 @@ run,date,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 08_full_design_ci_placement,2026-12-20,full RTL at 384fc6d,global placement without timing repair,-618.8,-1485164.8,16.3,,,211463,28798,08_full_design_ci_placement.rst
 09_landing_ci,2026-12-20,full RTL at 82a8b09,global placement without timing repair (CI),-658.1,-1455238.4,15.1,,,211427,,09_landing_ci.rst
 10_first_pass_full_design,2026-12-20,full RTL at 82a8b09,detailed route (stopped in its second pass),-688.1,-1767531.0,-91.9,0,63367 after first pass,234005,30976,10_first_pass_full_design.rst
+11_landing_ci,2026-12-20,full RTL at e7bd454,global placement without timing repair (CI),-994.4,-1893139.5,14.8,,,201806,28065,11_landing_ci.rst
