@@ -45,16 +45,51 @@ module ienc_mode_decision
   localparam int LUMA8X8_LEAD_READS = 8;
 
   // --------------------------------------------------------------------------
-  // Clock gate for macroblock work
+  // Clock gates for macroblock work
   // --------------------------------------------------------------------------
-  logic work_clk;
+  // One gate for each part of stage 1, all on the same enable, so that each
+  // gate can sit beside its own registers and the clock tree balances several
+  // small gated branches instead of one branch of about 11,000 registers.
+  logic line_clk;
+  logic luma4x4_clk;
+  logic luma8x8_clk;
+  logic chroma_clk;
+  logic count_clk;
   logic work_enable;
 
-  ienc_clock_gate u_work_clock_gate (
+  ienc_clock_gate u_line_clock_gate (
     .clk         (clk),
     .enable      (work_enable),
     .test_enable (scan_en),
-    .gated_clk   (work_clk)
+    .gated_clk   (line_clk)
+  );
+
+  ienc_clock_gate u_luma4x4_clock_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (luma4x4_clk)
+  );
+
+  ienc_clock_gate u_luma8x8_clock_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (luma8x8_clk)
+  );
+
+  ienc_clock_gate u_chroma_clock_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chroma_clk)
+  );
+
+  ienc_clock_gate u_count_clock_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -249,7 +284,7 @@ module ienc_mode_decision
 
   for (genvar i = 0; i < 5; i++) begin : g_neighbor_line
     ienc_sram_256x64 u_neighbor_line (
-      .clk        (work_clk),
+      .clk        (line_clk),
       .rst_n      (rst_n),
       .enable     (line_enable),
       .write      (line_write),
@@ -260,7 +295,7 @@ module ienc_mode_decision
   end
 
   ienc_sram_256x64 u_context_line (
-    .clk        (work_clk),
+    .clk        (line_clk),
     .rst_n      (rst_n),
     .enable     (line_enable),
     .write      (line_write),
@@ -431,7 +466,7 @@ module ienc_mode_decision
   ienc_luma4x4_path #(
     .UNITS (LUMA4X4_UNITS)
   ) u_luma4x4_path (
-    .clk                 (work_clk),
+    .clk                 (luma4x4_clk),
     .rst_n               (rst_n),
     .test_enable         (scan_en),
     .mb_start            (path_start),
@@ -493,7 +528,7 @@ module ienc_mode_decision
   logic [19:0]  luma8x8_done_cost;
 
   ienc_luma8x8_path u_luma8x8_path (
-    .clk                 (work_clk),
+    .clk                 (luma8x8_clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .mb_start            (path_start & ~mb_cmd.fallback),
@@ -642,7 +677,7 @@ module ienc_mode_decision
   logic [159:0] chroma_bottom_row;
 
   ienc_chroma_path u_chroma_path (
-    .clk                (work_clk),
+    .clk                (chroma_clk),
     .rst_n              (rst_n),
     .mb_start           (path_start),
     .qp                 (mb_cmd.qp),
@@ -1046,7 +1081,7 @@ module ienc_mode_decision
   end
 
   ienc_cavlc_block_bits u_block_bits (
-    .clk             (work_clk),
+    .clk             (count_clk),
     .rst_n           (rst_n),
     .in_valid        (count_valid),
     .in_ready        (count_ready),
