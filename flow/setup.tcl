@@ -65,12 +65,15 @@ proc flow_parasitics {} {
 }
 
 # M1 carries only cell pins and M8 and M9 only the supply mesh. Clocks start
-# at M4, so that the tree's long wires stay off the pin-access layers. The
-# adjustment is the platform's flat 0.25, until a congestion map shows a
-# layer that needs more room.
+# at M4, so that the tree's long wires stay off the pin-access layers. M2 and
+# M3 get more of their capacity held back than the platform's flat 0.25,
+# because run 10's first detailed pass left 21,303 end-of-line keep-out and
+# 6,844 short markers on M2 with the global router's M2 only 45% used.
 proc flow_routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.25
 }
 
 # Extracted parasitics are written and read back once for each corner, so
