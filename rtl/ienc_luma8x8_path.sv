@@ -599,6 +599,8 @@ module ienc_luma8x8_path
   // Holds the original of the block being scored, then its residual for the
   // forward transform.
   logic signed [10:0] original [8][8];
+  logic signed [10:0] quarter_samples [16];
+  logic signed [10:0] quarter_residual [16];
   logic [15:0][9:0]   original_quarter;
   logic [1:0]         predicted_quarter;
   logic               regenerate_write;
@@ -606,11 +608,16 @@ module ienc_luma8x8_path
   logic [2:0]         fetch_row;
   logic               fetch_half;
 
+  // One subtractor for each sample of a quarter, shared by the four quarters.
   always_comb begin
     for (int y = 0; y < 4; y++) begin
       for (int x = 0; x < 4; x++) begin
-        original_quarter[4 * y + x] = 10'(original[4 * predicted_quarter[1] + y][4 * predicted_quarter[0] + x]);
+        quarter_samples[4 * y + x] = original[4 * predicted_quarter[1] + y][4 * predicted_quarter[0] + x];
       end
+    end
+    for (int i = 0; i < 16; i++) begin
+      original_quarter[i] = 10'(quarter_samples[i]);
+      quarter_residual[i] = quarter_samples[i] - 11'(predicted[i]);
     end
   end
 
@@ -636,7 +643,7 @@ module ienc_luma8x8_path
           if (fetch_here) begin
             samples[i] <= {1'b0, rd_data[16 * i +: 10]};
           end else begin
-            samples[i] <= samples[i] - 11'(predicted[4 * (row % 4) + i]);
+            samples[i] <= quarter_residual[4 * (row % 4) + i];
           end
         end
       end

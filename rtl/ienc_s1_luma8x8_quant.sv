@@ -124,9 +124,20 @@ module ienc_s1_luma8x8_quant #(
 
   assign next_column = (in_valid && in_column != 3'd7) ? 3'(in_column + 3'd1) : 3'd0;
 
+  // Booth digits of the scale in radix 4, each a one-or-two select and a sign
+  // (odd scale bit), coded here to keep them out of the product path.
+  logic [7:0] digit_one [8];
+  logic [7:0] digit_two [8];
+
   always_ff @(posedge clk) begin
     for (int row = 0; row < 8; row++) begin
+      logic [16:0] scale_bits;
+      scale_bits        = {1'b0, scale[row][next_column], 1'b0};
       column_scale[row] <= scale[row][next_column];
+      for (int digit = 0; digit < 8; digit++) begin
+        digit_one[row][digit] <= scale_bits[2 * digit + 1] ^ scale_bits[2 * digit];
+        digit_two[row][digit] <= (scale_bits[2 * digit +: 3] == 3'b011) | (scale_bits[2 * digit +: 3] == 3'b100);
+      end
     end
   end
 
@@ -145,20 +156,40 @@ module ienc_s1_luma8x8_quant #(
   // --------------------------------------------------------------------------
   // Stage 1: partial products
   // --------------------------------------------------------------------------
-  // The magnitude is taken as the ones' complement, and a negative value gets
-  // the scale added once in stage 2 to make up the missing one. The scale is
-  // split in three 5-bit parts to keep each product shallow.
-  logic [20:0] product      [8][3];
+  // Each half of the eight Booth partial products is summed alone. A negative
+  // partial product is taken as its ones' complement with the one added at its
+  // lowest bit, and its sign extension is replaced by an inverted sign bit and
+  // one constant in stage 2. The coefficient magnitude is also a ones'
+  // complement, and a negative coefficient gets the scale added once to make
+  // up the missing one. The low half needs 25 bits, and the high half may wrap
+  // at 24 because stage 2 wraps at 32.
+  localparam logic [31:0] EXTENSION = 32'h5555 << 17;
+
+  logic [24:0] product_low  [8];
+  logic [23:0] product_high [8];
   logic [14:0] product_scale[8];
   logic [7:0]  product_sign;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 8; row++) begin
       logic [15:0] ones;
-      ones = coeff[row][15:0] ^ {16{coeff[row][16]}};
-      for (int part = 0; part < 3; part++) begin
-        product[row][part] <= 21'(ones) * 21'(column_scale[row][5 * part +: 5]);
+      logic [16:0] scale_bits;
+      logic [24:0] half_sum [2];
+      ones        = coeff[row][15:0] ^ {16{coeff[row][16]}};
+      scale_bits  = {1'b0, column_scale[row], 1'b0};
+      half_sum[0] = '0;
+      half_sum[1] = '0;
+      for (int digit = 0; digit < 8; digit++) begin
+        logic        negative;
+        logic [16:0] partial;
+        negative = scale_bits[2 * digit + 2];
+        partial  = ({1'b0, ones} & {17{digit_one[row][digit]}}) | ({ones, 1'b0} & {17{digit_two[row][digit]}});
+        partial  = partial ^ {17{negative}};
+        half_sum[digit / 4] = half_sum[digit / 4] + ({7'd0, ~negative, partial} << (2 * (digit % 4)))
+                            + (25'(negative) << (2 * (digit % 4)));
       end
+      product_low[row]   <= half_sum[0];
+      product_high[row]  <= 24'(half_sum[1]);
       product_scale[row] <= column_scale[row];
       product_sign[row]  <= coeff[row][16];
     end
@@ -172,8 +203,8 @@ module ienc_s1_luma8x8_quant #(
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 8; row++) begin
-      sum[row] <= 32'(product[row][0]) + {6'd0, product[row][1], 5'd0} + {1'b0, product[row][2], 10'd0}
-                + 32'(rounding) + (product_sign[row] ? 32'(product_scale[row]) : 32'd0);
+      sum[row] <= 32'(product_low[row]) + {product_high[row], 8'd0} + 32'(rounding) - EXTENSION
+                + (product_sign[row] ? 32'(product_scale[row]) : 32'd0);
     end
     sum_sign <= product_sign;
   end
