@@ -13,6 +13,6 @@ def test_unit(name):
     assert not errors, "\n".join(errors[:8])
 
 
-@pytest.mark.parametrize("name", ["mode_cost", "pred_chroma"])
+@pytest.mark.parametrize("name", ["mode_cost", "pred_chroma", "fwd8x8"])
 def test_flipped_input_is_caught(name):
     assert TESTS[name](True, 1)

@@ -337,12 +337,20 @@ def residual_blocks(generator, count, size=16):
     return blocks
 
 
+# The transform takes no row while a block's columns drain. The 8x8 path's
+# next rows wait for the reconstruction, so blocks come ten idle cycles apart
+# at the closest.
+DRAIN_CYCLES = 10
+
+
 def row_stream(blocks, port, seed):
-    """Rows of each block as consecutive beats, blocks back to back or apart."""
+    """Rows of each block as consecutive beats, blocks at the closest spacing or apart."""
     generator = random.Random(seed)
     driven = []
     last_rows = []
     for block in blocks:
+        if driven:
+            driven += [None] * DRAIN_CYCLES
         if generator.random() < 0.5:
             driven += [None] * generator.randrange(1, 12)
         for row in range(8):
@@ -357,7 +365,7 @@ def fwd8x8(inject, seed):
     unit = Unit("ienc_fwd8x8", ["ienc_fwd8x8.sv"] + CLOCK_GATE,
                 inputs=[Port("residual", 11, 8)],
                 outputs=[Port("out_column", 3), Port("coeff", 17, 8, signed=True)],
-                latency=7, ties={"scan_en": "1'b0"})
+                latency=6, ties={"scan_en": "1'b0"})
     blocks = [np.array(block).reshape(8, 8) for block in residual_blocks(generator, 600, 64)]
     driven, last_rows = row_stream(blocks, "residual", seed)
     expected = []
