@@ -256,7 +256,8 @@ foreach chain $chains {
   }
 
   # The RTL ties each scan output low through a port buffer. That buffer now
-  # takes the chain's last stage instead of the tie.
+  # takes the chain's last stage instead of the tie. Where the buffer was
+  # removed with synthesis buffers, a new one is placed at the last flop.
   set out_net [$scan_out getNet]
   set driver [driver_of $out_net]
   if {$driver eq "NULL"} {
@@ -273,6 +274,9 @@ foreach chain $chains {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $out_net
+    set last_box [[lindex $members end] getBBox]
+    $buffer setLocation [$last_box xMin] [$last_box yMin]
+    $buffer setPlacementStatus PLACED
   }
 }
 
