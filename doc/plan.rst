@@ -814,15 +814,17 @@ alone).
 Part                                        First RTL   Now
 ==========================================  ==========  ==========
 Luma 4x4 path with two cost units           45,646      32,398
-Luma 8x8 path with one cost unit            58,560      59,433
+Luma 8x8 path with one cost unit            58,560      54,857
 Chroma path                                 39,090      29,077
 CAVLC coder                                 14,101      23,358
-Whole design, synthesized (runs 08, 11)     207,332     197,112
+Whole design, synthesized (runs 08, 12)     207,332     197,750
 ==========================================  ==========  ==========
 
-The 4x4 path's two cost units are now 57% of it, the 8x8 path's quantizer
-(12,000 cells) and inverse (15,000) are fixed by its 360-cycle window, and the
-coder grew by the cost of its 33-cycle word bound (section 6.2). Sharing one
+The 4x4 path's two cost units are now 57% of it. The 8x8 path forms its
+residual on one quarter at a time and its quantizer (9,800 cells) multiplies
+by radix-4 Booth digits, while its inverse (15,000) is fixed by its 360-cycle
+window. The coder grew by the cost of its 33-cycle word bound (section 6.2).
+The whole-design count of run 12 predates the 8x8 change. Sharing one
 transform and quantizer datapath between the 8x8 and chroma paths, and a
 narrower 8x8 quantizer with the next block's modes scored during the previous
 block's transform, are the next steps toward the planned size.
