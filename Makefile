@@ -199,7 +199,7 @@ signoff: finish views rc-correlation check-margins
 ci: ci-function ci-model ci-flow
 
 ci-function:
-	$(SIGNOFF) run signoff/ienc.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/ienc.toml --only lock,design,bench,coverage,mutants
 	$(PYTHON) scripts/check_reset_domains.py
 
 ci-model:
@@ -216,9 +216,9 @@ ci-flow:
 	  --chains $(CI_BUILD)/scan_chains.json
 	$(SIGNOFF) run signoff/ienc.toml --early $(CI_BUILD)/4_gplace.odb
 
-# Directed top-level runs outside the sign-off list; pause is an open miss
+# Directed top-level runs outside the sign-off list; long_isp is an open miss
 directed:
-	sh tests/directed/run.sh
+	sh tests/directed/run.sh pause long_isp
 
 check-floorplan: $(FLOW_BUILD)/4_gplace.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/4_gplace.odb \
