@@ -12,28 +12,6 @@ flow_parasitics
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Synthesis buffers
-# ----------------------------------------------------------------------------
-# ABC's fanout buffers are taken out before placement, so that electrical
-# repair builds each high-fanout tree from placed sinks. Run 11's worst path
-# crossed seven of ABC's BUFx2 in a chain, at 90 to 150 ps each. There is no
-# clock tree yet, so every buffer may go.
-set buffers_before 0
-foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    incr buffers_before
-  }
-}
-remove_buffers
-set buffers_after 0
-foreach inst [$block getInsts] {
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    incr buffers_after
-  }
-}
-puts "global_place: [expr {$buffers_before - $buffers_after}] of $buffers_before synthesis buffers removed"
-
-# ----------------------------------------------------------------------------
 # Placement density
 # ----------------------------------------------------------------------------
 # Density is the cell share of the area left beside the macros, plus 0.15 so
