@@ -256,8 +256,9 @@ foreach chain $chains {
   }
 
   # The RTL ties each scan output low through a port buffer. That buffer now
-  # takes the chain's last stage instead of the tie. Where the buffer was
-  # removed with synthesis buffers, a new one is placed at the last flop.
+  # takes the chain's last stage instead of the tie. A port without its
+  # buffer may share the tie net with other loads, so it moves to a net of
+  # its own behind a new buffer at the last flop.
   set out_net [$scan_out getNet]
   set driver [driver_of $out_net]
   if {$driver eq "NULL"} {
@@ -270,10 +271,11 @@ foreach chain $chains {
     $input connect $previous_net
   } else {
     lappend tie_nets $out_net
-    $driver disconnect
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    $scan_out connect $port_net
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $out_net
+    [$buffer findITerm Y] connect $port_net
     set last_box [[lindex $members end] getBBox]
     $buffer setLocation [$last_box xMin] [$last_box yMin]
     $buffer setPlacementStatus PLACED
