@@ -7,7 +7,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="${CHROMA_BUILD:-$root/build/chroma}/cells"
-list="$root/build/kit/libs_ss_lvt.txt"
+list="${KIT_DIR:-$root/build/kit}/libs_ss_lvt.txt"
 mkdir -p "$out"
 cd "$root"
 

@@ -37,3 +37,10 @@ if grep -q "^BENCH PASS" run_corrupt.log; then
   exit 1
 fi
 echo "corrupted case caught: $(grep -c "BENCH FAIL mb" run_corrupt.log) mismatches"
+
+# plane parameters against the formula, including the steepest planes
+verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module plane_tb -Mdir obj_plane \
+  "$root/rtl/ienc_pred_chroma.sv" "$here/plane_tb.sv" > plane_build.log 2>&1
+./obj_plane/Vplane_tb +count=100000 > plane.log 2>&1
+echo "plane parameters: $(grep "^sets\|BENCH" plane.log | tr '\n' ' ')"
+grep -q "^BENCH PASS" plane.log
