@@ -11,7 +11,7 @@ from .bitstream import NAL_FILLER, NAL_IDR, NAL_PPS, NAL_SPS, Packer
 from .cavlc import BitWriter
 from .macroblock import Neighbours, code_macroblock, make_pcm, write_macroblock
 from .ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, PCM_LIMIT_BITS, PCM_REPORTED_BITS, SLICE_END_SIZE,
-                          ActivityMap, RateController)
+                          ActivityMap, RateController, pause_cuts)
 
 NO_INPUT_SAMPLE = 512
 
@@ -70,6 +70,7 @@ class MacroblockRecord:
     slice_last: bool
     levels: dict
     end_byte: int = 0
+    slice_cut: bool = False
 
 
 @dataclass
@@ -139,19 +140,21 @@ def _levels_record(mb):
     }
 
 
-def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None):
+def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, slice_cuts=None):
     """Encode one frame exactly as the block does.
 
     luma is (16 h, 16 w), cb and cr (16 h, 8 w), all 10-bit. activity is the
     newest complete ActivityMap at frame start, or None. A missing map, or one
     made for another picture size, gives the flat map. Macroblocks from
-    present_mbs on have no input.
+    present_mbs on have no input. slice_cuts holds the macroblocks whose
+    successor the source delays past the pause limit (pause_cuts).
     """
     s = settings
     width = s.width_mbs
     height = s.height_mbs
     count = width * height
     present = count if present_mbs is None else present_mbs
+    cuts = set(slice_cuts or ())
     flags = Flags()
     if activity is None or not activity.fits(width, height):
         activity = ratecontrol.flat_map(width, height)
@@ -180,6 +183,7 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None):
     slice_of = [-1] * count
     end_position = [0] * count
     bounds = [0] * count
+    cut_of = [False] * count
     trace = []
     slice_number = -1
     slice_open = False
@@ -206,12 +210,12 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None):
             # stage 1 can't see the stream position, so an I_PCM macroblock
             # counts with its alignment taken at the most
             size = PCM_REPORTED_BITS if old.kind == 'IPCM' else trace[n - 2].bits
-            rc.update(n - 2, size, trace[n - 2].qp, old.fallback)
+            rc.update(n - 2, size, trace[n - 2].qp, old.fallback, cut_of[n - 2])
         qp = rc.qp(n)
 
         # guard
         emitted_before = end_position[n - 3] if n >= 3 else header_bits
-        allowance = rc.allowance(n, emitted_before, bounds[max(n - 2, 0):n])
+        allowance = rc.allowance(n, emitted_before, bounds[max(n - 2, 0):n], sum(cut_of[max(n - 2, 0):n]))
         no_input = n >= present
         fallback = no_input or allowance < IN_FLIGHT_BITS
         if fallback and not no_input:
@@ -265,6 +269,18 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None):
 
         # slice end
         slice_last = bits < SLICE_END_SIZE or rc.grid_end(n)
+
+        # A pause cut is taken while the next macroblock waits for its input,
+        # and only where its allowance still holds a fallback after the slice
+        # end, so that the frame keeps its size.
+        if n in cuts and not slice_last and n + 1 < present:
+            following = n + 1
+            emitted_next = end_position[following - 3] if following >= 3 else header_bits
+            room = rc.allowance(following, emitted_next, bounds[max(following - 2, 0):following],
+                                sum(cut_of[max(following - 2, 0):following]) + 1)
+            cut_of[n] = room >= FALLBACK_BITS
+            slice_last = cut_of[n]
+
         if slice_last:
             packer.trailing_bits()
             slice_open = False
@@ -274,7 +290,7 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None):
             no_input=no_input, luma_modes=list(mb.luma_modes), chroma_mode=mb.chroma_mode,
             cbp=mb.cbp, bits=bits, emitted=end_position[n] - before,
             end_position=end_position[n], slice_first=slice_first, slice_last=slice_last,
-            levels=_levels_record(mb)))
+            levels=_levels_record(mb), slice_cut=cut_of[n]))
 
     # filler
     data = packer.out

@@ -18,6 +18,11 @@ SLICE_END_SIZE = 64
 PCM_LIMIT_BITS = 5248
 PCM_REPORTED_BITS = 9 + 7 + 5120
 
+# A macroblock ends its slice when the last beat of the next one is not in
+# this many cycles after its own and the input refused no beat meanwhile,
+# provided that the guard can hold the slice end.
+PAUSE_CUT_CYCLES = 550
+
 QP_SCALE = [65536, 58386, 52016, 46341, 41285, 36781]
 
 
@@ -147,18 +152,29 @@ class RateController:
         lq = log64(self.sum_bits) + log64(weight) + 1024 - log64(self.sum_scaled) - log64(target)
         return min(s.qp_max, max(s.qp_min, (6 * lq + 32) >> 6))
 
-    def update(self, n, bits, qp, fallback):
-        early = bits < SLICE_END_SIZE and not self.grid_end(n)
+    def update(self, n, bits, qp, fallback, cut=False):
+        early = (bits < SLICE_END_SIZE and not self.grid_end(n)) or cut
         self.excess -= bits - FALLBACK_BITS + (SLICE_END_BITS if early else 0)
         self.weight_left -= self.weights[n]
         if not fallback:
             self.sum_bits += bits
             self.sum_scaled += scaled_weight(self.weights[n], qp)
 
-    def allowance(self, n, emitted_before, in_flight):
-        """A(n): emitted_before is E(n - 3), in_flight the bounds of n - 2 and n - 1."""
+    def allowance(self, n, emitted_before, in_flight, cuts=0):
+        """A(n): emitted_before is E(n - 3), in_flight the bounds of n - 2 and
+        n - 1, cuts the pause slice ends after n - 2 and n - 1."""
         # One slice end bound stands for what can follow E(n - 3) before
         # n - 2 starts: that slice end, or an emulation prevention byte
         # still waiting for its next byte.
         return (self.budget - emitted_before - SLICE_END_BITS - sum(in_flight)
-                - FALLBACK_BITS * (self.count - 1 - n) - SLICE_END_BITS * self.ends_left(n))
+                - FALLBACK_BITS * (self.count - 1 - n) - SLICE_END_BITS * self.ends_left(n)
+                - SLICE_END_BITS * cuts)
+
+
+def pause_cuts(pauses):
+    """Macroblocks that a pause schedule {n: cycles from the last beat of n to
+    that of n + 1} asks to end their slice."""
+    for number, cycles in pauses.items():
+        assert abs(cycles - PAUSE_CUT_CYCLES) > 2, \
+            f"pause of {cycles} cycles after macroblock {number} is too close to the cut"
+    return {number for number, cycles in pauses.items() if cycles > PAUSE_CUT_CYCLES}

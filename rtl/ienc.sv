@@ -117,6 +117,7 @@ module ienc
   logic        cmd_ready;
   mb_cmd_t     cmd;
   frame_cfg_t  cmd_cfg;
+  logic        slice_cut;
 
   // stage 1 results
   logic        s1_done;
@@ -191,6 +192,7 @@ module ienc
     .cmd_ready           (cmd_ready),
     .cmd                 (cmd),
     .cmd_cfg             (cmd_cfg),
+    .slice_cut           (slice_cut),
     .s1_done             (s1_done),
     .s1_done_bits        (s1_done_bits),
     .s1_free_soon        (s1_free_soon),
@@ -333,6 +335,7 @@ module ienc
     .co_rd_data    (co_rd_data),
     .co_rd_nonzero (co_rd_nonzero),
     .co_rd_release (co_rd_release),
+    .slice_cut     (slice_cut),
     .chunk_valid   (chunk_valid),
     .chunk_ready   (chunk_ready),
     .chunk_kind    (chunk_kind),

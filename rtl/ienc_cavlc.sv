@@ -17,6 +17,9 @@ module ienc_cavlc
   input  logic [127:0] co_rd_nonzero,
   output logic        co_rd_release,
 
+  // pause cut from the rate controller
+  input  logic        slice_cut,
+
   // bit chunks to the packer
   output logic        chunk_valid,
   input  logic        chunk_ready,
@@ -86,7 +89,48 @@ module ienc_cavlc
   logic [1:0]  mode_group;
   logic [6:0]  pcm_count;
 
-  assign mb_start = (step == STEP_IDLE) & co_rd_valid;
+  // --------------------------------------------------------------------------
+  // Pause cut
+  // --------------------------------------------------------------------------
+  // A cut ends the open slice after the macroblock in hand, or at once when
+  // that macroblock is already out. The rate controller asks only after
+  // macroblock n is in the bank and n - 1 has left, so an open slice in idle
+  // always ends with n.
+  logic cut_pending;
+  logic cut_now;
+  logic cut_end;
+  logic slice_open;
+  logic cut_idle;
+  logic cut_flush;
+
+  assign cut_now   = cut_pending | slice_cut;
+  assign cut_idle  = (step == STEP_IDLE) & slice_open & cut_now;
+  assign cut_flush = (step == STEP_FLUSH) & step_done & ~slice_last & cut_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_pending <= 1'b0;
+      cut_end     <= 1'b0;
+      slice_open  <= 1'b0;
+    end else begin
+      if (cut_idle | cut_flush) begin
+        cut_pending <= 1'b0;
+        cut_end     <= 1'b1;
+      end else if (slice_cut) begin
+        cut_pending <= 1'b1;
+      end
+      if ((step == STEP_NAL_END) & step_done) begin
+        cut_end <= 1'b0;
+      end
+      if (mb_start | cut_idle) begin
+        slice_open <= 1'b0;
+      end else if ((step == STEP_FLUSH) & step_done & ~slice_last & ~cut_now) begin
+        slice_open <= 1'b1;
+      end
+    end
+  end
+
+  assign mb_start = (step == STEP_IDLE) & co_rd_valid & ~cut_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,9 +429,10 @@ module ienc_cavlc
         field_flush   = 1'b1;
         field_mb_last = ~slice_last;
       end
+      // a cut macroblock was marked at its flush
       STEP_NAL_END: begin
         field_kind    = CHUNK_NAL_END;
-        field_mb_last = 1'b1;
+        field_mb_last = ~cut_end;
       end
       STEP_FRAME_END: begin
         field_kind  = CHUNK_FRAME_END;
@@ -418,6 +463,8 @@ module ienc_cavlc
       header_ahead <= 1'b0;
       mode_group   <= 2'd0;
       pcm_count    <= 7'd0;
+    end else if (cut_idle) begin
+      step <= STEP_NAL_END;
     end else if (mb_start) begin
       header_ahead <= 1'b0;
       mode_group   <= 2'd0;
@@ -467,7 +514,7 @@ module ienc_cavlc
           end
         end
         STEP_BLOCKS:        step <= STEP_FLUSH;
-        STEP_FLUSH:         step <= slice_last ? STEP_NAL_END : STEP_IDLE;
+        STEP_FLUSH:         step <= (slice_last | cut_now) ? STEP_NAL_END : STEP_IDLE;
         STEP_NAL_END: begin
           header_ahead <= ~frame_last;
           step         <= frame_last ? STEP_FRAME_END : STEP_SLICE_START;

@@ -60,6 +60,7 @@ module ienc_front
   input  logic        cmd_ready,
   output mb_cmd_t     cmd,
   output frame_cfg_t  cmd_cfg,
+  output logic        slice_cut,
 
   // stage 1 results
   input  logic        s1_done,
@@ -260,6 +261,7 @@ module ienc_front
   logic        wr_frame_first;
   logic        frame_start;
   logic        frame_cut;
+  logic        input_stalled;
   logic        mb_tready;
 
   // The reset port closes the input at once, two edges ahead of the core reset.
@@ -287,6 +289,7 @@ module ienc_front
     .wr_frame_first (wr_frame_first),
     .frame_start    (frame_start),
     .frame_cut      (frame_cut),
+    .input_stalled  (input_stalled),
     .input_error    (input_error)
   );
 
@@ -328,6 +331,7 @@ module ienc_front
     .frame_start    (frame_start),
     .mb_stored      (wr_done),
     .frame_cut      (frame_cut),
+    .input_stalled  (input_stalled),
     .rc_frame_begin (rc_frame_begin),
     .rc_flat        (rc_flat),
     .rc_weight_sum  (rc_weight_sum),
@@ -344,6 +348,7 @@ module ienc_front
     .cmd            (cmd),
     .s1_done        (s1_done),
     .s1_done_bits   (s1_done_bits),
+    .slice_cut      (slice_cut),
     .pk_mb_done     (pk_mb_done),
     .pk_frame_bits  (pk_frame_bits),
     .flat_map_event (flat_map_event),

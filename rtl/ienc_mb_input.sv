@@ -34,6 +34,7 @@ module ienc_mb_input (
   // frame progress
   output logic        frame_start,
   output logic        frame_cut,
+  output logic        input_stalled,
   output logic        input_error
 );
 
@@ -93,6 +94,15 @@ module ienc_mb_input (
   // The synchronized reset asserts without a clock, so gating with it drops
   // ready before the first edge that resets the buffer.
   assign s_mb_tready = ready & rst_n;
+
+  // beat offered and refused, for the pause cut
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_stalled <= 1'b0;
+    end else begin
+      input_stalled <= s_mb_tvalid & ~s_mb_tready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (accept) begin

@@ -233,8 +233,8 @@ module ienc_mode_decision
       predicted_qp      <= '0;
     end else begin
       if (accept) begin
-        slice_first <= cmd.frame_first | slice_end_pending;
-        if (cmd.frame_first || slice_end_pending) begin
+        slice_first <= cmd.frame_first | slice_end_pending | cmd.slice_start;
+        if (cmd.frame_first || slice_end_pending || cmd.slice_start) begin
           slice_number <= slice_number + 8'd1;
           predicted_qp <= cmd_cfg.frame_qp;
         end

@@ -41,6 +41,7 @@ package ienc_pkg;
     logic        no_input;
     logic        frame_first;
     logic        frame_last;
+    logic        slice_start;
   } mb_cmd_t;
 
   // macroblock record from stage 1 to stage 2

@@ -14,6 +14,7 @@ module ienc_rate_control
   input  logic        frame_start,
   input  logic        mb_stored,
   input  logic        frame_cut,
+  input  logic        input_stalled,
 
   // complexity maps
   output logic        rc_frame_begin,
@@ -34,6 +35,9 @@ module ienc_rate_control
   output mb_cmd_t     cmd,
   input  logic        s1_done,
   input  logic [12:0] s1_done_bits,
+
+  // stage 2
+  output logic        slice_cut,
 
   // packer
   input  logic        pk_mb_done,
@@ -56,6 +60,10 @@ module ienc_rate_control
 
   // guard(0) = EXCESS + H + TAIL_RESERVE + F - S - B_IF
   localparam logic [31:0] GUARD_START    = TAIL_RESERVE + FALLBACK_BITS - SLICE_BOUND - IN_FLIGHT_BITS;
+
+  // A pause cut needs A(n + 1) - S >= F, which is guard - E >= S + F - B_IF.
+  localparam logic [31:0] CUT_ROOM       = SLICE_BOUND + FALLBACK_BITS - IN_FLIGHT_BITS;
+  localparam logic [9:0]  CUT_CYCLES     = 10'd550;
 
   function automatic logic [16:0] quant_scale(input logic [2:0] remainder);
     case (remainder)
@@ -158,6 +166,7 @@ module ienc_rate_control
     LOG_SCALED,
     SET_QP,
     GUARD,
+    CUT,
     ISSUE
   } rc_state_t;
 
@@ -316,6 +325,55 @@ module ienc_rate_control
 
   assign rc_region_x = mb_x[7:1];
   assign rc_region_y = mb_y[7:1];
+
+  // ==========================================================================
+  // Pause cut
+  // ==========================================================================
+  // Macroblock n ends its slice when n + 1 is not stored CUT_CYCLES after n,
+  // so that the slice end completes its last word. Only a pause of the
+  // source counts: a beat refused by the input in that time stops the cut,
+  // because the model can't know the timing of back-pressure.
+  logic [9:0] pause_cycles;
+  logic       pause_stalled;
+  logic       cut_newer;
+  logic       cut_older;
+  logic       cut_ready;
+  logic       cut_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || mb_stored) begin
+      pause_cycles  <= '0;
+      pause_stalled <= 1'b0;
+    end else begin
+      if (pause_cycles != CUT_CYCLES) begin
+        pause_cycles <= pause_cycles + 10'd1;
+      end
+      if (input_stalled) begin
+        pause_stalled <= 1'b1;
+      end
+    end
+  end
+
+  // n reported at 64 bits or more, not at a grid end, and E(n - 1) emitted,
+  // so stage 2 is past n - 1
+  assign cut_ready = (pause_cycles == CUT_CYCLES) & ~pause_stalled & ~input_closed & ~has_input
+                   & (issued != 2'd0) & ~cut_newer & ~newer.grid_end
+                   & report_valid & (report_bits >= 13'(SLICE_END_BITS))
+                   & ({1'b0, emitted_count} >= {1'b0, issued} - 3'd1);
+  assign cut_take  = (state == GUARD) & cut_ready & ($signed(sum) >= $signed(CUT_ROOM));
+  assign slice_cut = (state == CUT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE) begin
+      cut_newer <= 1'b0;
+      cut_older <= 1'b0;
+    end else if (issue) begin
+      cut_newer <= 1'b0;
+      cut_older <= cut_newer;
+    end else if (state == CUT) begin
+      cut_newer <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Shared adder
@@ -551,7 +609,7 @@ module ienc_rate_control
         a_select = A_EXCESS;
         b_select = B_CONSTANT;
         constant = FALLBACK_BITS;
-        if ((report_bits < 13'(SLICE_END_BITS)) & ~older.grid_end) begin
+        if (((report_bits < 13'(SLICE_END_BITS)) & ~older.grid_end) | cut_older) begin
           b_negate = 1'b1;
           carry_in = 1'b1;
           constant = SLICE_BOUND - FALLBACK_BITS;
@@ -575,12 +633,23 @@ module ienc_rate_control
         b_negate = 1'b1;
         carry_in = 1'b1;
       end
+      CUT: begin
+        a_select = A_GUARD;
+        b_select = B_CONSTANT;
+        b_negate = 1'b1;
+        carry_in = 1'b1;
+        constant = SLICE_BOUND;
+      end
       ISSUE: begin
-        // guard(n + 1) = guard(n) + F + S (grid start at n - 1) + b(n - 2) - b(n)
+        // guard(n + 1) = guard(n) + F + S (grid start at n - 1) + b(n - 2) - b(n),
+        // and S back for a pause cut after n - 2
         a_select = A_GUARD;
         b_select = B_CONSTANT;
         constant = FALLBACK_BITS;
         if (grid_start) begin
+          constant = constant + SLICE_BOUND;
+        end
+        if (cut_older) begin
           constant = constant + SLICE_BOUND;
         end
         if (issued >= 2'd2) begin
@@ -721,8 +790,12 @@ module ienc_rate_control
             state          <= ISSUE;
             cmd_valid      <= 1'b1;
             fallback_event <= guard_low & has_input;
+          end else if (cut_take) begin
+            state <= CUT;
           end
         end
+
+        CUT:             state <= GUARD;
 
         ISSUE: begin
           if (cmd_ready) begin
@@ -847,7 +920,7 @@ module ienc_rate_control
   assign remainder_load   = divide | (state == GRID_LOAD) | (state == TARGET_LOAD);
   assign excess_load      = (state == POOL_BUDGET) | (state == POOL_HEADER) | (state == POOL_RESERVE)
                           | (state == EXCESS_START) | (state == UPDATE_EXCESS) | (state == UPDATE_SLICE);
-  assign guard_load       = (state == GUARD_HEADER) | (state == GUARD_RESERVE) | issue;
+  assign guard_load       = (state == GUARD_HEADER) | (state == GUARD_RESERVE) | (state == CUT) | issue;
   assign weight_load      = (state == COUNT_WEIGHT) | (state == UPDATE_WEIGHT);
   assign bits_load        = (state == COUNT_LOAD) | ((state == UPDATE_BITS) & ~older.fallback);
   assign scaled_load      = (state == PRIOR_STORE) | (state == SCALE_ADD);
@@ -1004,6 +1077,7 @@ module ienc_rate_control
     cmd.no_input    = cmd_no_input;
     cmd.frame_first = frame_first;
     cmd.frame_last  = frame_last;
+    cmd.slice_start = cut_newer;
   end
 
 endmodule

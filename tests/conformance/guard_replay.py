@@ -49,11 +49,12 @@ def make_map(width, height, seed):
 # ----------------------------------------------------------------------------
 # Replay
 # ----------------------------------------------------------------------------
-def replay(settings, kinds, activity, idr_id=0):
-    """Guard decisions for a frame whose coded macroblocks take the given kinds.
+def replay(settings, kinds, activity, idr_id=0, cuts=()):
+    """Guard decisions for a frame whose coded macroblocks take the given kinds,
+    with a source pause after each macroblock in cuts.
 
-    Returns one record a macroblock (qp, fallback, reported bits, E(k)) and the
-    worst frame size in bits.
+    Returns one record a macroblock (qp, fallback, reported bits, E(k), pause
+    cut) and the worst frame size in bits.
     """
     count = settings.width_mbs * settings.height_mbs
     header = header_bits(settings.width_mbs, settings.height_mbs, idr_id, settings.frame_qp)
@@ -64,10 +65,11 @@ def replay(settings, kinds, activity, idr_id=0):
     for n in range(count):
         if n >= 2:
             old = records[n - 2]
-            rc.update(n - 2, old['bits'], old['qp'], old['fallback'])
+            rc.update(n - 2, old['bits'], old['qp'], old['fallback'], old['cut'])
         qp = rc.qp(n)
         before = records[n - 3]['position'] if n >= 3 else header
-        fallback = rc.allowance(n, before, bounds[max(n - 2, 0):n]) < IN_FLIGHT_BITS
+        recent_cuts = sum(record['cut'] for record in records[max(n - 2, 0):n])
+        fallback = rc.allowance(n, before, bounds[max(n - 2, 0):n], recent_cuts) < IN_FLIGHT_BITS
         kind = 'fallback' if fallback else kinds[n]
 
         if kind == 'fallback':
@@ -80,15 +82,30 @@ def replay(settings, kinds, activity, idr_id=0):
             position = total - PENDING_BITS
 
         bounds.append(FALLBACK_BITS if fallback else IN_FLIGHT_BITS)
-        records.append({'qp': qp, 'fallback': fallback, 'bits': bits, 'position': position})
-        if bits < SLICE_END_SIZE or rc.grid_end(n):
+        record = {'qp': qp, 'fallback': fallback, 'bits': bits, 'position': position, 'cut': False}
+        records.append(record)
+        slice_end = bits < SLICE_END_SIZE or rc.grid_end(n)
+
+        # the model's rule: a pause cut only where A(n + 1) still holds a fallback
+        if n in cuts and not slice_end:
+            following = n + 1
+            emitted = records[following - 3]['position'] if following >= 3 else header
+            room = rc.allowance(following, emitted, bounds[max(following - 2, 0):following],
+                                sum(r['cut'] for r in records[max(following - 2, 0):following]) + 1)
+            record['cut'] = room >= FALLBACK_BITS
+            slice_end = record['cut']
+        if slice_end:
             total += SLICE_END_RAW
     return records, total
 
 
-def scenarios(seed=0):
-    """Frame sizes, slice grids and maps near the minimum and around the tail reserve."""
+def scenarios(seed=0, pauses=False):
+    """Frame sizes, slice grids and maps near the minimum and around the tail
+    reserve. With pauses, every other frame asks for a cut after about a third
+    of its macroblocks."""
     rng = np.random.default_rng(seed)
+    pause_rng = np.random.default_rng(seed + 1)
+    number = 0
     shapes = [(4, 1, 1), (6, 4, 1), (8, 6, 2), (13, 9, 3), (5, 7, 7), (20, 3, 1)]
     for width, height, slice_rows in shapes:
         settings = Settings(width, height, 0, slice_rows, 30, rc_enable=True)
@@ -98,16 +115,25 @@ def scenarios(seed=0):
             for map_seed in (None, int(rng.integers(1 << 16))):
                 settings = Settings(width, height, minimum + extra, slice_rows, 30, rc_enable=True)
                 kinds = [KINDS[int(k)] for k in rng.choice(3, size=width * height, p=(0.6, 0.3, 0.1))]
-                yield settings, kinds, make_map(width, height, map_seed)
+                cuts = set()
+                if pauses and number % 2:
+                    cuts = {n for n in range(width * height - 1) if pause_rng.random() < 0.35}
+                number += 1
+                yield settings, kinds, make_map(width, height, map_seed), cuts
 
 
 def run(seed=0):
-    """Every scenario's worst frame against its size; returns the problems and the least margin."""
+    """Every scenario's worst frame against its size; returns the problems, the
+    least margin, and the pause cuts taken and asked for."""
     problems = []
     margin = None
     cases = 0
-    for settings, kinds, activity in scenarios(seed):
-        records, total = replay(settings, kinds, activity)
+    taken = 0
+    asked = 0
+    for settings, kinds, activity, cuts in scenarios(seed, pauses=True):
+        records, total = replay(settings, kinds, activity, cuts=cuts)
+        taken += sum(record['cut'] for record in records)
+        asked += len(cuts)
         spare = 64 * settings.frame_words - total
         margin = spare if margin is None else min(margin, spare)
         cases += 1
@@ -115,12 +141,13 @@ def run(seed=0):
             problems.append('%dx%d, %d rows, %d words: worst frame %d bits over'
                             % (settings.width_mbs, settings.height_mbs, settings.slice_rows,
                                settings.frame_words, -spare))
-    return problems, cases, margin
+    return problems, cases, margin, taken, asked
 
 
 if __name__ == '__main__':
-    found, total_cases, least = run()
+    found, total_cases, least, cut_count, asked_count = run()
     for problem in found:
         print(problem)
-    print('%d frames, %d over size, least margin %d bits' % (total_cases, len(found), least))
+    print('%d frames, %d over size, least margin %d bits, %d of %d pause cuts taken'
+          % (total_cases, len(found), least, cut_count, asked_count))
     sys.exit(1 if found else 0)

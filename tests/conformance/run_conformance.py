@@ -43,6 +43,7 @@ class Case:
     flat_map: bool = False
     seed: int = 1
     idr_id: int = 0
+    cuts: tuple = ()
     options: dict = field(default_factory=dict)
     expect: dict = field(default_factory=dict)
 
@@ -146,6 +147,8 @@ CASES = [
     Case('pcm_zero_runs', 'zero_runs', 8, 6, 0, words=-4, seed=3,
          expect={'pcm': True, 'fallback': True, 'coded': True}),
     Case('escape_runs', 'escape_patterns', 8, 2, 3, seed=9, expect={'escapes_over_two': True}),
+    Case('pause_cuts', 'natural', 8, 4, 30, rc=True, cuts=(0, 3, 4, 9, 14, 20, 26, 30),
+         expect={'cuts': True}),
 ]
 
 
@@ -193,8 +196,10 @@ def frame_checks(case, settings, result, problems):
         if record.bits < SLICE_END_SIZE and not record.slice_last:
             problems.append('%s is %d bits and does not end its slice' % (where, record.bits))
         grid_end = (n + 1) % grid == 0 or n == count - 1
-        if record.slice_last and record.bits >= SLICE_END_SIZE and not grid_end:
+        if record.slice_last and record.bits >= SLICE_END_SIZE and not grid_end and not record.slice_cut:
             problems.append('%s is %d bits and ends its slice' % (where, record.bits))
+        if record.slice_cut and (n not in case.cuts or not record.slice_last):
+            problems.append('%s has a pause cut that was not asked for or kept' % where)
         if record.fallback and not 69 <= record.bits <= FALLBACK_BITS:
             problems.append('%s is a fallback of %d bits' % (where, record.bits))
         # a slice end, or an escape byte that the macroblock before left open
@@ -235,6 +240,12 @@ def frame_checks(case, settings, result, problems):
         problems.append('%d fallback macroblocks' % fallbacks)
     if expect.get('all_fallback') and fallbacks != count:
         problems.append('%d of %d macroblocks are fallbacks' % (fallbacks, count))
+    if expect.get('cuts'):
+        # every cut asked for where the macroblock would have left its slice open
+        missing = [n for n in case.cuts if not trace[n].slice_cut
+                   and trace[n].bits >= SLICE_END_SIZE and not (n + 1) % grid == 0]
+        if missing:
+            problems.append('pause cuts not taken after macroblocks %s' % missing)
     if expect.get('escapes_over_two') and not any(
             escaped > 2 for escaped, r in zip(escapes, trace) if r.kind != 'IPCM' and not r.fallback):
         problems.append('no coded macroblock needs more than two emulation prevention bytes')
@@ -262,7 +273,7 @@ def run_case(case, corrupt=None):
     elif words < 0:
         settings.frame_words = 3 * minimum
     activity = None if case.flat_map else activity_map(luma, settings)
-    result = encode_frame(luma, cb, cr, settings, activity, case.idr_id, case.present)
+    result = encode_frame(luma, cb, cr, settings, activity, case.idr_id, case.present, slice_cuts=case.cuts)
 
     if corrupt == 'size':
         result.words = result.words[:-1]
@@ -307,13 +318,16 @@ def run_case(case, corrupt=None):
     summary = ('words %d used %d bytes, %s, fallbacks %d, early ends %d, qp %d..%d, excess %d'
                % (settings.frame_words, result.payload_bytes, kinds, fallbacks, early,
                   min(qps), max(qps), excess))
+    if case.cuts:
+        summary += ', pause cuts %d' % sum(r.slice_cut for r in result.trace)
     return case.name, problems, summary
 
 
 def run_guard_replay(corrupt=None):
     """The guard's decisions with every admitted macroblock at its worst size."""
-    problems, cases, margin = guard_replay.run()
-    return 'guard_replay', problems, '%d frames, least margin %d bits' % (cases, margin)
+    problems, cases, margin, taken, asked = guard_replay.run()
+    return 'guard_replay', problems, '%d frames, least margin %d bits, %d of %d pause cuts taken' % (
+        cases, margin, taken, asked)
 
 
 def run_sequence(corrupt=None):

@@ -67,6 +67,7 @@ module backend_tb;
     .co_rd_data    (co_rd_data),
     .co_rd_nonzero (co_rd_nonzero),
     .co_rd_release (co_rd_release),
+    .slice_cut     (1'b0),
     .chunk_valid   (chunk_valid),
     .chunk_ready   (chunk_ready),
     .chunk_kind    (chunk_kind),

@@ -20,6 +20,7 @@ module cavlc_open_port
     .co_rd_addr    (),
     .co_rd_data    (64'd0),
     .co_rd_release (),
+    .slice_cut     (1'b0),
     .chunk_valid   (chunk_valid),
     .chunk_ready   (1'b1),
     .chunk_kind    (),

@@ -128,6 +128,7 @@ module tb_front;
     .cmd_ready           (cmd_ready),
     .cmd                 (cmd),
     .cmd_cfg             (cmd_cfg),
+    .slice_cut           (),
     .s1_done             (s1_done),
     .s1_done_bits        (s1_done_bits),
     .s1_free_soon        (s1_free_soon),

@@ -45,6 +45,7 @@ module tb_rate;
   logic [29:0] pk_frame_bits = '0;
   logic        flat_map_event;
   logic        fallback_event;
+  logic        slice_cut;
 
   ienc_rate_control dut (
     .clk            (clk),
@@ -54,6 +55,7 @@ module tb_rate;
     .frame_start    (frame_start),
     .mb_stored      (mb_stored),
     .frame_cut      (1'b0),
+    .input_stalled  (1'b0),
     .rc_frame_begin (rc_frame_begin),
     .rc_flat        (rc_flat),
     .rc_weight_sum  (rc_weight_sum),
@@ -70,6 +72,7 @@ module tb_rate;
     .cmd            (cmd),
     .s1_done        (s1_done),
     .s1_done_bits   (s1_done_bits),
+    .slice_cut      (slice_cut),
     .pk_mb_done     (pk_mb_done),
     .pk_frame_bits  (pk_frame_bits),
     .flat_map_event (flat_map_event),
@@ -175,6 +178,15 @@ module tb_rate;
                  taken.frame_first, taken.frame_last);
         errors++;
       end
+      if (coded_mbs > 0 && int'(taken.slice_start) != (trace(coding_frame, coded_mbs - 1, 0) >> 9 & 1)) begin
+        $display("FAIL frame %0d macroblock %0d: slice_start %0d, model cut %0d", coding_frame, coded_mbs,
+                 taken.slice_start, trace(coding_frame, coded_mbs - 1, 0) >> 9 & 1);
+        errors++;
+      end
+      if (coded_mbs == 0 && taken.slice_start) begin
+        $display("FAIL frame %0d: slice_start on the first macroblock", coding_frame);
+        errors++;
+      end
       if (taken.qp != 6'(expected) || taken.fallback != expected[8] || taken.no_input) begin
         $display("FAIL frame %0d macroblock %0d: qp %0d fallback %0d no_input %0d, model qp %0d fallback %0d",
                  coding_frame, coded_mbs, taken.qp, taken.fallback, taken.no_input, expected & 63, expected[8]);
@@ -206,13 +218,31 @@ module tb_rate;
     stored_mbs++;
   endtask
 
+  // A pause after macroblock k holds k + 1 until k is coded, k - 1 has left
+  // and the cut limit has passed, so that the cut rests on the guard alone.
+  function automatic bit paused_after(input int mb);
+    return mb >= 0 && (trace(coding_frame, mb, 0) >> 10 & 1) != 0;
+  endfunction
+
   initial begin
     forever begin
       @(negedge clk);
       if (coding_frame >= 0 && stored_mbs < frame_mbs(coding_frame) && stored_mbs < commands_in_frame() + 2) begin
+        if (paused_after(stored_mbs - 1)) begin
+          repeat (600) @(negedge clk);
+          wait (coded_mbs >= stored_mbs && emitted_mbs >= stored_mbs - 1);
+          repeat (400) @(negedge clk);
+        end
         store_one();
       end
     end
+  end
+
+  // pause cuts seen by stage 2
+  int cuts_seen = 0;
+
+  always @(posedge clk) begin
+    if (slice_cut) cuts_seen++;
   end
 
   int frame_first_command = 0;
@@ -247,6 +277,10 @@ module tb_rate;
   // --------------------------------------------------------------------------
   initial begin
     int expected_fallbacks;
+    int expected_cuts;
+    int frame_cuts_start;
+    int total_cuts;
+    total_cuts = 0;
     if ($test$plusargs("fault")) fault = 1;
     load_vectors();
 
@@ -274,6 +308,7 @@ module tb_rate;
       emitted_mbs         = 0;
       frame_first_command = commands;
       fallbacks           = 0;
+      frame_cuts_start    = cuts_seen;
 
       @(negedge clk);
       frame_start = 1'b1;
@@ -288,14 +323,23 @@ module tb_rate;
       end
 
       expected_fallbacks = 0;
-      for (int mb = 0; mb < frame_mbs(frame); mb++) expected_fallbacks += trace(frame, mb, 0) >> 8;
+      expected_cuts      = 0;
+      for (int mb = 0; mb < frame_mbs(frame); mb++) begin
+        expected_fallbacks += trace(frame, mb, 0) >> 8 & 1;
+        expected_cuts      += trace(frame, mb, 0) >> 9 & 1;
+      end
+      if (cuts_seen != frame_cuts_start + expected_cuts) begin
+        $display("FAIL frame %0d: %0d pause cuts, model %0d", frame, cuts_seen - frame_cuts_start, expected_cuts);
+        errors++;
+      end
+      total_cuts += expected_cuts;
       if (frame % 16 == 0 || fallbacks != expected_fallbacks) begin
         $display("frame %0d: %0dx%0d, %0d words, %0d fallbacks, model %0d", frame, header(frame, 0),
                  header(frame, 1), header(frame, 2), fallbacks, expected_fallbacks);
       end
     end
 
-    $display("%0d frames, %0d commands, %0d errors", frame_total, commands, errors);
+    $display("%0d frames, %0d commands, %0d pause cuts, %0d errors", frame_total, commands, total_cuts, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
