@@ -591,33 +591,19 @@ def longest_run(marks):
     return longest
 
 
-def run_lag(name, lag, seeds, height):
-    case = Case(name)
-    width = 4
-    setting = Setting(width, height, budget_words(width, height, 1, 500), frame_qp=30)
-    set_index = case.add_setting(setting)
-    period = frame_time_ns(width, height, setting.frame_words)
-    images = [varied(width, height, seed, index) for index, seed in enumerate(seeds)]
-    case.add_isp([image[0] for image in images], period)
-    for index, image in enumerate(images):
-        start = ISP_START_NS + int((index + lag) * period)
-        case.add_frame(image, set_index, start_ns=start)
-    return case
-
-
-# Three frames at 1.05 frame times behind the ISP. The fourth frame then holds
+# Two frames at 1.05 frame times behind the ISP. The third frame then holds
 # its map through a pause of 2.2 frame times after its second macroblock, so
-# ISP frame 5 must write the held map before any region row is freed, and
-# stops. The newest complete map, of ISP frame 4, is left for the fifth frame.
+# ISP frame 4 must write the held map before any region row is freed, and
+# stops. The newest complete map, of ISP frame 3, is left for the fourth frame.
 def run_lag105():
     case = Case("lag105")
-    width, height, steady = 4, 2, 3
+    width, height, steady = 4, 2, 2
     setting = Setting(width, height, budget_words(width, height, 1, 500), frame_qp=30)
     set_index = case.add_setting(setting)
     period = frame_time_ns(width, height, setting.frame_words)
     images = [varied(width, height, seed, index)
-              for index, seed in enumerate((101, 102, 103, 104, 105, 106))]
-    case.add_isp([image[0] for image in images], period, cut_frames=(5,))
+              for index, seed in enumerate((101, 102, 103, 104, 105))]
+    case.add_isp([image[0] for image in images], period, cut_frames=(steady + 2,))
     for index in range(steady):
         start = ISP_START_NS + int((index + 1.05) * period)
         case.add_frame(images[index], set_index, start_ns=start)
@@ -628,8 +614,50 @@ def run_lag105():
                            pauses={1: pause}, latency=False)
     assert case.frames[frame]["map"] == steady
     frame = case.add_frame(images[steady + 1], set_index,
-                           start_ns=ISP_START_NS + int(6.8 * period))
+                           start_ns=ISP_START_NS + int((steady + 3.8) * period))
     assert case.frames[frame]["map"] == steady + 1
+    return case
+
+
+# Frames at half a frame time behind the ISP, each coded with the map of the
+# ISP frame before its own, while the ISP stream breaks its format. ISP frame
+# 2 lacks the tlast of line 10, and a tuser at line 20 cuts ISP frame 3 short
+# and leaves a short remnant. Neither gives a map.
+#
+# The directed variant long_isp also drops the tuser of ISP frame 6, so that
+# its beats follow the last line of ISP frame 5, which must then give no map
+# to frame 6 either.
+def run_lag050(name="lag050", long_frame=False):
+    case = Case(name)
+    width, height = 4, 2
+    setting = Setting(width, height, budget_words(width, height, 1, 500), frame_qp=30)
+    set_index = case.add_setting(setting)
+    period = frame_time_ns(width, height, setting.frame_words)
+    seeds = (121, 122, 123, 124, 125, 126, 127)
+    images = [varied(width, height, seed, index) for index, seed in enumerate(seeds)]
+    cut = (2, 3, 5, 6) if long_frame else (2, 3)
+    case.add_isp([image[0] for image in images], period, cut_frames=cut)
+
+    line_beats, lines = case.isp["line_beats"], case.isp["lines"]
+
+    def isp_beat(frame, line, column):
+        return (frame * lines + line) * line_beats + column
+
+    case.isp_beats[isp_beat(2, 10, line_beats - 1)] &= ~(1 << 32)
+    case.isp_beats[isp_beat(3, 20, 0)] |= 1 << 33
+    if long_frame:
+        case.isp_beats[isp_beat(6, 0, 0)] &= ~(1 << 33)
+
+    # ISP_ERROR in the frame that runs at each break; the remnant of ISP
+    # frame 3 ends close to the check of frame 3, so frame 4 may see it
+    required = {2: 1 << IRQ_ISP_ERROR, 3: 1 << IRQ_ISP_ERROR}
+    allowed = {4: 1 << IRQ_ISP_ERROR}
+    if long_frame:
+        required[6] = 1 << IRQ_ISP_ERROR
+    for index, image in enumerate(images):
+        start = ISP_START_NS + int((index + 0.5) * period)
+        case.add_frame(image, set_index, start_ns=start, flags=required.get(index, 0),
+                       allowed=allowed.get(index, 0))
     return case
 
 
@@ -825,7 +853,7 @@ RUNS = {
     "pcm": run_pcm,
     "lag105": run_lag105,
     "lag190": run_lag190,
-    "lag050": lambda: run_lag("lag050", 0.5, (121, 122, 123), 2),
+    "lag050": run_lag050,
     "guard": run_guard,
     "core_reset": run_core_reset,
     "side_reset": run_side_reset,
@@ -836,6 +864,7 @@ RUNS = {
 # directed runs, built by tests/directed/run.sh outside the sign-off list
 DIRECTED = {
     "pause": run_pause,
+    "long_isp": lambda: run_lag050("long_isp", long_frame=True),
 }
 
 
@@ -855,9 +884,9 @@ def main():
               f"{len(case.macroblocks):4d} macroblocks {len(case.isp_beats):6d} ISP beats")
     with open(os.path.join(CASES, "README"), "w") as handle:
         handle.write("The files in this folder are generated by tests/gen_cases.py from the\n"
-                     "reference model. Run it again after any change to the model. The folder\n"
-                     "pause belongs to a directed run outside the sign-off list, which\n"
-                     "tests/directed/run.sh builds and runs.\n")
+                     "reference model. Run it again after any change to the model. The folders\n"
+                     "pause and long_isp belong to directed runs outside the sign-off list,\n"
+                     "which tests/directed/run.sh builds and runs.\n")
 
 
 if __name__ == "__main__":
