@@ -273,8 +273,8 @@ and has run.
      - The coder codes runs of empty blocks with the next block's token and
        two levels a group, with three blocks in flight (row 24). The argued
        tail is 33 cycles, and the table adds to 1,025 cycles while each last
-       beat follows the one before within 551 cycles, 1,074 at a real-time
-       feed of 545.
+       beat follows the one before within 546 cycles, 1,079 at a real-time
+       feed of 545 (Specification, section 6.2).
      - Unit bench of the coder with its tail limit of 33 cycles on constructed
        worst cases and the bound search; bench runs workload and paced, with
        every latency checked.
@@ -298,8 +298,8 @@ and has run.
 
 A second reading of the plan worked six more cases through it. Each held for
 the plan as written and is listed below in the same form. The fixes of rows
-21 and 24, and the chroma path's cost from the Hadamard sums of its samples,
-change the architecture and have not yet had a review of their own.
+21, 24 and 25, and the chroma path's cost from the Hadamard sums of its
+samples, change the architecture and have not yet had a review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ change the architecture and have not yet had a review of their own.
        takes 20 cycles. A block's token needs all of its bank words, so 24
        cycles can't hold for every macroblock: the argued bound is 27 cycles
        for luma and 33 with chroma AC levels that share bank words, and the
-       latency table adds to 1,074 cycles at a 545-cycle feed
+       latency table adds to 1,079 cycles at a 545-cycle feed
        (Specification, section 6.2). This also settles row 18.
      - Coder unit bench cases tail8x8 (24-cycle limit, with 16 single-level
        blocks), tail_reads (33-cycle limit) and the bound search
@@ -412,11 +412,62 @@ change the architecture and have not yet had a review of their own.
        n+1, and the plan's 560-cycle arrival condition leaves 15 cycles of
        jitter on a real-time feed.
      - High
-     - None yet. The candidate fix ends n's slice when n+1 has not entered
-       stage 1 within 560 cycles of n's last beat, so that its trailing bits
-       and the next slice header complete the word, with that header
-       reserved in the size guard. It needs the model, stage 1, the coder
-       and the guard to agree on the cut.
-     - Directed run ``make directed`` (pause), with the source paused 560 to
-       2,000 cycles inside a frame: 1,128 to 2,496 cycles of latency.
-     - Open: listed in signoff/pending
+     - When the last beat of n+1 has not been taken 550 cycles after that of
+       n, and the input refused no beat in that time, the rate controller
+       cuts the slice after n, so that its trailing bits and the next slice
+       header complete the word. A cut needs n at 64 bits or more and not at
+       a grid end, n out of stage 1, n-1 out of the packer, and
+       A(n+1) - S >= F. The guard reserves S until n+2 is issued, and the bit
+       model charges S to EXCESS as for an early slice end. Stage 1 starts
+       n+1 as a new slice and the coder ends the open one on ``slice_cut``.
+       Only a source pause counts, because the model, which takes its cuts
+       from the pause schedule, can't know back-pressure timing
+       (Specification, sections 5.4, 5.7.4 and 6.2).
+     - Directed run pause (``make directed``), with gaps of 560 to 2,000
+       cycles. Rate controller unit bench, 192 frames and 9,216 commands
+       with 593 pause cuts. Conformance cases pause_cuts and guard_replay,
+       the latter with every admitted macroblock at its worst size.
+     - Closed for the tested range: pause passes at 562 to 566 cycles
+       (worst 1,029), the unit bench gives 0 errors, conformance passes 25
+       of 26 (rate_150 open under row 17), and guard_replay passes 192
+       frames with a least margin of 23 bits and 578 of 1,593 cuts taken.
+       Gaps of 545 to 547 gave no cut (956 to 1,024 cycles) and 553 and 554
+       cut. Still open: a gap of 546 to 549 cycles is not cut and reaches
+       about 1,083 cycles by worst-case steps. A refused cut (1,015, all
+       near the minimum ``FRAME_WORDS``) leaves that latency unbounded.
+       Every cut adds a slice (row 17). No coder unit case holds a cut. The
+       case generator's check that a frame's own map shows in its bitstream
+       codes the other maps without cuts, so it proves nothing for frames
+       with cuts.
+
+3 Findings of the directed runs
+===============================
+
+The directed runs stand outside the sign-off list. A fault that one of them
+shows is listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 28 26 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 26
+     - An ISP frame whose beats go on after its last line, with the next
+       ``s_isp_tuser`` missing, must set ISP_ERROR and give no complete map
+       (Interface, section 2.2; Specification, section 8). Pre-analysis
+       marks the map complete at the last line, and the next frame is coded
+       with it.
+     - Medium
+     - None yet. The map can only be held back if its completion waits for
+       the next ``s_isp_tuser``, or if the Specification states what a frame
+       start between the last line and the extra beats takes.
+     - Directed run long_isp (``tests/directed/run.sh long_isp``), which
+       drops the ``s_isp_tuser`` of ISP frame 6, so that its beats run on
+       after the last line of ISP frame 5, and checks that frame 6 gets
+       ISP_ERROR and no map of ISP frame 5.
+     - Open: fails at frame 6 word 13, listed in signoff/pending

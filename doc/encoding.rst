@@ -2,9 +2,11 @@
 ================
 
 Every encoder decision is fixed here, so that the reference model (``model/``)
-and the RTL produce the same bitstream bit for bit. No rule depends on timing.
-The QP of macroblock n depends only on the complexity map, the settings and the
-exact sizes of macroblocks up to n-2. The guard of macroblock n uses the bits
+and the RTL produce the same bitstream bit for bit. Only the pause cut of
+section 5.4 depends on timing, that of the macroblock source, and the model
+takes it as a list of the macroblocks after which the source paused. The QP of
+macroblock n depends only on the complexity map, the settings, those cuts and
+the exact sizes of macroblocks up to n-2. The guard of macroblock n uses the bits
 emitted up to macroblock n-3 and the in-flight bounds of n-2 and n-1, and stage
 1 waits for macroblock n-3 to be emitted before it takes macroblock n.
 
@@ -230,12 +232,40 @@ A slice ends after a macroblock when any of these holds:
 * the macroblock is under 64 bits,
 * the macroblock is the last of a row whose number plus one is a multiple of
   SLICE_ROWS (the slice grid),
-* the macroblock is the frame's last.
+* the macroblock is the frame's last,
+* the rate controller takes a pause cut after the macroblock.
 
 The next macroblock starts a new slice at FRAME_QP. Slices therefore never hold
 more than SLICE_ROWS macroblock rows, and the frame has G = ceil(HEIGHT_MBS /
 SLICE_ROWS) grid slice ends, the frame end included. L = SLICE_ROWS x WIDTH_MBS
 is the number of macroblocks between grid ends.
+
+A pause cut completes the last word of a macroblock whose successor is late
+(section 6.2). It is asked for after macroblock n when the last beat of
+macroblock n+1 has not been taken 550 cycles after that of n, and no beat was
+offered and refused at the input (``s_mb_tvalid`` high with ``s_mb_tready``
+low) in that time. Only a pause of the source counts, because the model can't
+know when the input holds beats back. The rate controller takes the cut once
+all of the following hold, as long as the last beat of n+1 has not been taken:
+
+* n is 64 bits or more and not at a grid slice end, since it would otherwise
+  end its slice anyway,
+* n+1 belongs to the frame's input, which was not cut short before it,
+* stage 1 has reported the size of n and the packer has taken macroblock n-1,
+* the guard holds the slice end, which is A(n+1) - S >= F with the cut counted
+  (section 5.7.4).
+
+A cut that fails the last condition is refused, and n then waits for n+1 as
+before. Stage 1 starts n+1 as a new slice (``slice_start`` of its command),
+with the next slice number, its neighbours' availability and its predicted QP
+reset to FRAME_QP. Stage 2 ends the open slice after n on the ``slice_cut``
+pulse, at once when n is already coded.
+
+The model takes the cuts from the pause schedule of a case, as every gap of
+more than 550 cycles from one last beat to the next. The count in the rate
+controller starts and ends a few cycles after the beats at the port, so a case
+must keep every gap at least 3 cycles away from 550, and the model refuses a
+schedule that does not.
 
 5.5 Fallback macroblocks
 ------------------------
@@ -381,7 +411,8 @@ position that sets them.
    SUM_BITS    = SUM_BITS + b                (not for a fallback)
    SUM_SCALED  = SUM_SCALED + SCALE(w, q)    (not for a fallback)
 
-A slice ends early when b is under 64 and k is not at a grid slice end. The
+A slice ends early when b is under 64 and k is not at a grid slice end, and
+when k has a pause cut. The
 sizes of I_PCM macroblocks enter the model like any other. Fallback macroblocks,
 including those without input, change only EXCESS and WEIGHT_LEFT.
 
@@ -393,16 +424,23 @@ has taken the last bit of macroblock k. It counts start codes, headers, slice
 ends and the emulation prevention bytes placed before every byte completed so
 far. For k < 0, E(k) = H. The in-flight bound b(k) is B_IF when macroblock k is
 coded and F when it is a fallback. R(n) = G - floor(max(n - 2, 0) / L) is the
-number of grid slice ends at or after macroblock n - 2. Before macroblock n
-starts, its allowance is:
+number of grid slice ends at or after macroblock n - 2. C(n) is the number of
+pause cuts taken after macroblocks n - 2 and n - 1. Before macroblock n starts,
+its allowance is:
 
 .. code-block:: text
 
-   A(n) = B - E(n - 3) - S - b(n - 2) - b(n - 1) - F x (N - 1 - n) - S x R(n)
+   A(n) = B - E(n - 3) - S - b(n - 2) - b(n - 1) - F x (N - 1 - n) - S x R(n) - S x C(n)
 
 The terms b(n - 2) and b(n - 1) are left out where n - 2 or n - 1 is below 0.
 When A(n) is below B_IF, macroblock n is coded as a fallback, whatever its QP.
 The FALLBACK event is raised for the frame.
+
+A pause cut after macroblock n is taken only when A(n+1), with the cut counted
+in C(n+1), is at least F, so that n+1 can still be coded as a fallback. The
+slice end of the cut is reserved in A(n+1) and A(n+2), until macroblock n+2
+is issued. From A(n+3) on it is held by the single S term, as any other slice
+end after n.
 
 The bounds count emulation prevention bytes as follows. A byte ``03`` is
 placed only after two zero bytes that no earlier ``03`` used, so a stretch of m
@@ -417,6 +455,8 @@ Coded or I_PCM macroblock   B_IF        at most 5,248 bits, which end at most 65
                                         bytes, and at most 328 bytes ``03``
 Macroblock under 64 bits    B_IF        at most 95 bits, plus its early slice end
                                         at S
+Pause cut                   S           a slice end, reserved by C(n) until
+                                        E(n - 3) holds it
 Fallback macroblock         F           it starts with a one bit and holds no run
                                         of more than five zero bits, so no zero
                                         byte ends in it
@@ -425,8 +465,8 @@ Slice end                   S           no zero run of 22 bits in any header
 
 E(n - 3) can lack two things that belong to macroblocks up to n - 3: a byte
 ``03`` that waits for the byte after it, and the slice end after n - 3 when
-n - 3 ends its slice (grid or early). Together they are at most S, which is the
-single S term of A(n). With these bounds, each coded macroblock is admitted
+n - 3 ends its slice (grid, early or by a pause cut). Together they are at
+most S, which is the single S term of A(n). With these bounds, each coded macroblock is admitted
 only when the frame holds its worst case and the worst cases of everything
 after it, and each fallback uses no more than the F reserved for it, so the
 frame never passes FRAME_WORDS. At frame start A(0) = B - H - S - F x (N - 1) -
@@ -463,7 +503,8 @@ and every grid slice end at its bound, which are the figures of the guard
 ceil(2,348,716 / 64) = 36,699 words, below the 39,063 words of a 150 Mbit/s
 frame at 60 frames a second. At the minimum every macroblock is a fallback, and
 a macroblock can be coded only with about (B_IF + S - F) / 64 = 124 words
-more.
+more. A pause cut needs S more than a fallback in A(n+1), so near the minimum
+most cuts are refused.
 
 5.9 Changes from the first draft
 --------------------------------
@@ -495,4 +536,9 @@ mb_qp_delta (5.2)              The value is wrapped modulo 64 into -32 to
 Map of another size (5.6)      A map made for another picture size gives
                                the flat map, because its W can be below the
                                frame's weights and WEIGHT_LEFT can reach 0.
+Pause cut (5.4)                A macroblock whose successor's last beat is
+                               over 550 cycles late ends its slice, so that
+                               its last word leaves within the latency
+                               limit. The first draft had no rule for a
+                               pausing source.
 =============================  ============================================

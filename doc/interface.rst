@@ -155,6 +155,17 @@ port, with ``s_mb_tready`` low, until 32 cycles before stage 1 is free.
 Otherwise a beat is taken every cycle. A source must
 follow the handshake and must not rely on when ``s_mb_tready`` is high.
 
+A pause of the source inside a frame can add a slice. When the last beat of a
+macroblock is taken more than 550 cycles after the last beat of the macroblock
+before it, and no beat was refused (``s_mb_tvalid`` high with ``s_mb_tready``
+low) in that time, the earlier macroblock can end its slice, so that its last
+word leaves within the latency limit (Specification, sections 5.4 and 6.2).
+The frame keeps its size, but its bitstream differs from that of the same
+frame fed without the pause. The gap is counted between the cycles in which the
+two last beats are taken. A gap of 547 cycles or less never adds a slice, one
+of 553 cycles or more adds one whenever the guard can hold it (Specification,
+section 5.4), and in between the outcome is not specified.
+
 2.2 ISP luma input
 ------------------
 
@@ -469,5 +480,6 @@ are the following.
 
 The macroblock and ISP streams are independent, and their order is free. Their
 relative timing only decides which map a frame is coded with (Specification,
-section 8). Back-pressure on the bitstream output holds the pipeline, and no
+section 8). The timing of the macroblock stream alone can add slices (section
+2.1). Back-pressure on the bitstream output holds the pipeline, and no
 data is lost.

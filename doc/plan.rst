@@ -153,7 +153,7 @@ ISP FIFO           ``isp_clk`` to ``clk``      16 entries, Gray-coded pointers, 
 Pre-analysis       ``clk``                     luma gradient activity per 32x32 region of
                                                the next frame, into a complexity map
 Rate controller    ``clk``                     frame budget split by activity, QP of each
-                                               macroblock, frame-size guard
+                                               macroblock, frame-size guard, pause cut
 Mode decision      ``clk``                     stage 1 (``u_mode_decision``)
 CAVLC coder        ``clk``                     stage 2 (``u_cavlc``)
 Packer             ``clk``                     stage 3 (``u_packer``)
@@ -457,11 +457,13 @@ within 512 and 1,080 cycles.
 
 The last coded word of a macroblock must leave within 1,080 cycles of its last
 input beat. That word is completed by the bits of the next macroblock, unless
-the macroblock ends a slice or the frame. Two rules bound the wait. A
+the macroblock ends a slice or the frame. Three rules bound the wait. A
 macroblock of 64 bits or more fills any open word alone. A macroblock under 64
 bits ends its slice, and the trailing bits of the slice and the next slice
-header complete the word at once. Each slice starts at the frame QP, so its
-header is ready as soon as the previous slice ends.
+header complete the word at once. A macroblock whose successor has not arrived
+550 cycles after it ends its slice as well (the pause cut of section 5.4).
+Each slice starts at the frame QP, so its header is ready as soon as the
+previous slice ends.
 
 The input accepts beats into the free bank at any time. It holds the 128th beat
 of a macroblock until 32 cycles before stage 1 is free, which bounds the wait
@@ -480,10 +482,43 @@ Packer and output register                      32
 Total                                           1,025
 ==============================================  ======
 
-The total holds while the last beat of each macroblock arrives within 551
-cycles (1,080 - 464 - 33 - 32) of the one before. This covers the design point
-of 512 cycles and the real-time feed of 545 cycles, at which the worst latency
-is 1,074 cycles (545 + 464 + 33 + 32).
+The total holds while the next macroblock is in the input when stage 1 is
+free. When it arrives later, stage 1 takes it about 5 cycles after its last
+beat, and the latency is that gap plus 5 + 464 + 33 + 32 cycles. The bound
+then holds while the last beat of each macroblock arrives within 546 cycles
+(1,080 - 5 - 464 - 33 - 32) of the one before, with no margin left at 546.
+This covers the design point of 512 cycles and the real-time feed of 545
+cycles, at which the worst latency is 1,079 cycles.
+
+A longer gap is covered by the pause cut. The rate controller asks for it 550
+cycles after the last beat of a macroblock when the next last beat has not
+come and the input has refused no beat in that time. The slice end then
+completes the word. The directed run pause and its variants near the threshold
+gave the following latencies.
+
+==================================  =====  =================
+Gap between last beats (cycles)     Cut    Latency (cycles)
+==================================  =====  =================
+545 to 547                          no     956 to 1,024
+553 and 554                         yes    not recorded
+560 to 2,000                        yes    562 to 566
+==================================  =====  =================
+
+The worst latency of the run is 1,029 cycles. The pause cut leaves the
+following cases open.
+
+* A gap of 546 to 549 cycles is not cut, and the worst-case steps then add up
+  to 1,080 cycles at 546 and about 549 + 5 + 464 + 33 + 32 = 1,083 cycles at
+  549. The measured worst near the threshold is 1,024 cycles.
+* A cut that the guard can't hold is refused (section 5.7.4), and the latency
+  of that macroblock is then unbounded, as without the rule. This happens in
+  frames near the minimum ``FRAME_WORDS``.
+* A wait caused by the input itself never cuts, because the model can't know
+  when the input refuses beats. Such a wait comes from a busy stage 1, which
+  the table above covers, or from back-pressure at the output, which the
+  latency figures exclude.
+* Every cut adds a slice, which counts against the slices a picture of level
+  5.2 (section 7.4).
 
 The word that completes a macroblock can need 63 bits of the next one. The
 accumulator of stage 2 passes a full 32-bit chunk only while more than 32 bits
@@ -583,12 +618,21 @@ filler.
 Before macroblock n starts, the guard computes its allowance. This is the
 frame, less the bits emitted up to macroblock n-3, less one slice-end bound for
 what can still follow them, less one in-flight bound for each of macroblocks
-n-2 and n-1, less a fallback for each macroblock after n, and less a slice-end
-bound for each grid slice end still to come. If the
-allowance is below one in-flight bound, macroblock n is coded as a fallback. A
-fallback sends all 16 of its 4x4 modes explicitly, DC chroma and no residual,
-so it never ends a slice. With the reserve in place the guard acts only after
+n-2 and n-1, less a fallback for each macroblock after n, less a slice-end
+bound for each grid slice end still to come, and less a slice-end bound for
+each pause cut after n-2 or n-1. If the allowance is below one in-flight
+bound, macroblock n is coded as a fallback. A fallback sends all 16 of its 4x4
+modes explicitly, DC chroma and no residual, so it never ends a slice. With the reserve in place the guard acts only after
 the bit model has missed, and each act sets FALLBACK in the status.
+
+A pause cut after macroblock n (section 6.2) is taken only when the allowance
+of n+1, less the S of the cut, still holds a fallback. Its S stays reserved
+until macroblock n+2 is issued, and after that the single slice-end bound for
+what follows the emitted bits holds it. The bit model charges S to EXCESS, as
+for an early slice end. In the conformance case guard_replay, with every
+admitted macroblock at its worst size, 578 of 1,593 requested cuts were taken
+over 192 frames, and the least margin to ``FRAME_WORDS`` was 23 bits. The
+1,015 refused cuts all fell in frames near the minimum ``FRAME_WORDS``.
 
 Every bound is a worst case after emulation prevention (section 5.7.4). A coded
 macroblock can need many emulation prevention bytes, because escape-coded
@@ -656,7 +700,8 @@ Bit rate (A.3.3 h)              1,152 Mbit/s         MaxBR 240,000 x cpbBrNalFac
 A commit that breaks the slice size limit is refused with SIZE_ERROR. The bit
 rate depends on the frame rate, which the block does not know, so it is left to
 software. Note that the rule of section 5.4 that ends a slice after each
-macroblock under 64 bits can give a flat frame far more than 1,440 slices.
+macroblock under 64 bits can give a flat frame far more than 1,440 slices, and
+each pause cut adds one more.
 Section 5 must keep the slice count within this limit, and until it does,
 frames with large flat areas are not conforming at 60 frames a second.
 
