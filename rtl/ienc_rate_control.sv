@@ -360,7 +360,6 @@ module ienc_rate_control
                    & (issued != 2'd0) & ~cut_newer & ~newer.grid_end
                    & report_valid & (report_bits >= 13'(SLICE_END_BITS))
                    & ({1'b0, emitted_count} >= {1'b0, issued} - 3'd1);
-  assign cut_take  = (state == GUARD) & cut_ready & ($signed(sum) >= $signed(CUT_ROOM));
   assign slice_cut = (state == CUT);
 
   always_ff @(posedge clk) begin
@@ -454,6 +453,9 @@ module ienc_rate_control
 
   assign b_operand = b_negate ? ~b_value : b_value;
   assign {carry_out, sum} = {1'b0, a_operand} + {1'b0, b_operand} + {32'd0, carry_in};
+
+  // a cut is taken in the guard state while the guard sum leaves its room
+  assign cut_take = (state == GUARD) & cut_ready & ($signed(sum) >= $signed(CUT_ROOM));
 
   // ==========================================================================
   // Step decode
