@@ -216,7 +216,7 @@ ci-flow:
 	  --chains $(CI_BUILD)/scan_chains.json
 	$(SIGNOFF) run signoff/ienc.toml --early $(CI_BUILD)/4_gplace.odb
 
-# Directed top-level runs outside the sign-off list; long_isp is an open miss
+# Directed top-level runs outside the sign-off list
 directed:
 	sh tests/directed/run.sh pause long_isp
 

@@ -463,11 +463,18 @@ shows is listed below in the same form.
        marks the map complete at the last line, and the next frame is coded
        with it.
      - Medium
-     - None yet. The map can only be held back if its completion waits for
-       the next ``s_isp_tuser``, or if the Specification states what a frame
-       start between the last line and the extra beats takes.
+     - The extra beat waits until pre-analysis has nothing in flight, then
+       sets ISP_ERROR and sends a second frame end, which withdraws the map
+       unless a frame start has taken it. A frame that starts between the
+       last line and the extra beat keeps the map, as the Specification,
+       section 8, now states. An ISP reset after the last line returns
+       pre-analysis to idle without an error.
      - Directed run long_isp (``tests/directed/run.sh long_isp``), which
        drops the ``s_isp_tuser`` of ISP frame 6, so that its beats run on
        after the last line of ISP frame 5, and checks that frame 6 gets
-       ISP_ERROR and no map of ISP frame 5.
-     - Open: fails at frame 6 word 13, listed in signoff/pending
+       ISP_ERROR and no map of ISP frame 5. Unit benches tb_maps (frame
+       start after, before and in the cycle of the extra beat) and
+       tb_preanalysis.
+     - Closed: long_isp, tb_maps and tb_preanalysis pass, and the old RTL
+       fails both unit benches. The sign-off bench does not reach the new
+       branches.

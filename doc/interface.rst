@@ -426,6 +426,9 @@ cycle, the outcomes are the following.
   frame. It stays complete for the next frame start.
 * A region row freed in the cycle in which pre-analysis writes it counts as not
   yet freed, and the map stops.
+* The extra beat of a long ISP frame withdraws that frame's map. A withdrawal
+  in the cycle of a frame start counts as before it, so the frame does not take
+  the map. A frame that started earlier keeps it (Specification, section 8).
 * When a pre-analysis write and a rate controller read meet on one map macro in
   the same cycle, the write goes first and the read is retried in the next
   cycle, because the ISP stream cannot wait.

@@ -769,6 +769,14 @@ ISP_ERROR and leaves its map incomplete. Each map records the picture size it
 was made for, and a frame never takes a map of another size: it is coded with
 the flat map and FLAT_MAP instead (Encoding rules, section 5.6).
 
+A long ISP frame is found only at its first extra beat, a beat other than
+``s_isp_tuser`` after the last line. Its map completes at the last line, and
+the extra beat withdraws it unless a frame start has already taken it. A frame
+that starts between the last line and the extra beat is coded with that map,
+and ISP_ERROR is still set. A withdrawal in the cycle of a frame start counts
+as before it. Test cases keep frame starts out of that window, because the
+model decides the map from the ISP frame as a whole.
+
 9 Floorplan
 ===========
 

@@ -46,6 +46,7 @@ module ienc_complexity_maps #(
   logic                    target;
   logic                    target_valid;
   logic                    target_restricted;
+  logic                    target_ended;
   logic [WEIGHT_WIDTH-1:0] weight_sum [2];
   logic [15:0]             map_size [2];
 
@@ -70,13 +71,22 @@ module ienc_complexity_maps #(
   assign older          = ~newest;
   assign older_reusable = &complete;
 
+  // A second frame end from pre-analysis means that the ISP frame ran past
+  // its last line. Its map loses completion, even at a take in the same cycle.
+  // A frame that took the map before that beat keeps it.
+  logic       withdraw;
+  logic [1:0] complete_live;
+
+  assign withdraw      = pa_frame_end & target_ended;
+  assign complete_live = complete & ~({1'b0, withdraw} << target);
+
   // newest complete map, else the older one
   logic take_valid;
   logic take_index;
   logic take_sized;
 
-  assign take_valid = |complete;
-  assign take_index = complete[newest] ? newest : ~newest;
+  assign take_valid = |complete_live;
+  assign take_index = complete_live[newest] ? newest : ~newest;
 
   // A map of another picture size is dropped like an older one, because its
   // total weight W does not cover the frame's macroblocks.
@@ -93,7 +103,7 @@ module ienc_complexity_maps #(
   // A map that completes in the cycle of a take is left for the next frame
   logic [1:0] complete_kept;
 
-  assign complete_kept = rc_frame_begin ? 2'b00 : complete;
+  assign complete_kept = rc_frame_begin ? 2'b00 : complete_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,11 +115,13 @@ module ienc_complexity_maps #(
       target            <= 1'b0;
       target_valid      <= 1'b0;
       target_restricted <= 1'b0;
+      target_ended      <= 1'b0;
       rc_flat           <= 1'b1;
     end else begin
       // pre-analysis frames
       complete <= complete_kept;
       if (pa_frame_begin) begin
+        target_ended <= 1'b0;
         if (free_valid) begin
           target            <= free_index;
           target_valid      <= 1'b1;
@@ -128,6 +140,7 @@ module ienc_complexity_maps #(
         target_valid <= 1'b0;
       end else if (pa_frame_end) begin
         target_valid <= 1'b0;
+        target_ended <= 1'b1;
         if (target_valid) begin
           complete <= complete_kept | (2'b01 << target);
           newest           <= target;

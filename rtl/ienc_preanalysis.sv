@@ -87,7 +87,7 @@ module ienc_preanalysis #(
       IDLE:    beat_ready = ~beat_user | quiet;
       FRAME:   beat_ready = ~beat_user | quiet;
       RESTART: beat_ready = quiet;
-      DONE:    beat_ready = ~beat_user | quiet;
+      DONE:    beat_ready = quiet;
       default: beat_ready = 1'b0;
     endcase
     if (data_beat & stall) begin
@@ -102,6 +102,13 @@ module ienc_preanalysis #(
 
   assign frame_begin = accept & beat_user;
   assign data_accept = accept & ~beat_user & (state == FRAME) & ~bad_last;
+
+  // A beat after the last line makes the frame long. It is held in DONE until
+  // the frame end has reached the maps, and a second frame end then withdraws
+  // the map.
+  logic overrun;
+
+  assign overrun = accept & ~beat_user & (state == DONE) & isp_alive & ~fifo_overflow;
 
   // A frame cut by an ISP reset is reported when the next frame starts,
   // because a register reset in between would clear an earlier event.
@@ -144,13 +151,15 @@ module ienc_preanalysis #(
         if (state == FRAME) begin
           frame_cut <= ~isp_alive;
           state     <= IDLE;
+        end else if ((state == DONE) & ~isp_alive) begin
+          state <= IDLE;
         end
       end else if (beat_valid & beat_user & (state == FRAME)) begin
         state <= RESTART;
       end else if (accept & (state == FRAME) & bad_last) begin
         isp_error <= 1'b1;
         state     <= IDLE;
-      end else if (accept & (state == DONE)) begin
+      end else if (overrun) begin
         isp_error <= 1'b1;
         state     <= IDLE;
       end else if (data_accept) begin
@@ -700,7 +709,7 @@ module ienc_preanalysis #(
       frame_end_pending <= 1'b0;
     end else begin
       pa_write          <= (sum_state == SUM_CODE) & ((engine_region[2:0] == 3'd7) | engine_line_end);
-      pa_frame_end      <= frame_end_pending;
+      pa_frame_end      <= frame_end_pending | overrun;
       frame_end_pending <= (sum_state == SUM_CODE) & engine_frame_end;
     end
   end

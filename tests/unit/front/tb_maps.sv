@@ -84,6 +84,7 @@ module tb_maps;
   // A frame takes the last ISP frame completed before its start, unless an
   // earlier frame start has already taken or dropped that map.
   int last_completed = FLAT;
+  int before_completed = FLAT;
   int last_taken = FLAT;
 
   function automatic int expected_map();
@@ -116,7 +117,18 @@ module tb_maps;
     pa_weight_sum = 30'(WEIGHT_BASE + number);
     pa_frame_end  = 1'b1;
     @(posedge clk);
-    last_completed = number;
+    before_completed = last_completed;
+    last_completed   = number;
+    @(negedge clk);
+    pa_frame_end = 1'b0;
+  endtask
+
+  // A beat after the last line gives a second frame end, which withdraws the
+  // map from that cycle on, a take in the same cycle included.
+  task automatic isp_overrun(input int at);
+    wait_until(at);
+    pa_frame_end   = 1'b1;
+    last_completed = before_completed;
     @(negedge clk);
     pa_frame_end = 1'b0;
   endtask
@@ -142,6 +154,7 @@ module tb_maps;
     int          expected;
     logic [7:0]  code;
     wait_until(start);
+    #1;
     expected       = expected_map();
     rc_frame_begin = 1'b1;
     @(posedge clk);
@@ -230,6 +243,31 @@ module tb_maps;
     $display("same cycle: %0d errors", errors - start_errors);
   endtask
 
+  // ISP frame 1 runs past its last line, and the tuser of ISP frame 2 is
+  // lost. A frame start before the overrun beat keeps the map of ISP frame 1,
+  // and one at or after it gets the map of ISP frame 0.
+  task automatic run_long(input string name, input int overrun_offset, input int start_offset);
+    int start_errors;
+    int base;
+    start_errors = errors;
+    restart(base);
+    isp_frame(0, base);
+    isp_frame(1, base + FRAME_CYCLES);
+    fork
+      begin
+        isp_overrun(base + 2 * FRAME_CYCLES + overrun_offset);
+        isp_frame(3, base + 3 * FRAME_CYCLES);
+        isp_frame(4, base + 4 * FRAME_CYCLES);
+      end
+      begin
+        coded_frame(0, base + 2 * FRAME_CYCLES + start_offset);
+        coded_frame(1, base + 3 * FRAME_CYCLES + start_offset);
+        coded_frame(2, base + 4 * FRAME_CYCLES + FRAME_CYCLES / 2);
+      end
+    join
+    $display("%s: %0d errors", name, errors - start_errors);
+  endtask
+
   initial begin
     if ($test$plusargs("fault")) fault = 1;
     repeat (4) @(negedge clk);
@@ -244,6 +282,11 @@ module tb_maps;
     run_lag("lag 1.5", 8, 0, 150);
     run_lag("lag 0.5", 8, 0, 50);
     run_same_cycle();
+
+    // an ISP frame with beats after its last line
+    run_long("long, start after the overrun", 10, FRAME_CYCLES / 2);
+    run_long("long, start before the overrun", 20, 5);
+    run_long("long, start with the overrun", 10, 10);
 
     if (errors == 0) begin
       $display("BENCH PASS");

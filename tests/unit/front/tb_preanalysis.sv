@@ -280,13 +280,55 @@ module tb_preanalysis;
       errors++;
     end
 
-    // a long frame: an error after the frame end
+    // A long frame: an error and a second frame end, which must follow the
+    // first even when the extra beat comes with the last one.
     isp_errors = 0;
+    frame_ends = 0;
     send_frame(64, 64, 64);
     send_beat(1, 2, 1'b0, 1'b0);
     repeat (40) @(posedge clk);
-    if (isp_errors != 1) begin
-      $display("FAIL long frame: %0d errors", isp_errors);
+    if (isp_errors != 1 || frame_ends != 2) begin
+      $display("FAIL long frame: %0d errors, %0d frame ends", isp_errors, frame_ends);
+      errors++;
+    end
+
+    isp_errors = 0;
+    frame_ends = 0;
+    send_frame(64, 64, 64);
+    beat_valid = 1'b1;
+    beat_user  = 1'b0;
+    beat_last  = 1'b0;
+    if (frame_ends != 0) begin
+      $display("FAIL long frame: the frame end came before the extra beat was offered");
+      errors++;
+    end
+    @(posedge clk);
+    while (!beat_ready) @(posedge clk);
+    if (frame_ends != 1) begin
+      $display("FAIL long frame: extra beat taken after %0d frame ends", frame_ends);
+      errors++;
+    end
+    @(negedge clk);
+    beat_valid = 1'b0;
+    repeat (40) @(posedge clk);
+    if (isp_errors != 1 || frame_ends != 2) begin
+      $display("FAIL long frame, extra beat at once: %0d errors, %0d frame ends", isp_errors, frame_ends);
+      errors++;
+    end
+
+    // beats after an ISP reset that follows the last line are ignored
+    isp_errors = 0;
+    frame_ends = 0;
+    send_frame(64, 64, 64);
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    isp_alive = 1'b0;
+    repeat (12) @(negedge clk);
+    isp_alive = 1'b1;
+    send_beat(1, 2, 1'b0, 1'b0);
+    repeat (40) @(posedge clk);
+    if (isp_errors != 0 || frame_ends != 1) begin
+      $display("FAIL ISP reset after the last line: %0d errors, %0d frame ends", isp_errors, frame_ends);
       errors++;
     end
 
