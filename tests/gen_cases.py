@@ -540,6 +540,39 @@ def late_word_frame(idr_id):
     return picture, setting
 
 
+# Macroblock 1 is 64 to 67 bits, just over the slice-end size, and its one
+# long level is a 9 at scan position 1 of a 4x4 block with no trailing ones.
+# That level codes as levelCode 14 at suffix length 0, the prefix 14 form
+# with its 4-bit suffix, so a size count that takes the short form there ends
+# the slice after macroblock 1. The levels were found by search and are held
+# by the checks at the end.
+SLICE_END_LEVELS = {4: 9, 62: -2}
+
+
+def slice_end_frame(setting, idr_id):
+    settings = setting.model()
+    luma = np.full((16, 16 * setting.width), 512, dtype=np.int64)
+    cb = np.full((16, 8 * setting.width), 512, dtype=np.int64)
+    cr = np.full((16, 8 * setting.width), 512, dtype=np.int64)
+
+    # lower right 8x8 block of macroblock 1 over its DC prediction
+    coefficients = np.zeros(64, dtype=np.int64)
+    for position, value in SLICE_END_LEVELS.items():
+        coefficients[reference.ZIGZAG8[position]] = value
+    qp = setting.frame_qp + reference.QP_BD_OFFSET
+    pattern = reference.inverse8x8(reference.dequantize8x8(coefficients.reshape(8, 8), qp))
+    luma[8:16, 24:32] = np.clip(512 + pattern, 0, 1023)
+
+    picture = tuple(plane.astype(np.uint16) for plane in (luma, cb, cr))
+    result = ienc_model.encode_frame(*picture, settings, ienc_model.flat_map(settings), idr_id)
+    record = result.trace[1]
+    block = record.levels["luma"][3]
+    assert record.kind == "I8x8" and 64 <= record.bits < 68 and not record.slice_last
+    assert not any(any(levels) for levels in record.levels["luma"][:3])
+    assert {index: value for index, value in enumerate(block) if value} == SLICE_END_LEVELS
+    return picture
+
+
 def run_flat():
     case = Case("flat")
     width, height = 8, 4
@@ -548,7 +581,9 @@ def run_flat():
     case.add_frame(pictures.flat(width, height, level=512), set_index)
     case.add_frame(pictures.letterbox(width, height, seed=21), set_index)
     picture, setting = late_word_frame(case.idr_id)
-    case.add_frame(picture, case.add_setting(setting))
+    late_index = case.add_setting(setting)
+    case.add_frame(picture, late_index)
+    case.add_frame(slice_end_frame(setting, case.idr_id), late_index)
     return case
 
 
