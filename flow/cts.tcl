@@ -259,6 +259,109 @@ close $sram_report
 puts [exec cat $report_dir/6_1_cts_sram_clock.txt]
 
 # ----------------------------------------------------------------------------
+# Gated branches balanced to the free tree
+# ----------------------------------------------------------------------------
+# The builder balances a gate's branch against the free registers coarsely:
+# run 12 clocked the 4x4 path's registers 92 ps and the pre-analysis gates
+# 50 to 80 ps ahead of the free ones. Buffers go in ahead of each gate of
+# clk that leads the free registers by more than 15 ps, about one for each
+# 25 ps of lead, in measured rounds.
+proc clock_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } elseif {[string match *DFF* $master] || [string match SDFH* $master]} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_clock_arrival {registers} {
+  set total 0.0
+  set count 0
+  foreach register $registers {
+    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set clock_root [[$block findBTerm clk] getNet]
+set free_registers [clock_registers $clock_root]
+set gates {}
+set pending [list $clock_root]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend pending [$out getNet]
+      }
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    }
+  }
+}
+
+estimate_parasitics -placement
+set free_mean [mean_clock_arrival $free_registers]
+set gate_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach gate $gates {
+    set registers [clock_registers [[$gate findITerm GCLK] getNet]]
+    set mean [mean_clock_arrival $registers]
+    if {[llength $registers] < 16 || $mean eq "" || $free_mean - $mean <= 15.0} {
+      continue
+    }
+    set count [expr {max(1, int(($free_mean - $mean) / 25.0))}]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$clock_pin getNet] getName] \
+        -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}]] \
+        -buffer_name gate_clock_delay -net_name gate_clock
+    }
+    incr added $count
+  }
+  incr gate_buffers $added
+  puts [format "cts: round %d, %d buffers ahead of clock gates, free registers at %.1f ps" $round $added $free_mean]
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+  set free_mean [mean_clock_arrival $free_registers]
+}
+puts "cts: $gate_buffers buffers ahead of [llength $gates] clock gates of clk"
+set launch_cache [dict create]
+
+# ----------------------------------------------------------------------------
 # axil_clk balanced to clk
 # ----------------------------------------------------------------------------
 # Mean capture less launch clock arrival between two clocks, in ps
