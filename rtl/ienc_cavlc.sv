@@ -179,6 +179,8 @@ module ienc_cavlc
   logic [14:0] golomb_value;
   logic [15:0] golomb_code;
   logic [4:0]  golomb_length;
+  logic [15:0] cbp_code;
+  logic [4:0]  cbp_length;
   logic [15:0] delta_code;
   logic [4:0]  delta_length;
   logic [5:0]  cbp_code_number;
@@ -265,8 +267,7 @@ module ienc_cavlc
       STEP_SPS_WIDTH:     golomb_value = 15'(co_rd_rec.cfg.width_mbs) - 15'd1;
       STEP_SPS_HEIGHT:    golomb_value = 15'(co_rd_rec.cfg.height_mbs) - 15'd1;
       STEP_SLICE_ADDRESS: golomb_value = mb_address;
-      STEP_SLICE_QP:      golomb_value = signed_code(qp_offset);
-      default:            golomb_value = 15'(cbp_code_number);
+      default:            golomb_value = signed_code(qp_offset);
     endcase
   end
 
@@ -274,6 +275,12 @@ module ienc_cavlc
     .value  (golomb_value),
     .code   (golomb_code),
     .length (golomb_length)
+  );
+
+  ienc_cavlc_exp_golomb u_cbp (
+    .value  (15'(cbp_code_number)),
+    .code   (cbp_code),
+    .length (cbp_length)
   );
 
   ienc_cavlc_exp_golomb u_qp_delta (
@@ -294,24 +301,59 @@ module ienc_cavlc
 
   // mb_type and transform_size_8x8_flag ahead of the first four modes, then
   // prev_intra_pred_mode_flag, else 0 and rem_intra_pred_mode for each block
-  always_comb begin
-    if (mode_group == 2'd0) begin
-      modes_value  = {16'd0, 1'b1, co_rd_rec.mb_kind == MB_I8X8};
-      modes_length = 5'd2;
+  function automatic logic [22:0] modes_field(input mb_rec_t record, input logic [1:0] group);
+    logic [17:0] value;
+    logic [4:0]  length;
+    if (group == 2'd0) begin
+      value  = {16'd0, 1'b1, record.mb_kind == MB_I8X8};
+      length = 5'd2;
     end else begin
-      modes_value  = 18'd0;
-      modes_length = 5'd0;
+      value  = 18'd0;
+      length = 5'd0;
     end
     for (int i = 0; i < 4; i++) begin
       logic [3:0] block;
-      block = {mode_group, 2'(i)};
-      if (co_rd_rec.prev_mode_flag[block]) begin
-        modes_value  = {modes_value[16:0], 1'b1};
-        modes_length = modes_length + 5'd1;
+      block = {group, 2'(i)};
+      if (record.prev_mode_flag[block]) begin
+        value  = {value[16:0], 1'b1};
+        length = length + 5'd1;
       end else begin
-        modes_value  = {modes_value[13:0], 1'b0, co_rd_rec.rem_mode[3*block +: 3]};
-        modes_length = modes_length + 5'd4;
+        value  = {value[13:0], 1'b0, record.rem_mode[3*block +: 3]};
+        length = length + 5'd4;
       end
+    end
+    return {length, value};
+  endfunction
+
+  // The record stands from the macroblock start until the bank is released,
+  // so the mode and coded_block_pattern fields are registered a cycle before
+  // their steps can use them. The modes follow the group of the next cycle.
+  logic [1:0]  group_next;
+  logic [31:0] cbp_value;
+  logic [5:0]  cbp_field_length;
+
+  always_comb begin
+    group_next = mode_group;
+    if (mb_start) begin
+      group_next = 2'd0;
+    end else if ((step == STEP_MODES) & step_done) begin
+      group_next = mode_group + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {modes_length, modes_value} <= modes_field(co_rd_rec, group_next);
+  end
+
+  // mb_qp_delta only with a nonzero coded_block_pattern
+  always_ff @(posedge clk) begin
+    if (co_rd_rec.cbp != 6'd0) begin
+      cbp_value        <= (((32'(chroma_code) << cbp_length) | 32'(cbp_code)) << delta_length)
+                        | 32'(delta_code);
+      cbp_field_length <= 6'(chroma_length) + 6'(cbp_length) + 6'(delta_length);
+    end else begin
+      cbp_value        <= (32'(chroma_code) << cbp_length) | 32'(cbp_code);
+      cbp_field_length <= 6'(chroma_length) + 6'(cbp_length);
     end
   end
 
@@ -404,16 +446,9 @@ module ienc_cavlc
         field_value  = 56'(modes_value);
         field_length = 7'(modes_length);
       end
-      // mb_qp_delta only with a nonzero coded_block_pattern
       STEP_CHROMA_CBP: begin
-        if (co_rd_rec.cbp != 6'd0) begin
-          field_value  = (((56'(chroma_code) << golomb_length) | 56'(golomb_code)) << delta_length)
-                       | 56'(delta_code);
-          field_length = 7'(chroma_length) + 7'(golomb_length) + 7'(delta_length);
-        end else begin
-          field_value  = (56'(chroma_code) << golomb_length) | 56'(golomb_code);
-          field_length = 7'(chroma_length) + 7'(golomb_length);
-        end
+        field_value  = 56'(cbp_value);
+        field_length = 7'(cbp_field_length);
       end
       // mb_type 25 and the alignment zeros
       STEP_PCM_TYPE: begin
@@ -634,15 +669,19 @@ module ienc_cavlc
   logic [6:0]  group_length;
   logic        field_to_align;
   logic        field_to_spare;
+  logic        coder_select;
 
   assign coder_turn  = ~align_valid & (step == STEP_BLOCKS);
   assign coder_ready = coder_turn & group_ready;
   assign align_ready = align_valid & group_ready;
 
+  // The select of the wide group mux is a copy of ~align_valid. It is kept
+  // inverted so that synthesis cannot merge it with align_valid, which then
+  // keeps only the control loads.
   assign group_valid  = align_valid | (coder_turn & coder_valid);
-  assign group_kind   = align_valid ? align_kind : CHUNK_BITS;
-  assign group_value  = align_valid ? align_value : coder_value;
-  assign group_length = align_valid ? align_length : coder_length;
+  assign group_kind   = coder_select ? CHUNK_BITS : align_kind;
+  assign group_value  = coder_select ? coder_value : align_value;
+  assign group_length = coder_select ? coder_length : align_length;
 
   // a new field goes behind the fields that stay
   assign field_to_align = field_load & (align_ready ? ~spare_valid : ~align_valid);
@@ -651,6 +690,7 @@ module ienc_cavlc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_valid  <= 1'b0;
+      coder_select <= 1'b1;
       spare_valid  <= 1'b0;
       nal_position <= 3'd0;
     end else begin
@@ -658,6 +698,11 @@ module ienc_cavlc
         align_valid <= 1'b1;
       end else if (align_ready) begin
         align_valid <= spare_valid;
+      end
+      if (field_to_align) begin
+        coder_select <= 1'b0;
+      end else if (align_ready) begin
+        coder_select <= ~spare_valid;
       end
       if (field_to_spare) begin
         spare_valid <= 1'b1;

@@ -47,25 +47,39 @@ module ienc_cavlc_accumulator
   assign emit_full = slot_free & (count > 7'd32);
   assign emit_rest = slot_free & flushing & (count <= 7'd32);
 
-  assign in_ready     = ~flushing & ((in_kind == CHUNK_BITS) ? ({1'b0, count} + {1'b0, in_length} <= 8'd104)
+  // The free space is kept beside the count, so that the ready is a plain
+  // compare with the late length, with no adder in front of it.
+  logic [6:0] space;
+
+  assign in_ready     = ~flushing & ((in_kind == CHUNK_BITS) ? (in_length <= space)
                                                              : (count == 7'd0) & slot_free);
   assign take_bits    = in_valid & in_ready & (in_kind == CHUNK_BITS);
   assign take_control = in_valid & in_ready & (in_kind != CHUNK_BITS);
 
+  // The take only makes the last choice of the new count and space.
+  logic [6:0] count_emitted;
+  logic [6:0] space_emitted;
+
+  assign count_emitted = emit_full ? count - 7'd32 : count;
+  assign space_emitted = emit_full ? space + 7'd32 : space;
+
   // the group's first bit lands just below the bits already held
-  assign placed = {48'd0, in_value} << (7'd104 - count - in_length);
+  assign placed = {48'd0, in_value} << (space - in_length);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count         <= 7'd0;
+      space         <= 7'd104;
       flushing      <= 1'b0;
       flush_mb_last <= 1'b0;
     end else begin
       if (emit_rest) begin
         count    <= 7'd0;
+        space    <= 7'd104;
         flushing <= 1'b0;
       end else begin
-        count <= count + (take_bits ? in_length : 7'd0) - (emit_full ? 7'd32 : 7'd0);
+        count <= take_bits ? count_emitted + in_length : count_emitted;
+        space <= take_bits ? space_emitted - in_length : space_emitted;
         if (take_bits & in_flush) begin
           flushing      <= 1'b1;
           flush_mb_last <= in_mb_last;

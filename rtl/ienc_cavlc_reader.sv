@@ -44,36 +44,45 @@ module ienc_cavlc_reader (
   logic        running;
   logic        pcm;
   logic [33:0] remaining;
-  logic [33:0] pick_from;
+  logic [33:0] start_mask;
   logic        pick_valid;
   logic [5:0]  pick_id;
   logic        pick_take;
-  logic [5:0]  lowest;
 
-  assign pick_from = start ? (start_pcm ? 34'd0 : start_blocks) : remaining;
-
-  always_comb begin
-    lowest = 6'd0;
+  // The lowest set bit is cleared with a borrow instead of an index and a
+  // decoder, and the start mask has its own copy of the logic, so that the
+  // late start only makes the last choice.
+  function automatic logic [5:0] lowest(input logic [33:0] mask);
+    logic [5:0] index;
+    index = 6'd0;
     for (int block = 33; block >= 0; block--) begin
-      if (pick_from[block]) begin
-        lowest = 6'(block);
+      if (mask[block]) begin
+        index = 6'(block);
       end
     end
-  end
+    return index;
+  endfunction
+
+  assign start_mask = start_pcm ? 34'd0 : start_blocks;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining  <= '0;
       pick_valid <= 1'b0;
-    end else if (start | ~pick_valid | pick_take) begin
-      pick_valid <= (pick_from != '0);
-      remaining  <= pick_from & ~(34'd1 << lowest);
+    end else if (start) begin
+      pick_valid <= (start_mask != '0);
+      remaining  <= start_mask & (start_mask - 34'd1);
+    end else if (~pick_valid | pick_take) begin
+      pick_valid <= (remaining != '0);
+      remaining  <= remaining & (remaining - 34'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start | ~pick_valid | pick_take) begin
-      pick_id <= lowest;
+    if (start) begin
+      pick_id <= lowest(start_mask);
+    end else if (~pick_valid | pick_take) begin
+      pick_id <= lowest(remaining);
     end
   end
 
@@ -212,12 +221,14 @@ module ienc_cavlc_reader (
   // ==========================================================================
   // Returning data, two cycles after the request
   // ==========================================================================
-  logic [1:0] pending;
-  logic [2:0] pending_group [2];
-  logic [1:0] pending_rotation [2];
-  logic [1:0] pending_kind [2];
-  logic [1:0] pending_first;
-  logic [1:0] pending_last;
+  logic [1:0]  pending;
+  logic [2:0]  pending_group;
+  logic [1:0]  pending_rotation;
+  logic [15:0] pending_lanes;
+  logic [3:0]  pending_turn;
+  logic [1:0]  pending_kind [2];
+  logic [1:0]  pending_first;
+  logic [1:0]  pending_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,22 +240,20 @@ module ienc_cavlc_reader (
 
   always_ff @(posedge clk) begin
     if (pcm) begin
-      pending_group[0]    <= {1'b0, pcm_issued[1:0]};
-      pending_rotation[0] <= 2'd0;
-      pending_first[0]    <= 1'b0;
-      pending_last[0]     <= 1'b0;
+      pending_group    <= {1'b0, pcm_issued[1:0]};
+      pending_rotation <= 2'd0;
+      pending_first[0] <= 1'b0;
+      pending_last[0]  <= 1'b0;
     end else begin
-      pending_group[0]    <= plan_offset + next_word;
-      pending_rotation[0] <= plan_rotation;
-      pending_first[0]    <= block_start;
-      pending_last[0]     <= plan_last;
+      pending_group    <= plan_offset + next_word;
+      pending_rotation <= plan_rotation;
+      pending_first[0] <= block_start;
+      pending_last[0]  <= plan_last;
     end
-    pending_kind[0]     <= plan_kind;
-    pending_group[1]    <= pending_group[0];
-    pending_rotation[1] <= pending_rotation[0];
-    pending_kind[1]     <= pending_kind[0];
-    pending_first[1]    <= pending_first[0];
-    pending_last[1]     <= pending_last[0];
+    pending_kind[0]  <= plan_kind;
+    pending_kind[1]  <= pending_kind[0];
+    pending_first[1] <= pending_first[0];
+    pending_last[1]  <= pending_last[0];
   end
 
   // ==========================================================================
@@ -253,16 +262,31 @@ module ienc_cavlc_reader (
   // Lane l of word k holds position 4k + l - rotation, so lanes below the
   // rotation belong to the group before. The first word of a block clears
   // every lane that it does not carry, which stands in for the skipped words.
+  // The lanes that a word fills and its rotation are decoded a cycle ahead,
+  // so that the data arrives at one-hot selects.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      pending_lanes[i] <= ((3'(i / 4) == pending_group) && (3'(i % 4) + 3'(pending_rotation) < 3'd4))
+                       || ((3'(i / 4) + 3'd1 == pending_group) && (3'(i % 4) + 3'(pending_rotation) >= 3'd4));
+    end
+    pending_turn <= 4'd1 << pending_rotation;
+  end
+
   logic [63:0] rotated;
 
-  assign rotated = (co_rd_data >> (7'd16 * 7'(pending_rotation[1])))
-                 | (co_rd_data << (7'd64 - 7'd16 * 7'(pending_rotation[1])));
+  always_comb begin
+    rotated = 64'd0;
+    for (int turn = 0; turn < 4; turn++) begin
+      if (pending_turn[turn]) begin
+        rotated = rotated | (co_rd_data >> (16 * turn)) | (co_rd_data << (64 - 16 * turn));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pending[1]) begin
       for (int i = 0; i < 16; i++) begin
-        if (((3'(i / 4) == pending_group[1]) && (3'(i % 4) + 3'(pending_rotation[1]) < 3'd4))
-            || ((3'(i / 4) + 3'd1 == pending_group[1]) && (3'(i % 4) + 3'(pending_rotation[1]) >= 3'd4))) begin
+        if (pending_lanes[i]) begin
           block_coeffs[16*i +: 16] <= rotated[16*(i % 4) +: 16];
         end else if (pending_first[1]) begin
           block_coeffs[16*i +: 16] <= 16'd0;
@@ -318,22 +342,29 @@ module ienc_cavlc_reader (
   // --------------------------------------------------------------------------
   // I_PCM words
   // --------------------------------------------------------------------------
+  // The slot is the low two bits of consumed, one-hot, for the word select.
   logic [6:0] arrived;
   logic [6:0] consumed;
+  logic [3:0] pcm_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived    <= 7'd0;
       consumed   <= 7'd0;
+      pcm_slot   <= 4'd1;
       pcm_in_use <= 3'd0;
     end else if (start) begin
       arrived    <= 7'd0;
       consumed   <= 7'd0;
+      pcm_slot   <= 4'd1;
       pcm_in_use <= 3'd0;
     end else if (pcm) begin
       arrived    <= arrived + 7'(pending[1]);
       consumed   <= consumed + 7'(pcm_take);
       pcm_in_use <= pcm_in_use + 3'(pcm_issue) - 3'(pcm_take);
+      if (pcm_take) begin
+        pcm_slot <= {pcm_slot[2:0], pcm_slot[3]};
+      end
     end
   end
 
@@ -343,7 +374,15 @@ module ienc_cavlc_reader (
   logic [63:0] pcm_raw;
 
   assign pcm_valid = pcm & (arrived != consumed);
-  assign pcm_raw   = block_coeffs[64*consumed[1:0] +: 64];
+
+  always_comb begin
+    pcm_raw = 64'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (pcm_slot[slot]) begin
+        pcm_raw = pcm_raw | block_coeffs[64*slot +: 64];
+      end
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin

@@ -29,6 +29,10 @@ read_liberty -lib $lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_slang $(echo $sources) --top $top --ignore-assertions
 hierarchy -top $top
 synth -flatten -top $top
+
+# flops keep their RTL names for the reports
+splitnets
+rename -wire t:\$_*DFF*
 dfflibmap $liberty
 abc -D 943 -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" $liberty
 opt_clean -purge

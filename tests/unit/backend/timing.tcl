@@ -32,6 +32,34 @@ report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registe
 report_wns
 report_tns
 
+# ----------------------------------------------------------------------------
+# Flop fanout
+# ----------------------------------------------------------------------------
+# Loads are counted through the buffers and inverters that mapping added.
+proc load_count {pin} {
+  set count 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[regexp {^(BUF|INV|HB)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        incr count [load_count $output]
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
+set fanouts {}
+foreach pin [get_pins -of_objects [all_registers] -filter "direction == output"] {
+  lappend fanouts [list [load_count $pin] [get_full_name $pin]]
+}
+puts "flop_fanout"
+foreach entry [lrange [lsort -integer -decreasing -index 0 $fanouts] 0 9] {
+  puts [format "%6d  %s" {*}$entry]
+}
+
 # the worst path between flops, whose data arrival the script compares
 puts "worst_internal_path"
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
