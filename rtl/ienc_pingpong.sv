@@ -42,19 +42,27 @@ module ienc_pingpong #(
   logic                 read_bank;
   logic                 kept_bank;
   logic                 older_kept;
-  logic [TAG_WIDTH-1:0] bank_tag [2];
+  logic                 tag_select;
+  logic                 flag_select;
+  logic [TAG_WIDTH-1:0] bank_tag_0;
+  logic [TAG_WIDTH-1:0] bank_tag_1;
 
+  // The tag and flag selects are copies of read_bank, each toggled on its own,
+  // because one select drove about 400 loads across the die (run 12).
+  //
   // A release with rd_keep passes the bank to the second reader instead of
   // the writer. Kept banks are read in the order they were kept.
   assign older_kept = bank_kept[~read_bank] & ~kept_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_valid <= 2'b00;
-      bank_kept  <= 2'b00;
-      write_bank <= 1'b0;
-      read_bank  <= 1'b0;
-      kept_bank  <= 1'b0;
+      bank_valid  <= 2'b00;
+      bank_kept   <= 2'b00;
+      write_bank  <= 1'b0;
+      read_bank   <= 1'b0;
+      tag_select  <= 1'b0;
+      flag_select <= 1'b0;
+      kept_bank   <= 1'b0;
     end else begin
       if (wr_done) begin
         bank_valid[write_bank] <= 1'b1;
@@ -65,6 +73,8 @@ module ienc_pingpong #(
         bank_valid[read_bank] <= 1'b0;
         bank_kept[read_bank]  <= rd_keep;
         read_bank             <= ~read_bank;
+        tag_select            <= ~tag_select;
+        flag_select           <= ~flag_select;
       end
 
       if (kept_release) begin
@@ -80,14 +90,17 @@ module ienc_pingpong #(
   end
 
   always_ff @(posedge clk) begin
-    if (wr_done) begin
-      bank_tag[write_bank] <= wr_tag;
+    if (wr_done && !write_bank) begin
+      bank_tag_0 <= wr_tag;
+    end
+    if (wr_done && write_bank) begin
+      bank_tag_1 <= wr_tag;
     end
   end
 
   assign wr_ready = ~bank_valid[write_bank] & ~bank_kept[write_bank];
   assign rd_valid = bank_valid[read_bank];
-  assign rd_tag   = bank_tag[read_bank];
+  assign rd_tag   = tag_select ? bank_tag_1 : bank_tag_0;
 
   // The writer only ever owns an empty bank, the reader a full one and the
   // second reader a kept one, so no two sides meet on one macro.
@@ -96,6 +109,7 @@ module ienc_pingpong #(
       assert (!(wr_en | wr_done) | wr_ready);
       assert (!(rd_en | rd_release) | rd_valid);
       assert (!(kept_rd_en | kept_release) | bank_kept[kept_bank]);
+      assert ((tag_select == read_bank) && (flag_select == read_bank));
     end
   end
 
@@ -116,7 +130,7 @@ module ienc_pingpong #(
     end
   end
 
-  assign rd_nonzero = nonzero[read_bank];
+  assign rd_nonzero = flag_select ? nonzero[1] : nonzero[0];
 
   // --------------------------------------------------------------------------
   // Banks
