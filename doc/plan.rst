@@ -353,9 +353,13 @@ Their paths are bounded to 0.943 ns.
 
 Each clock has its own active-low reset port (``rst_n``, ``axil_rst_n``,
 ``isp_rst_n``). A reset port may fall and rise at any time. It is sampled by an
-``ienc_reset_sync`` in each domain that it resets, two plain flops without a
+``ienc_reset_sync`` in each domain that it resets, plain flops without a
 reset of their own, so that a synchronized reset both asserts and releases on
-an edge of its clock. A reset that asserted without a clock would reach the
+an edge of its clock. The core synchronizer has one first stage and a second
+stage for each unit (front, mode decision, coefficient banks, coder, packer)
+and one for the bitstream valid mask. All second stages sample the first on the
+same edge, so they assert and release together, and each is placed by its own
+loads, so that no reset net spans the die. A reset that asserted without a clock would reach the
 flops of a live domain as a late data change, and one flop could take it while
 another missed it or went metastable. ASAP7 scan flops have no asynchronous
 reset, so each control flop is reset synchronously from the synchronized reset

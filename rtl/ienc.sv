@@ -61,17 +61,26 @@ module ienc
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
-  logic core_rst_n;
+  logic front_rst_n;
+  logic decision_rst_n;
+  logic banks_rst_n;
+  logic cavlc_rst_n;
+  logic packer_rst_n;
+  logic output_rst_n;
   logic axil_sync_rst_n;
   logic isp_sync_rst_n;
   logic isp_side_core_rst_n;
   logic core_side_isp_rst_n;
 
-  ienc_reset_sync u_core_reset_sync (
+  // one second stage for each core unit and one for the output mask
+  ienc_reset_sync #(
+    .COPIES (6)
+  ) u_core_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  ({output_rst_n, packer_rst_n, cavlc_rst_n,
+                   banks_rst_n, decision_rst_n, front_rst_n})
   );
 
   ienc_reset_sync u_axil_reset_sync (
@@ -148,7 +157,7 @@ module ienc
 
   ienc_front u_front (
     .clk                 (clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (front_rst_n),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .isp_clk             (isp_clk),
@@ -226,7 +235,7 @@ module ienc
 
   ienc_mode_decision u_mode_decision (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (decision_rst_n),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
@@ -269,7 +278,7 @@ module ienc
     .TAG_WIDTH ($bits(mb_rec_t))
   ) u_coeff_banks (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (banks_rst_n),
     .wr_ready     (co_wr_ready),
     .wr_en        (co_wr_en),
     .wr_addr      (co_wr_addr),
@@ -306,7 +315,7 @@ module ienc
   assign bank_rd_en   = co_rd_en & ~s2_pcm;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!banks_rst_n) begin
       kept_return <= 2'b00;
     end else begin
       kept_return <= {kept_return[0], kept_rd_en};
@@ -327,7 +336,7 @@ module ienc
 
   ienc_cavlc u_cavlc (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (cavlc_rst_n),
     .co_rd_valid   (co_rd_valid),
     .co_rd_rec     (co_rd_rec),
     .co_rd_en      (co_rd_en),
@@ -349,12 +358,13 @@ module ienc
   // --------------------------------------------------------------------------
   logic packer_tvalid;
 
-  // The reset port ends the output at once, two edges ahead of the core reset.
-  assign m_bs_tvalid = packer_tvalid & core_rst_n & rst_n;
+  // The reset port ends the output at once, two edges ahead of the core
+  // reset. The mask's own copy of the core reset keeps the port's net short.
+  assign m_bs_tvalid = packer_tvalid & output_rst_n & rst_n;
 
   ienc_packer u_packer (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (packer_rst_n),
     .chunk_valid    (chunk_valid),
     .chunk_ready    (chunk_ready),
     .chunk_kind     (chunk_kind),
