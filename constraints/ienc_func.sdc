@@ -129,11 +129,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 
 # The reset ports are sampled by the first stage of each reset synchronizer,
 # which retimes both assertion and release. Bound them to one core period and
-# drop hold.
+# drop hold. The bound keeps clock latency, because the ports' input and output
+# delays stand at the tree's mean arrival: with the latency ignored, a reset
+# port to a handshake output saw 673 ps of launch latency against none at the
+# capture (run 12).
 set_input_delay {*}$clk_outside  0 [get_ports rst_n]
 set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
 set_input_delay {*}$isp_outside  0 [get_ports isp_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}]
+set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 
 # The reset ports also close the handshake outputs without a clock. Those

@@ -101,6 +101,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 
 # In shift mode each reset port drives its domain's registers directly, while
 # it stays inactive for the whole shift. Bound it to one core period and drop
-# hold, as the tester never changes it next to a clock edge.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n isp_rst_n}]
+# hold, as the tester never changes it next to a clock edge. The bound keeps
+# clock latency, as in functional mode.
+set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
