@@ -7,6 +7,7 @@ import argparse
 import json
 import os
 import re
+from concurrent.futures import ThreadPoolExecutor
 
 from check_support import (CHECK_BUILD, FLOW_BUILD, ROOT, CheckError, cell_models, main_guard, need_file,
                            need_tool, relative, run, tool_version)
@@ -17,12 +18,31 @@ CONTROLS = ["s_mb_tready", "m_bs_tvalid", "m_bs_tlast", "s_isp_tready", "s_axil_
             "s_axil_arready", "s_axil_bvalid", "s_axil_rvalid", "irq"]
 ID_VALUE = "49454e43"
 REGISTER_WRITES = 4
+POWER_UP_STATES = (0, 1)
+FLOP_PRIMITIVE = r"(primitive\s+altos_dff(?:_r|_s|_sr_\d)?\s*\(q,[^;]*\);\s*output q;\s*reg q;\s*input [^;]*;)"
 
 
-def compile_bench(design_files, out_dir, name):
-    models = cell_models(os.path.join(CHECK_BUILD, "models", "asap7_cells.v"))
-    sram_models = [need_file(os.path.join(ROOT, path), "SRAM model") for path in SRAM_MODELS]
-    bench = need_file(os.path.join(ROOT, BENCH), "testbench")
+def power_up_models(models, state, out_dir):
+    # An unreset datapath flop at X reaches the controls through reconvergent
+    # gates even where the logic does not depend on it, so every cell flop
+    # starts at a known state instead. The check runs with all flops at 0 and
+    # again at 1, and a control output that differs between the two runs
+    # depends on a flop that no reset loads.
+    with open(models) as handle:
+        text = handle.read()
+    text, count = re.subn(FLOP_PRIMITIVE, rf"\1\n\tinitial q = 1'b{state};", text)
+    if count == 0:
+        raise CheckError(f"no flop primitive in {relative(models)} takes a power-up state")
+    path = os.path.join(out_dir, f"asap7_cells_power_up_{state}.v")
+    with open(path, "w") as out:
+        out.write(text)
+    print(f"wrote  {relative(path)} ({count} flop primitives start at {state})")
+    return path
+
+
+def compile_bench(design_files, models, out_dir, name):
+    sram_models = [need_file(os.path.join(ROOT, path), "SRAM model", quiet=True) for path in SRAM_MODELS]
+    bench = need_file(os.path.join(ROOT, BENCH), "testbench", quiet=True)
     image = os.path.join(out_dir, f"{name}.vvp")
     run(["iverilog", "-g2012", "-s", "fourstate_tb", "-o", image, bench, *design_files, models, *sram_models],
         os.path.join(out_dir, f"compile_{name}.log"), 1800)
@@ -61,35 +81,9 @@ def icarus_faults(files, out_dir):
     return faults
 
 
-def check(verdict, arguments):
-    out_dir = os.path.join(CHECK_BUILD, "fourstate")
-    os.makedirs(out_dir, exist_ok=True)
-    need_tool("iverilog")
-    need_tool("vvp")
-    print(f"tool   {tool_version(['iverilog', '-V'])}")
-
-    # RTL first, then the synthesized netlist where Icarus can't take the RTL
-    image = None
-    source = None
-    if arguments.source in ("auto", "rtl"):
-        files = rtl_files()
-        try:
-            image = compile_bench(files, out_dir, "rtl")
-            source = "RTL in design.json order"
-        except CheckError as error:
-            if arguments.source == "rtl":
-                raise
-            print("note   Icarus cannot compile the RTL, so the synthesized netlist is simulated instead.")
-            print("note   Errors of each RTL file compiled alone behind the packages:")
-            for line in icarus_faults(files, out_dir) or str(error).splitlines()[1:]:
-                print(f"note     {line}")
-    if image is None:
-        netlist = need_file(arguments.netlist or os.path.join(FLOW_BUILD, "1_synth.v"), "synthesized netlist")
-        image = compile_bench([netlist], out_dir, "netlist")
-        source = f"netlist {relative(netlist)}"
-    print(f"source {source}")
-
-    text = run(["vvp", "-n", image], os.path.join(out_dir, "simulation.log"), 3600)
+def simulate(image, out_dir, name):
+    trace = os.path.join(out_dir, f"controls_{name}.trace")
+    text = run(["vvp", "-n", image, f"+trace={trace}"], os.path.join(out_dir, f"simulation_{name}.log"), 3600)
 
     # report lines of the bench
     signals = {}
@@ -110,33 +104,102 @@ def check(verdict, arguments):
         elif re.fullmatch(r"FOURSTATE DONE at [\d.]+ ns", line):
             done = True
         else:
-            raise CheckError(f"unparsed line in the simulation log: {line}")
+            raise CheckError(f"unparsed line in the simulation log of {name}: {line}")
     if not done or traffic is None:
-        raise CheckError("the simulation ended before its summary")
+        raise CheckError(f"the simulation {name} ended before its summary")
     if sorted(signals) != sorted(CONTROLS):
         raise CheckError(f"the bench reported {sorted(signals)}, not the control outputs {sorted(CONTROLS)}")
+    need_file(trace, "control trace", quiet=True)
+    return {"signals": signals, "first_seen": first_seen, "traffic": traffic, "trace": trace}
+
+
+def first_differences(trace_a, trace_b):
+    # samples as "time first last bits phase", bit 0 of bits rightmost
+    samples = []
+    for path in (trace_a, trace_b):
+        with open(path) as handle:
+            fields = [line.split(maxsplit=4) for line in handle if line.strip()]
+        samples.append({(time, first): (last, bits, phase.strip()) for time, first, last, bits, phase in fields})
+    differences = {}
+    for key, (last, bits_a, phase) in samples[0].items():
+        if key not in samples[1]:
+            raise CheckError(f"the second run has no sample at {key[0]} ns, so the traces cannot be compared")
+        bits_b = samples[1][key][1]
+        for index in range(int(key[1]), int(last) + 1):
+            name = CONTROLS[index]
+            if bits_a[::-1][index] != bits_b[::-1][index] and name not in differences:
+                differences[name] = f"first at {key[0]} ns during {phase}"
+    return differences
+
+
+def check(verdict, arguments):
+    out_dir = arguments.out or os.path.join(CHECK_BUILD, "fourstate")
+    os.makedirs(out_dir, exist_ok=True)
+    need_tool("iverilog")
+    need_tool("vvp")
+    print(f"tool   {tool_version(['iverilog', '-V'])}")
+    models = cell_models(os.path.join(out_dir, "asap7_cells.v"))
+
+    # RTL first, then the synthesized netlist where Icarus can't take the RTL
+    images = {}
+    source = None
+    if arguments.source in ("auto", "rtl"):
+        files = rtl_files()
+        try:
+            images["rtl"] = compile_bench(files, models, out_dir, "rtl")
+            source = "RTL in design.json order, registers starting at X"
+        except CheckError as error:
+            if arguments.source == "rtl":
+                raise
+            print("note   Icarus cannot compile the RTL, so the synthesized netlist is simulated instead.")
+            print("note   Errors of each RTL file compiled alone behind the packages:")
+            for line in icarus_faults(files, out_dir) or str(error).splitlines()[1:]:
+                print(f"note     {line}")
+    if not images:
+        netlist = need_file(arguments.netlist or os.path.join(FLOW_BUILD, "1_synth.v"), "synthesized netlist")
+        names = [f"power_up_{state}" for state in POWER_UP_STATES]
+        power_up = {name: power_up_models(models, state, out_dir) for name, state in zip(names, POWER_UP_STATES)}
+        with ThreadPoolExecutor(len(names)) as pool:
+            compiled = {name: pool.submit(compile_bench, [netlist], power_up[name], out_dir, name) for name in names}
+            images = {name: job.result() for name, job in compiled.items()}
+        source = f"netlist {relative(netlist)}, flops starting at {' and at '.join(map(str, POWER_UP_STATES))}"
+    print(f"source {source}")
+
+    with ThreadPoolExecutor(len(images)) as pool:
+        jobs = {name: pool.submit(simulate, image, out_dir, name) for name, image in images.items()}
+        results = {name: job.result() for name, job in jobs.items()}
+    runs = list(results)
+    differences = first_differences(results[runs[0]]["trace"], results[runs[-1]]["trace"]) if len(runs) > 1 else {}
 
     # one item a control output
     for name in CONTROLS:
-        domain, checked, unknown = signals[name]
+        domain = results[runs[0]]["signals"][name][0]
+        checked = min(result["signals"][name][1] for result in results.values())
+        unknown = max(result["signals"][name][2] for result in results.values())
+        seen = [result["first_seen"][name] for result in results.values() if name in result["first_seen"]]
         if checked == 0:
             verdict.item(name, False, f"{domain:8} never checked, its domain stayed in reset")
         elif unknown:
-            verdict.item(name, False, f"{domain:8} X or Z in {unknown} of {checked} cycles, {first_seen.get(name, '')}")
+            verdict.item(name, False, f"{domain:8} X or Z in {unknown} of {checked} cycles, {seen[0]}")
+        elif name in differences:
+            verdict.item(name, False, f"{domain:8} differs between the power-up states, {differences[name]}")
         else:
-            verdict.item(name, True, f"{domain:8} known in all {checked} cycles checked")
+            verdict.item(name, True, f"{domain:8} known and alike in all {checked} cycles checked")
 
     # the bench reached the logic behind each port
-    identifier, reads, writes, mb_beats, isp_beats = traffic
-    reached = identifier.lower() == ID_VALUE and int(writes) == REGISTER_WRITES and int(mb_beats) and int(isp_beats)
-    verdict.item("traffic", reached, f"ID 0x{identifier}, {reads} reads, {writes} writes, "
-                                     f"{mb_beats} macroblock beats and {isp_beats} ISP beats taken")
+    for run_name, result in results.items():
+        identifier, reads, writes, mb_beats, isp_beats = result["traffic"]
+        reached = identifier.lower() == ID_VALUE and int(writes) == REGISTER_WRITES and int(mb_beats) \
+            and int(isp_beats)
+        verdict.item(f"traffic/{run_name}", reached, f"ID 0x{identifier}, {reads} reads, {writes} writes, "
+                                                      f"{mb_beats} macroblock beats and {isp_beats} ISP beats taken")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", choices=["auto", "rtl", "netlist"], default="auto")
     parser.add_argument("--netlist", help="synthesized netlist (default: 1_synth.v of the flow build)")
+    parser.add_argument("--out", help="work folder (default: fourstate under the check build)")
     arguments = parser.parse_args()
     print("check  four-state control outputs after reset")
     main_guard("fourstate", lambda verdict: check(verdict, arguments))

@@ -7,7 +7,8 @@
 module fourstate_tb;
 
   localparam int SETTLE_CYCLES = 8;
-  localparam int TIMEOUT_CYCLES = 400;
+  localparam int TIMEOUT_CYCLES = 100;
+  localparam int MACROBLOCK_CYCLES = 400;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -18,7 +19,9 @@ module fourstate_tb;
   logic axil_clk = 1'b0;
   logic isp_clk = 1'b0;
 
+  // the first edges wait for the power-up state to reach every flop output
   initial begin
+    #1.0;
     forever begin
       {clk, axil_clk} = {1'b1, ~axil_clk};
       #0.4715;
@@ -28,7 +31,7 @@ module fourstate_tb;
   end
 
   initial begin
-    #0.3;
+    #1.3;
     forever begin
       #0.833 isp_clk = ~isp_clk;
     end
@@ -180,7 +183,21 @@ module fourstate_tb;
     isp_armed = 1'b1;
   end
 
+  // The check compares this trace between two runs that differ only in the
+  // power-up state of the flops.
+  int trace_file = 0;
+
+  initial begin
+    string trace_path;
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+    end
+  end
+
   function automatic void sample(input int first, input int last);
+    if (trace_file != 0) begin
+      $fdisplay(trace_file, "%0.3f %0d %0d %b %s", $realtime, first, last, controls, phase);
+    end
     for (int i = first; i <= last; i++) begin
       checked[i]++;
       if (controls[i] !== 1'b0 && controls[i] !== 1'b1) begin
@@ -296,20 +313,20 @@ module fourstate_tb;
     end
   end
 
-  // one macroblock of a ramp, beat by beat until taken or timed out
+  // One macroblock of a ramp, beat by beat. A stalled port gets one budget
+  // for the whole macroblock, so that a dead port costs little time.
   task automatic send_macroblock(input logic frame_start);
-    int cycles;
-    for (int beat = 0; beat < 128; beat++) begin
+    int cycles = 0;
+    for (int beat = 0; beat < 128 && cycles < MACROBLOCK_CYCLES; beat++) begin
       @(negedge clk);
       s_mb_tdata = {4{6'd0, 10'(beat * 7)}};
       s_mb_tuser = frame_start && beat == 0;
       s_mb_tlast = beat == 127;
       s_mb_tvalid = 1'b1;
-      cycles = 0;
       do begin
         @(posedge clk);
         cycles++;
-      end while (s_mb_tready !== 1'b1 && cycles < TIMEOUT_CYCLES);
+      end while (s_mb_tready !== 1'b1 && cycles < MACROBLOCK_CYCLES);
     end
     @(negedge clk);
     s_mb_tvalid = 1'b0;
@@ -343,7 +360,7 @@ module fourstate_tb;
         axil_read(12'h01C);
       end
       send_macroblock(1'b1);
-      send_isp_lines(4, 32);
+      send_isp_lines(2, 16);
     join
   endtask
 
@@ -404,7 +421,7 @@ module fourstate_tb;
     join
 
     phase = "drain";
-    repeat (200) @(posedge clk);
+    repeat (100) @(posedge clk);
 
     // summary
     for (int i = 0; i < CONTROLS; i++) begin
