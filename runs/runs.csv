@@ -10,3 +10,6 @@ run,date,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 09_landing_ci,2026-12-20,full RTL at 82a8b09,global placement without timing repair (CI),-658.1,-1455238.4,15.1,,,211427,,09_landing_ci.rst
 10_first_pass_full_design,2026-12-20,full RTL at 82a8b09,detailed route (stopped in its second pass),-688.1,-1767531.0,-91.9,0,63367 after first pass,234005,30976,10_first_pass_full_design.rst
 11_landing_ci,2026-12-20,full RTL at e7bd454,global placement without timing repair (CI),-994.4,-1893139.5,14.8,,,201806,28065,11_landing_ci.rst
+12_first_pass_routed,2026-12-20,full RTL at 005f88d,detailed route and extraction (no setup repair),-1610.4,-3336272.5,-91.7,0,0,235506,30362.5,12_first_pass_routed.rst
+13_landing_ci,2026-12-20,full RTL at e9f5c3e,global placement without timing repair (CI),-1123.1,-2308138.1,13.8,,,198634,27551.9,13_landing_ci.rst
+14_landing_ci,2026-12-20,full RTL at 6f6984b,global placement without timing repair (CI),-869.6,-1547904.9,13.8,,,197242,27481.0,14_landing_ci.rst

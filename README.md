@@ -15,44 +15,49 @@ The specification is [doc/plan.rst](doc/plan.rst) (with the encoding rules in
 [doc/interface.rst](doc/interface.rst), and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Full design after global routing, run 10](runs/10_first_pass_full_design.png)
+![Full design after global routing, run 12](runs/12_first_pass_routed.png)
 
 ## Status
 
 The block is **not signed off**. The RTL is complete in function and matches
-the reference model bit for bit in all twelve testbench runs, and mutants have
-joined CI. The full-size design synthesizes with its 21 SRAMs, passes the
-floorplan and scan checks and the early sign-off run at global placement, and
-a first pass of an earlier netlist has gone through the clock trees and global
-routing (run 10). It is still far larger and slower than planned: stage 1 holds
-three parallel datapaths, the netlist is about four times the planned cell
-count, and it misses the 943 ps clock by about 1 ns before timing repair.
-Detailed routing, extraction and full sign-off have not completed on the
-design.
+the reference model bit for bit in all twelve testbench runs and in the two
+directed runs, and coverage and mutants are part of CI. The full-size design
+synthesizes with its 21 SRAMs, passes the floorplan and scan checks and the
+early sign-off run at global placement (run 14), and a first pass of the
+netlist of 005f88d has gone through the clock trees, global routing without
+overflow, detailed routing with no marker and extraction (run 12). It is still
+far larger and slower than planned: stage 1 holds three parallel datapaths, the
+netlist is about four times the planned cell count, and it misses the 943 ps
+clock by more than 800 ps before timing repair. The clock trees miss their
+skew target, and the GDS, the views and full sign-off have not completed on
+the design.
 
-The figures below come from commit e7bd454, and the early sign-off run from
-ebb0c80, which changes only two groups of SDC bounds; later commits change
-documents only. Each names the run that made it: *bench* is `signoff
-run signoff/ienc.toml --only lock,design,bench,mutants` on that commit, *run 11*
-is `bash .ci/run` on a clean clone of it (runs/11_landing_ci.rst), *run 10*
-is the first pass through the tree and global routing on the netlist of
-82a8b09, *conformance* is `tests/conformance/run_conformance.py`, and *stage 1
-bench* is `tests/unit/stage1/run.sh`.
+The figures below come from commit 6f6984b, except where a run names another
+netlist; later commits change the reset-port bounds of the SDC, the
+four-state check and documents. Each figure names the run that made it:
+*bench* is `signoff run signoff/ienc.toml --only
+lock,design,bench,coverage,mutants` on that commit, *run 14* is `bash .ci/run`
+on a clean clone of it (runs/14_landing_ci.rst), *run 12* is the first pass
+through routing on the netlist of 005f88d, which predates the coder, bank,
+reset and slice-cut changes (runs/12_first_pass_routed.rst), *conformance* is
+`tests/conformance/run_conformance.py`, *directed* is `make directed`, and
+*stage 1 bench* is `tests/unit/stage1/run.sh`.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; review rows 1 to 25 (17 to 19 found in this work, 20 to 25 by a second review), 18 closed by their runs and 7 open |
-| Reference model and decoder conformance | in CI: 24 of 25 cases decode to the model's reconstruction; 150 Mbit/s open (row 17) |
-| RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches, over its area |
-| Testbench | 12 of 12 runs pass; the directed source-pause run outside them fails (row 25) |
-| Mutants | in CI: 22 of 30 of the all draw caught (85% needed, open), 17 of 20 of the control draw (70% needed) |
-| Coverage, gate-level simulation | not run |
-| Constraints, both modes | written; early sign-off passes sdc, constrained and exceptions (run 11) |
-| Flow through placement | runs on the full design without timing repair (run 11) |
-| Clock trees, global route | first pass on the netlist of 82a8b09 without setup repair (run 10): clk skew 125 ps and insertion 608 ps at SS, no routing overflow |
-| Detailed routing, ECO, GDS, views | scripts run end to end on a trial netlist only (runs 04 to 06); on the full design the router was stopped in its second pass (run 10) |
-| Own sign-off scripts | reset domains pass 12 of 12 (in CI); scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08); the four-state netlist simulation did not finish in 45 minutes |
-| Full sign-off (`make signoff`) | not run |
+| Specification, interface, review table | written; review rows 1 to 26 (17 to 19 and 26 found in this work, 20 to 25 by a second review), 20 closed by their runs and 6 open |
+| Reference model and decoder conformance | in CI: 25 of 26 cases decode to the model's reconstruction; 150 Mbit/s open (row 17) |
+| RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches, far over its area |
+| Testbench | 12 of 12 runs pass; directed pause and long ISP frame runs pass (rows 25 and 26) |
+| Coverage | in CI: 97.7% of lines and 96.1% of branches (90% needed) |
+| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 17 of 20 of the control draw (70% needed) |
+| Gate-level simulation | not run |
+| Constraints, both modes | written; early sign-off passes sdc, constrained and exceptions (run 14) |
+| Flow through placement | runs on the full design without timing repair (run 14) |
+| Clock trees, global route | first pass without setup repair (run 12): clk skew 136 ps and insertion 585 ps at SS, slew within 60 ps on clk, no routing overflow |
+| Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no DRC marker, no unrouted net and no antenna violation; the ECO stage passes a first pass's database on unchanged; GDS and views not yet built from it |
+| Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation passes 12 of 12 on the netlist of 6f6984b, with flops started at 0 and at 1 instead of X (an X start stops at the rate controller's unreset step register, through reconvergent gates); scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
+| Full sign-off (`make signoff`) | not run to its end on the design |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -63,21 +68,24 @@ The table gives each target of the specification against the measured figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Macroblock interval within a frame | at most 512 cycles | 391 | bench, workload |
-| Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 1,128 to 2,496 when the source pauses 700 to 2,000 cycles (open) | bench; `make directed` |
+| Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 562 to 566 when the source pauses 560 to 2,000 cycles; about 1,083 by worst-case steps for a gap of 546 to 549 cycles (open, row 25) | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; about 495 by analysis for an I8x8 winner that turns I_PCM late (open) | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -994 ps on clk (9,190 endpoints), placed without timing repair | run 11 |
-| Placed cells | about 50,000 | 201,806 placed, 8,651 taps | run 11 |
-| Synthesized cells (sign-off ceiling on logic cells) | at most 150,000 | 197,112 with buffers (28,186 flops); the size check has not run | run 11 |
-| Starting utilization | 54% | 54.00% | run 11 |
-| Die aspect ratio | 2.18 to 2.22 | 2.2000 (418.2 x 190.1 um) | run 11 |
-| Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 11 |
-| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 125 ps, 608 ps, 92 ps at SS; axil_clk within 8 ps of clk | run 10 (netlist of 82a8b09) |
-| Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 11 |
+| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -870 ps on clk (7,032 endpoints) placed without timing repair (run 14); -1,610 ps routed and extracted on the older netlist, set by the reset-port bound that e8bb63f corrects (run 12) | runs 12, 14 |
+| Placed cells | about 50,000 | 197,242 placed, 8,571 taps | run 14 |
+| Synthesized cells (locked ceiling) | at most 100,000 | 192,807 with buffers (28,099 flops); the size check has not run | run 14 |
+| Starting utilization | 54% | 54.00% | run 14 |
+| Die aspect ratio | 2.18 to 2.22 | 2.2000 (413.4 x 187.9 um) | run 14 |
+| Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
+| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 128.6 ps, 564.5 ps mean, 51.7 ps at SS routed and extracted; axil_clk 23.4 ps, 592.1 ps, 49.8 ps | run 12 |
+| SRAM clock after driving flops | about 50 ps | 40 to 98 ps | run 12 |
+| Hold buffers (review row 13) | as few as hold needs | 21,158; hold -91.7 ps routed and extracted | run 12 |
+| Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 14 |
 | SLVT share | at most 32% | 0% (synthesis and repair use LVT only) | run 08 |
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
-| Hold at FF, IR drop, DRC, LVS | clean, 3% | not run on the design; hold -92 ps at global route after 19,181 hold buffers | run 10 |
+| Routing | no overflow, no DRC markers | no overflow at global route (26.8% used); no marker after five detailed-router iterations | run 12 |
+| IR drop, DRC, LVS, power | 3%, clean | not run on the design | |
 | Layer RC against extraction | mean within 5% | 1.37% on a trial netlist only | run 06 |
 | Stage margins against routed WNS | within 25 ps | 7.6 ps on a trial netlist only | run 06 |
 
@@ -97,7 +105,7 @@ The test command is
 
     make ci
 
-It runs `signoff run signoff/ienc.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/ienc.toml --only lock,design,bench,coverage,mutants`, the
 reset-domain check (`scripts/check_reset_domains.py`), the model's decoder
 conformance check (`tests/conformance/run_conformance.py`), and the
 flow through global placement with the floorplan and scan check
@@ -109,7 +117,7 @@ database. Other targets:
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | one flow stage each, from its checkpoint under `build/flow/` |
 | `make cts`, `route`, `finish`, `eco`, `views` | the back half of the flow and the hand-off views |
 | `make checks` | the project's own scripts: reset domains, scan shift, four-state simulation, SLVT share, clock trees, utilization |
-| `make directed` | directed top-level runs outside the sign-off list (the source-pause case, open) |
+| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame) |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/ienc.toml` and the own scripts |
 
 `build/` holds every generated file and is not version-controlled.
