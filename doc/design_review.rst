@@ -215,9 +215,9 @@ and has run.
        ``COST_UNITS`` is set by the closure of the 4x4 loop first.
      - The run records, with hold buffers and placed cells, and the clock tree
        report, with the offset of the SRAM clock pins.
-     - Open: run 10 (netlist of 82a8b09) needed 19,181 hold buffers with
-       the SRAM clocks 29 to 78 ps after their flops, and still missed hold
-       by 79 ps
+     - Open: run 12 (netlist of 005f88d) needed 21,158 hold buffers with
+       the SRAM clocks 40 to 98 ps after their flops, and still missed hold
+       by 92 ps after routing and extraction (run 10: 19,181 buffers)
 
    * - 15
      - A worst-case macroblock at the lowest QP has 512 nonzero levels and 34
