@@ -57,6 +57,32 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (Interface, sections 1.5 and 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words and the decode uses address bits 11 to 2 (Interface, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wstrb", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "every write is a full word, and the widest writable field is FRAME_WORDS in bits 23 to 0 (Interface, sections 1.5 and 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_isp_tdata[10]", "s_isp_tdata[11]", "s_isp_tdata[12]", "s_isp_tdata[13]", "s_isp_tdata[14]",
+          "s_isp_tdata[15]", "s_isp_tdata[26]", "s_isp_tdata[27]", "s_isp_tdata[28]", "s_isp_tdata[29]",
+          "s_isp_tdata[30]", "s_isp_tdata[31]"]
+reason = "each 16-bit ISP lane carries a 10-bit sample right-aligned, so its top six bits are unused (Interface, section 2.2)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
