@@ -29,8 +29,8 @@ overflow, detailed routing with no marker and extraction (run 12). It is still
 far larger and slower than planned: stage 1 holds three parallel datapaths, the
 netlist is about four times the planned cell count, and it misses the 943 ps
 clock by more than 800 ps before timing repair. The clock trees miss their
-skew target, and the GDS, the views and full sign-off have not completed on
-the design.
+skew target. A full sign-off run on the routed first pass fails size,
+structure, DRC, LVS, the RTL match and slack (run 12).
 
 The figures below come from commit 6f6984b, except where a run names another
 netlist; later commits change the reset-port bounds of the SDC, the
@@ -55,9 +55,9 @@ reset and slice-cut changes (runs/12_first_pass_routed.rst), *conformance* is
 | Constraints, both modes | written; early sign-off passes sdc, constrained and exceptions (run 14) |
 | Flow through placement | runs on the full design without timing repair (run 14) |
 | Clock trees, global route | first pass without setup repair (run 12): clk skew 136 ps and insertion 585 ps at SS, slew within 60 ps on clk, no routing overflow |
-| Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no DRC marker, no unrouted net and no antenna violation; the ECO stage passes a first pass's database on unchanged; GDS and views not yet built from it |
+| Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no router marker, no unrouted net and no antenna violation; the ECO stage passes a first pass's database on unchanged; fill, GDS (SRAMs as black boxes) and views (LEF, Liberty at SS, TT and FF one corner a session, netlist, SPEF, SDC) built |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation passes 12 of 12 on the netlist of 6f6984b, with flops started at 0 and at 1 instead of X (an X start stops at the rate controller's unreset step register, through reconvergent gates); scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off (`make signoff`) | not run to its end on the design |
+| Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv and gatesim pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl and slack fail; mutants open; the run had not ended at this landing (run 12) |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -71,7 +71,7 @@ The table gives each target of the specification against the measured figure.
 | Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 562 to 566 when the source pauses 560 to 2,000 cycles; about 1,083 by worst-case steps for a gap of 546 to 549 cycles (open, row 25) | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; about 495 by analysis for an I8x8 winner that turns I_PCM late (open) | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -870 ps on clk (7,032 endpoints) placed without timing repair (run 14); -1,610 ps routed and extracted on the older netlist, set by the reset-port bound that e8bb63f corrects (run 12) | runs 12, 14 |
+| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -870 ps on clk (7,032 endpoints) placed without timing repair (run 14); sign-off on the routed older netlist: setup -1,357 ps and hold -85 ps at SS, -901 and -92 ps at FF, led by reset-to-output paths that no path length meets under the port budgets (run 12) | runs 12, 14 |
 | Placed cells | about 50,000 | 197,242 placed, 8,571 taps | run 14 |
 | Synthesized cells (locked ceiling) | at most 100,000 | 192,807 with buffers (28,099 flops); the size check has not run | run 14 |
 | Starting utilization | 54% | 54.00% | run 14 |
@@ -85,9 +85,9 @@ The table gives each target of the specification against the measured figure.
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
 | Routing | no overflow, no DRC markers | no overflow at global route (26.8% used); no marker after five detailed-router iterations | run 12 |
-| IR drop, DRC, LVS, power | 3%, clean | not run on the design | |
-| Layer RC against extraction | mean within 5% | 1.37% on a trial netlist only | run 06 |
-| Stage margins against routed WNS | within 25 ps | 7.6 ps on a trial netlist only | run 06 |
+| IR drop, DRC, LVS, power | 3%, clean | DRC: 53,848 V1 enclosure and 4,195 spacing markers from the kit deck on 168 of 840 windows; LVS: 13 wires missing from the GDS; power and IR not finished | run 12 |
+| Layer RC against extraction | mean within 5% | -0.04% mean, 1.85% mean absolute on the 500 worst paths | run 12 |
+| Stage margins against routed WNS | within 25 ps | placement +493 ps, tree -154 ps, global route -27 ps off on a pass without setup repair (not refitted) | run 12 |
 
 The design is flat, so no flat-timing script across levels is needed.
 
