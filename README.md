@@ -34,12 +34,14 @@ structure, DRC, LVS, the RTL match and slack (run 12).
 
 The figures below come from commit 6f6984b, except where a run names another
 netlist; later commits change the reset-port bounds of the SDC, the
-four-state check and documents. Each figure names the run that made it:
+four-state check, the sign-off allow list and documents. Each figure names the run that made it:
 *bench* is `signoff run signoff/ienc.toml --only
 lock,design,bench,coverage,mutants` on that commit, *run 14* is `bash .ci/run`
 on a clean clone of it (runs/14_landing_ci.rst), *run 12* is the first pass
 through routing on the netlist of 005f88d, which predates the coder, bank,
-reset and slice-cut changes (runs/12_first_pass_routed.rst), *conformance* is
+reset and slice-cut changes (runs/12_first_pass_routed.rst), *run 15* is the
+clock-tree stage of b91938f on run 14's placement (runs/15_tree_current_rtl.rst),
+*conformance* is
 `tests/conformance/run_conformance.py`, *directed* is `make directed`, and
 *stage 1 bench* is `tests/unit/stage1/run.sh`.
 
@@ -77,9 +79,9 @@ The table gives each target of the specification against the measured figure.
 | Starting utilization | 54% | 54.00% | run 14 |
 | Die aspect ratio | 2.18 to 2.22 | 2.2000 (413.4 x 187.9 um) | run 14 |
 | Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
-| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 128.6 ps, 564.5 ps mean, 51.7 ps at SS routed and extracted; axil_clk 23.4 ps, 592.1 ps, 49.8 ps | run 12 |
+| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 128.6 ps, 564.5 ps mean, 51.7 ps at SS routed and extracted; axil_clk 23.4 ps, 592.1 ps, 49.8 ps (run 12); current RTL with balanced gated branches at the tree: clk 120.4 ps, 593.2 ps, 63.1 ps (run 15) | runs 12, 15 |
 | SRAM clock after driving flops | about 50 ps | 40 to 98 ps | run 12 |
-| Hold buffers (review row 13) | as few as hold needs | 21,158; hold -91.7 ps routed and extracted | run 12 |
+| Hold buffers (review row 13) | as few as hold needs | 21,158; hold -91.7 ps routed and extracted (run 12); 19,665 and -51.6 ps at the tree on the current RTL (run 15) | runs 12, 15 |
 | Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 14 |
 | SLVT share | at most 32% | 0% (synthesis and repair use LVT only) | run 08 |
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
