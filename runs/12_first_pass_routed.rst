@@ -148,107 +148,6 @@ The routed wire is 1,463 mm (M2 304, M3 442, M4 409, M5 111, M6 192, M7 6) with
 The picture is the global-route database (logic blue, buffers green, flops
 red, macros dark grey).
 
-5 Final database, views and correlation
-=======================================
-
-The ECO stage passed the routed database on unchanged, since a first pass
-without setup repair misses by far more than an ECO can mend (setup -1,651.9
-ps, hold -91.7 ps and 401 slew or capacitance misses on extracted parasitics).
-Fill took 1,011,038 filler cells, and the GDS was streamed with the two SRAM
-macros as black boxes, since the kit has no layout for them. The hand-off
-views were written one corner a session: LEF, Liberty at SS, TT and FF, the
-netlist, SPEF at each corner and the SDC of each mode.
-
-The RC correlation compares global-route delay with extracted delay on the
-500 worst paths of the final database and meets its target. The stage-margin
-check does not, because this pass repairs no setup, so placement is judged
-without the tree's skew and the hold buffers, and the margins are left as
-they were:
-
-.. code-block:: text
-
-   paths compared                                  500
-   mean global-route delay error                 -0.04 %
-   mean absolute delay error                      1.85 %
-   result                                          met
-
-   stage      WNS (ps)     margin  less margin     routed    error
-   place       -1163.2       -4.3      -1158.9    -1651.9   +493.0
-   cts         -1821.9      -16.5      -1805.4    -1651.9   -153.5
-   grt         -1694.6      -16.2      -1678.4    -1651.9    -26.5
-   fit_margins: 2 stages off the routed WNS by more than 25 ps
-
-.. image:: 12_first_pass_final.png
-   :width: 100%
-
-The picture is the final database with fill (fillers drawn as logic).
-
-6 Sign-off
-==========
-
-``signoff run signoff/ienc.toml`` ran in full on this database (both modes,
-SS, TT and FF with extracted parasitics), with the SDC of e8bb63f. When this
-record was written it had finished the groups below and was still in its
-routing, power and remaining timing checks.
-
-.. code-block:: text
-
-   PASS  lock         2 of 2 items passed
-   FAIL  size         1 of 2 items passed, 92 s
-           fail cells: 1.8962e+05 cells (at most 1.5e+05), buffers and ties aside
-   PASS  design       14 of 14 items passed
-   PASS  bench        17 of 17 items passed
-   FAIL  structure    4 of 6 items passed
-           fail constant_output: s_axil_bresp[0], s_axil_bresp[1], s_axil_rresp[0], s_axil_rresp[1]
-           fail unread_input: 28 unread inputs not listed under [[allow]]
-   N/A   antenna      the kit has no antenna rules
-   PASS  coverage     3 of 3 items passed
-   PASS  placement    4 of 4 items passed
-   PASS  equiv        6 of 6 items passed, 626 s
-   PASS  gatesim      24 of 24 items passed, 1253 s
-   OPEN  mutants      1 of 2 items passed (22 of 30 on this older RTL)
-   FAIL  drc          2 of 9 items passed, 3307 s
-           fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS
-           fail rule/V1.M2.EN.2: 53848 of 'enclosure of V1 by M2 on one side : 5nm'
-           fail rule/M3.S.6: 3658 of 'Min. corner-to-corner spacing between two M3 : 20nm'
-           fail rule/M2.S.6: 514, M4.S.2: 4, M2.S.2: 2, V1.S.3: 17
-           note: the deck ran on 168 of the die's 840 windows
-   FAIL  lvs          6 of 7 items passed (the same 13 missing wires)
-   FAIL  rtl          4 of 6 items passed, 4042 s
-           fail registers: 5520 of 26747 registers' next states differ from the RTL
-           fail macros: 166 of 1571 macro inputs differ from the RTL
-
-The equivalence of the final netlist with the synthesized one and the
-gate-level simulation of both pass. The rtl check left 2,023 RTL registers
-and 1,836 netlist registers without a partner, so its differences may come
-from registers that synthesis renamed or rebuilt (such as the bank buffers'
-hidden select), and were not read further. The DRC markers lie in rules that
-the stock flow's blocks keep, and the 13 missing wires point at the project's
-GDS streaming, which the next pass must compare with the flow's own. The
-structure misses are the interface's unused bits and constant responses,
-since listed with their reasons (3b6236f).
-
-The timing reports of the finished corners give these worst slacks:
-
-==========  =============  ============
-Mode        Setup (ns)     Hold (ns)
-==========  =============  ============
-func SS     -1.357         -0.085
-func FF     -0.901         -0.092
-shift SS    -3.569         -0.085
-shift TT    -3.213         -0.082
-==========  =============  ============
-
-The worst setup paths of both modes run from a reset port to a handshake
-output. In functional mode the AXI4-Lite outputs carry a 1,040 ps output
-budget under a 943 ps bound, and in shift mode every port carries 3 ns, so
-no length of path meets them: the combinational reset mask on those outputs
-and the one-period bound can't stand together. 9,731 endpoints fail setup in
-functional mode at SS, most of them the core's own paths without repair.
-
-7 Not checked
-=============
-
 The routed database was extracted and timed at SS and FF. The worst path is
 still the reset port to the bitstream valid, whose bound the run's SDC got
 wrong: the ports' delays stand at the mean clock arrival, and the bound
@@ -305,7 +204,7 @@ The picture is the final database with fill (fillers drawn as logic).
 ``signoff run signoff/ienc.toml`` ran in full on this database (both modes,
 SS, TT and FF with extracted parasitics), with the SDC of e8bb63f. When this
 record was written it had finished the groups below and was still in its
-routing, power and remaining timing checks.
+power, IR, routing, clock and crossing checks, so the run has no verdict.
 
 .. code-block:: text
 
@@ -344,23 +243,33 @@ GDS streaming, which the next pass must compare with the flow's own. The
 structure misses are the interface's unused bits and constant responses,
 since listed with their reasons (3b6236f).
 
-The timing reports of the finished corners give these worst slacks:
+The timing groups then ended as follows. Electrical fails on 401 slew pins at
+SS (worst 448 ps against 320, in the 8x8 quantizer's products), which the ECO
+stage of a first pass leaves, and parasitics and corners pass.
 
-==========  =============  ============
-Mode        Setup (ns)     Hold (ns)
-==========  =============  ============
-func SS     -1.357         -0.085
-func FF     -0.901         -0.092
-shift SS    -3.569         -0.085
-shift TT    -3.213         -0.082
-==========  =============  ============
+.. code-block:: text
 
-The worst setup paths of both modes run from a reset port to a handshake
-output. In functional mode the AXI4-Lite outputs carry a 1,040 ps output
-budget under a 943 ps bound, and in shift mode every port carries 3 ns, so
-no length of path meets them: the combinational reset mask on those outputs
-and the one-period bound can't stand together. 9,731 endpoints fail setup in
-functional mode at SS, most of them the core's own paths without repair.
+   FAIL  electrical   7 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        19 of 36 items passed
+     setup/func/SS: -0.98088 ns, u_core_reset_sync.u_stage_2/Q to
+       u_mode_decision.u_luma4x4_clock_gate.u_icg/ENA; 9721 of 58049 endpoints miss
+     output_setup/func/SS: -1.3566 ns, axil_rst_n to s_axil_bvalid
+     hold/func/SS: -0.084929 ns; 698 of 58041 endpoints miss
+     setup/func/TT: -0.5309 ns; 1487 endpoints miss
+     setup/func/FF: -0.2675 ns; 38 endpoints miss
+     hold/func/FF: -0.091716 ns, luma8x8_bottom_row[20] to a neighbour line
+       macro's wd_in[20]; 1496 endpoints miss
+     output_setup/shift/SS: -3.5689 ns, rst_n to m_bs_tvalid
+   PASS  corners      11 of 11 items passed
+
+The worst register paths start at the core reset, which this netlist still
+drives from one flop (the per-unit copies came after it). The worst output
+paths run from a reset port to a handshake output. In functional mode the
+AXI4-Lite outputs carry a 1,040 ps output budget under a 943 ps bound, and in
+shift mode every port carries 3 ns, so no length of path meets them: the
+combinational reset mask on those outputs and the one-period bound can't
+stand together.
 
 7 Not checked
 =============

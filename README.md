@@ -59,7 +59,7 @@ clock-tree stage of b91938f on run 14's placement (runs/15_tree_current_rtl.rst)
 | Clock trees, global route | first pass without setup repair (run 12): clk skew 136 ps and insertion 585 ps at SS, slew within 60 ps on clk, no routing overflow |
 | Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no router marker, no unrouted net and no antenna violation; the ECO stage passes a first pass's database on unchanged; fill, GDS (SRAMs as black boxes) and views (LEF, Liberty at SS, TT and FF one corner a session, netlist, SPEF, SDC) built |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation passes 12 of 12 on the netlist of 6f6984b, with flops started at 0 and at 1 instead of X (an X start stops at the rate controller's unreset step register, through reconvergent gates); scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv and gatesim pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl and slack fail; mutants open; the run had not ended at this landing (run 12) |
+| Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv, gatesim, parasitics and corners pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl, electrical (401 slew pins) and slack fail; mutants open; power, IR, routing, clocks and crossings had not ended at this landing (run 12) |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -73,7 +73,7 @@ The table gives each target of the specification against the measured figure.
 | Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 562 to 566 when the source pauses 560 to 2,000 cycles; about 1,083 by worst-case steps for a gap of 546 to 549 cycles (open, row 25) | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; about 495 by analysis for an I8x8 winner that turns I_PCM late (open) | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -870 ps on clk (7,032 endpoints) placed without timing repair (run 14); sign-off on the routed older netlist: setup -1,357 ps and hold -85 ps at SS, -901 and -92 ps at FF, led by reset-to-output paths that no path length meets under the port budgets (run 12) | runs 12, 14 |
+| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -870 ps on clk (7,032 endpoints) placed without timing repair (run 14); sign-off on the routed older netlist: setup -981 ps between registers (9,721 endpoints) and -1,357 ps from a reset port to an output at SS, hold -85 ps at SS and -92 ps at FF (run 12) | runs 12, 14 |
 | Placed cells | about 50,000 | 197,242 placed, 8,571 taps | run 14 |
 | Synthesized cells (locked ceiling) | at most 100,000 | 192,807 with buffers (28,099 flops); the size check has not run | run 14 |
 | Starting utilization | 54% | 54.00% | run 14 |
