@@ -129,16 +129,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 
 # The reset ports are sampled by the first stage of each reset synchronizer,
 # which retimes both assertion and release. Bound them to one core period and
-# drop hold. The bound keeps clock latency, because the ports' input and output
-# delays stand at the tree's mean arrival: with the latency ignored, a reset
-# port to a handshake output saw 673 ps of launch latency against none at the
-# capture (run 12).
+# drop hold. The bound keeps clock latency, because the ports' input delays
+# stand at the tree's mean arrival.
 set_input_delay {*}$clk_outside  0 [get_ports rst_n]
 set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
 set_input_delay {*}$isp_outside  0 [get_ports isp_rst_n]
-set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}]
-set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
+set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
+set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
 
-# The reset ports also close the handshake outputs without a clock. Those
-# paths fall under the one-period bound above, output budget included, which
-# the AXI4-Lite outputs (1,040 ps of budget) can't meet.
+# Each reset port also closes the handshake outputs of its own clock through
+# one gate. Those paths stay ordinary input-to-output paths of that clock, so
+# a port that falls at an edge has closed them by the next one, output budget
+# included.
+#
+# rst_n also closes s_isp_tready, which belongs to isp_clk. That gate has no
+# cycle to meet, because the ISP write side closes the port through its own
+# synchronized copy of the core reset at the edge where it enters reset.
+set_false_path -from [get_ports rst_n] -to [get_ports s_isp_tready]

@@ -103,5 +103,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 # it stays inactive for the whole shift. Bound it to one core period and drop
 # hold, as the tester never changes it next to a clock edge. The bound keeps
 # clock latency, as in functional mode.
-set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}]
-set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}]
+set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
+set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
+
+# The reset ports' gates on the handshake outputs carry no transfer in shift
+# mode, because the ports stay inactive for the whole shift.
+set_false_path -from [get_ports {rst_n axil_rst_n isp_rst_n}] \
+               -to [get_ports {s_mb_tready m_bs_tvalid s_isp_tready s_axil_awready s_axil_wready
+                               s_axil_arready s_axil_bvalid s_axil_rvalid}]
