@@ -431,7 +431,7 @@ check_placement
 # Timing repair at SS and FF
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-if {$::env(FLOW_SETUP_REPAIR)} {
+if {$::env(FLOW_SETUP_REPAIR) == 1} {
   repair_timing -setup_margin [expr {max(0.0, $stage_margin(cts))}] -hold_margin $hold_margin -max_utilization 75
 } else {
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75

@@ -41,10 +41,10 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0 && $electrical == 0} {
   exit
 }
 
-# A first pass without setup repair misses by far more than an ECO can mend
-# on a routed database, so it passes the database on unchanged.
-if {!$::env(FLOW_SETUP_REPAIR)} {
-  puts "eco: first pass (FLOW_SETUP_REPAIR 0), the routed database passes unchanged"
+# A pass without full setup repair misses by far more than an ECO can mend on
+# a routed database, so it passes the database on unchanged.
+if {$::env(FLOW_SETUP_REPAIR) != 1} {
+  puts "eco: pass with FLOW_SETUP_REPAIR $::env(FLOW_SETUP_REPAIR), the routed database passes unchanged"
   write_db $build_dir/6_4_eco.odb
   exit
 }

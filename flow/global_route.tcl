@@ -28,12 +28,16 @@ flow_timing_report 6_2_grt_before_repair global_routing
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+# Detailed routing adds detours, so slew and load are repaired with margin
+# (run 12 left 401 pins over the slew limit at SS without it).
+repair_design -slew_margin 20 -cap_margin 10
 # A first pass (FLOW_SETUP_REPAIR 0) repairs hold once, after the tree: at
 # global route the full design's hold repair ran over half an hour on the
 # 2,100 endpoints that the tree's repair had left.
-if {$::env(FLOW_SETUP_REPAIR)} {
+if {$::env(FLOW_SETUP_REPAIR) == 1} {
   repair_timing -setup_margin [expr {max(0.0, $stage_margin(grt))}] -hold_margin $hold_margin -max_utilization 75
+} elseif {$::env(FLOW_SETUP_REPAIR) == 2} {
+  repair_timing -setup -repair_tns 0 -max_iterations $flow_bounded_moves(grt) -max_utilization 75
 }
 detailed_placement
 check_placement

@@ -9,6 +9,10 @@ source $::env(KIT_DIR)/kit.tcl
 
 set_thread_count $::env(FLOW_THREADS)
 
+# moves of the bounded setup repair (FLOW_SETUP_REPAIR 2) at each stage
+set flow_bounded_moves(place) 1500
+set flow_bounded_moves(grt)   300
+
 # the kit's Liberty puts timing groups on output pins, which is harmless
 suppress_message STA 1212
 
