@@ -875,7 +875,7 @@ module ienc_chroma_path
   // the current block's term is at its head.
   logic [13:0]        sample_sum [16];
   logic signed [16:0] dc_field   [2][8];
-  logic signed [12:0] working    [16];
+  logic signed [13:0] working    [16];
   logic [3:0]         working_count;
   logic               working_full;
   logic               working_dc;
@@ -1160,7 +1160,7 @@ module ienc_chroma_path
   logic [13:0]        unshifted       [2];
   logic [13:0]        level_magnitude [2];
   logic [1:0]         magnitude_sign;
-  logic signed [12:0] level           [2];
+  logic signed [13:0] level           [2];
 
   // Booth rows of the one's complement magnitude, plus the scale once more
   // for a negative value and the rounding
@@ -1243,11 +1243,11 @@ module ienc_chroma_path
 
     assign level_magnitude[k] = unshifted[k] >> (tag_dc[3] ? dc_shift : ac_shift);
 
-    // No levels for fallback, and no AC corner. A level fits 13 bits,
-    // because the largest is 4,029, a DC level at a chroma DC QP of 15.
+    // No levels for fallback, and no AC corner. A level fits 14 bits,
+    // because the largest is 4,676, a DC level at a chroma DC QP of 15.
     always_ff @(posedge clk) begin
-      logic [12:0] kept;
-      kept = 13'(level_magnitude[k]);
+      logic [13:0] kept;
+      kept = 14'(level_magnitude[k]);
       if (mb_fallback || (!tag_dc[3] && k == 0 && tag_pair[3] == 3'd0)) begin
         kept = '0;
       end
@@ -1270,12 +1270,12 @@ module ienc_chroma_path
   // before its levels land, while the count can still hold the block ahead.
   logic [4:0]         working_nonzero;
   logic signed [5:0]  working_nc;
-  logic signed [12:0] ordered     [16];
-  logic signed [12:0] head_level  [16];
+  logic signed [13:0] ordered     [16];
+  logic signed [13:0] head_level  [16];
   logic               head_busy;
   logic               head_dc;
   logic               head_component;
-  logic signed [12:0] spare_level [16];
+  logic signed [13:0] spare_level [16];
   logic               spare_busy;
   logic               spare_dc;
   logic               spare_component;
@@ -1401,7 +1401,7 @@ module ienc_chroma_path
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       if (working_dc) begin
-        ordered[k] = (k < 8) ? working[stream_of_dc_scan(k)] : 13'sd0;
+        ordered[k] = (k < 8) ? working[stream_of_dc_scan(k)] : 14'sd0;
       end else begin
         ordered[k] = working[stream_of_zigzag(k)];
       end

@@ -340,7 +340,10 @@ module ienc_preanalysis #(
       segment_valid <= 1'b0;
     end else begin
       segment_valid <= valid_2 & segment_end_2;
-      if (valid_2) begin
+      // a frame start drops the open segment of a broken frame
+      if (frame_begin) begin
+        segment_open <= 1'b0;
+      end else if (valid_2) begin
         segment_open <= ~segment_end_2;
       end
     end
@@ -650,10 +653,12 @@ module ienc_preanalysis #(
       fetch_2        <= fetch_1;
       sum_1          <= grant_sum_read;
       sum_data_valid <= sum_1;
-      if (fetch_2) begin
-        fetched_valid <= 1'b1;
-      end else if (take & take_group_start) begin
+      // A frame start may meet the return of the last frame's fetch, which
+      // must not stand for its own fetch.
+      if (take & take_group_start) begin
         fetched_valid <= 1'b0;
+      end else if (fetch_2) begin
+        fetched_valid <= 1'b1;
       end
     end
   end

@@ -7,7 +7,7 @@
 module chroma_tb;
 
   localparam int STRIDE = 291;
-  localparam int MAX_MB = 320;
+  localparam int MAX_MB = 384;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

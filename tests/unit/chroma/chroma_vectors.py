@@ -156,12 +156,14 @@ def case_vectors(name, width, height, options, extra):
 def synthetic_vectors(count, seed):
     """Macroblocks in a row of their own: each one's left neighbour is the
     edge that the path rebuilt for the one before, so the run is coded in
-    order. The top row, corner and top counts are random port values."""
+    order. The top row, corner and top counts are random port values. The
+    last macroblock has the largest chroma DC levels: QP 0, a residual of
+    1023 in every Cb sample and -1023 in every Cr sample."""
     rng = random.Random(seed)
     lines = []
     left_edge = [[512] * 16, [512] * 16]
     left_counts = [[0] * 8, [0] * 8]
-    for n in range(count):
+    for n in range(count + 1):
         style = rng.choice(['noise', 'flat', 'ramp', 'ramp', 'extreme', 'blocks', 'rows', 'rows'])
         qp = rng.choice([0, 0, 3, 10, 17, 24, 29, 30, 36, 42, 47, 51, rng.randrange(52)])
         fallback = rng.random() < 0.06
@@ -171,7 +173,20 @@ def synthetic_vectors(count, seed):
         top_ok = rng.random() < 0.8
         corner_ok = left_ok and top_ok and rng.random() < 0.85
 
+        # top rows of 0 and 1023 predict every mode
+        saturated = n == count
+        if saturated:
+            style, qp = 'saturated', 0
+            fallback, no_input, pcm = False, False, False
+            left_ok, top_ok, corner_ok = False, True, False
+            component = 0
+
         def picture():
+            nonlocal component
+            if style == 'saturated':
+                top, value = (0, 1023) if component == 0 else (1023, 0)
+                component += 1
+                return np.array([[top] * 8] + [[value] * 8 for _ in range(16)])
             if style == 'noise':
                 return np.array([[rng.randrange(1024) for _ in range(8)] for _ in range(17)])
             if style == 'flat':

@@ -138,9 +138,11 @@ module tb_preanalysis;
   // --------------------------------------------------------------------------
   // ISP source, one beat on most cycles
   // --------------------------------------------------------------------------
+  bit gaps = 1'b1;
+
   task automatic send_beat(input int sample_0, input int sample_1, input bit user, input bit last);
     @(negedge clk);
-    while ($urandom_range(0, 3) == 0) begin
+    while (gaps && $urandom_range(0, 3) == 0) begin
       beat_valid = 1'b0;
       @(negedge clk);
     end
@@ -234,6 +236,14 @@ module tb_preanalysis;
     for (int ry = 0; ry < 8; ry++) for (int rx = 0; rx < 8; rx++) seen_code[ry][rx] = -1;
     send_frame(width, height, height);
     repeat (40) @(posedge clk);
+    check_map(mbs_x, mbs_y, kind);
+  endtask
+
+  task automatic check_map(input int mbs_x, input int mbs_y, input int kind);
+    int width;
+    int height;
+    width  = 16 * mbs_x;
+    height = 16 * mbs_y;
     if (frame_ends != 1) begin
       $display("FAIL %0dx%0d: %0d frame ends", mbs_x, mbs_y, frame_ends);
       errors++;
@@ -252,6 +262,109 @@ module tb_preanalysis;
       errors++;
     end
     $display("frame %0dx%0d kind %0d: weight %0d, region (0, 0) code %0d", mbs_x, mbs_y, kind, seen_weight, seen_code[0][0]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Broken frame, then a whole frame
+  // --------------------------------------------------------------------------
+  // beats back to back, each held until taken
+  typedef struct packed {
+    logic        user;
+    logic        last;
+    logic [19:0] samples;
+  } beat_t;
+
+  beat_t burst [$];
+
+  task automatic send_burst();
+    bit taken;
+    while (burst.size() > 0) begin
+      @(negedge clk);
+      beat_valid                           = 1'b1;
+      {beat_user, beat_last, beat_samples} = burst[0];
+      #100;
+      taken = beat_ready;
+      @(posedge clk);
+      if (taken) void'(burst.pop_front());
+    end
+    @(negedge clk);
+    beat_valid = 1'b0;
+  endtask
+
+  task automatic queue_line(input int y, input int beats, input int last_beat);
+    for (int beat = 0; beat < beats; beat++) begin
+      burst.push_back({1'((y == 0) && (beat == 0)), 1'(beat == last_beat),
+                       10'(picture[y][2*beat+1]), 10'(picture[y][2*beat])});
+    end
+  endtask
+
+  // Frame A (4x2 macroblocks) stops inside line 5, in the first region's
+  // second segment, then frame B follows with a flat first region.
+  localparam int BREAK_NEXT_FRAME  = 0;
+  localparam int BREAK_EARLY_LAST  = 1;
+  localparam int BREAK_MISSED_LAST = 2;
+  localparam int BREAK_ISP_RESET   = 3;
+  localparam int BREAK_OVERFLOW    = 4;
+  localparam int BREAK_FETCH       = 5;
+
+  task automatic broken_then_whole(input int kind, input int stop_beat, input bit back_to_back);
+    int frame_ends_before;
+    width_mbs  = 8'd4;
+    height_mbs = 8'd2;
+    gaps       = ~back_to_back;
+
+    // frame A
+    make_picture(64, 32, 0);
+    for (int y = 0; y < 5; y++) queue_line(y, 32, 31);
+    case (kind)
+      BREAK_EARLY_LAST:  queue_line(5, stop_beat + 1, stop_beat);
+      BREAK_MISSED_LAST: queue_line(5, 32, 32);
+      default:           queue_line(5, stop_beat, 31);
+    endcase
+    frame_ends_before = frame_ends;
+    if (back_to_back) begin
+      send_burst();
+    end else begin
+      while (burst.size() > 0) begin
+        beat_t beat;
+        beat = burst.pop_front();
+        send_beat(int'(beat.samples[9:0]), int'(beat.samples[19:10]), beat.user, beat.last);
+      end
+    end
+    case (kind)
+      BREAK_ISP_RESET: begin
+        repeat ($urandom_range(0, 3)) @(negedge clk);
+        isp_alive = 1'b0;
+        repeat (12) @(negedge clk);
+        isp_alive = 1'b1;
+      end
+      BREAK_OVERFLOW: begin
+        fifo_overflow = 1'b1;
+        @(negedge clk);
+        fifo_overflow = 1'b0;
+      end
+      default: ;
+    endcase
+    if (kind != BREAK_NEXT_FRAME && kind != BREAK_FETCH) repeat (300) @(posedge clk);
+
+    // frame B
+    make_picture(64, 32, 0);
+    for (int y = 0; y < 32; y++) begin
+      for (int x = 0; x < 32; x++) picture[y][x] = 512;
+    end
+    reference(64, 32);
+    for (int ry = 0; ry < 8; ry++) for (int rx = 0; rx < 8; rx++) seen_code[ry][rx] = -1;
+    for (int y = 0; y < 32; y++) queue_line(y, 32, 31);
+    if (back_to_back) begin
+      send_burst();
+    end else begin
+      send_frame(64, 32, 32);
+    end
+    repeat (40) @(posedge clk);
+    frame_ends = frame_ends - frame_ends_before;
+    check_map(4, 2, 20 + kind);
+    burst.delete();
+    gaps = 1'b1;
   endtask
 
   initial begin
@@ -408,6 +521,20 @@ module tb_preanalysis;
       $display("FAIL FIFO overflow: %0d errors, %0d frame ends", isp_errors, frame_ends);
       errors++;
     end
+
+    // a broken frame leaves nothing in the next frame's map
+    for (int round = 0; round < 2; round++) begin
+      broken_then_whole(BREAK_NEXT_FRAME, 10, round[0]);
+      broken_then_whole(BREAK_EARLY_LAST, 10, round[0]);
+      broken_then_whole(BREAK_MISSED_LAST, 0, round[0]);
+      broken_then_whole(BREAK_ISP_RESET, 10, round[0]);
+      broken_then_whole(BREAK_OVERFLOW, 10, round[0]);
+    end
+
+    // A stop after a group's first beat leaves a line fetch in flight when
+    // the next frame starts.
+    broken_then_whole(BREAK_FETCH, 13, 1'b1);
+    broken_then_whole(BREAK_FETCH, 19, 1'b1);
 
     if (errors == 0) begin
       $display("BENCH PASS");
