@@ -208,15 +208,28 @@ module ienc_cavlc_analysis (
 
   always_ff @(posedge clk) begin
     if (valid_2) begin
+      out_first_level <= first_level_3_in;
+      out_top         <= top_2;
+      out_bottom      <= bottom_2;
+    end
+  end
+
+  // the counts are reset for the length counter's sums
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_kind          <= '0;
+      out_nonzero       <= '0;
+      out_trailing      <= '0;
+      out_total_coeff   <= '0;
+      out_trailing_ones <= '0;
+      out_total_zeros   <= '0;
+    end else if (valid_2) begin
       out_kind          <= kind_2;
       out_nonzero       <= nonzero_2;
       out_trailing      <= trailing_2;
-      out_first_level   <= first_level_3_in;
       out_total_coeff   <= total_2;
       out_trailing_ones <= trailing_ones_3_in;
       out_total_zeros   <= total_zeros_3_in;
-      out_top           <= top_2;
-      out_bottom        <= bottom_2;
     end
   end
 

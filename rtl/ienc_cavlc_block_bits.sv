@@ -140,10 +140,25 @@ module ienc_cavlc_block_bits (
   // coefficients are taken from it here.
   always_ff @(posedge clk) begin
     if (stats_valid) begin
-      scan_coeffs      <= input_coeffs;
+      scan_coeffs <= input_coeffs;
+      scan_adjust <= (stats_trailing_ones == 2'd3) ? 16'd0 : stats_first_level;
+    end
+  end
+
+  // The block statistics, the lanes and the run count are reset, because the
+  // synthesized length sums mix the lanes through reconvergent gates and
+  // would carry their power-up state into the first block's length.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_nonzero     <= '0;
+      scan_trailing    <= '0;
+      scan_offset      <= '0;
+      scan_long_start  <= 1'b0;
+      scan_total_coeff <= '0;
+      scan_base_length <= '0;
+    end else if (stats_valid) begin
       scan_nonzero     <= stats_nonzero;
       scan_trailing    <= stats_trailing;
-      scan_adjust      <= (stats_trailing_ones == 2'd3) ? 16'd0 : stats_first_level;
       scan_offset      <= 5'(stats_kind == 2'd1) + stats_total_coeff;
       scan_long_start  <= (stats_total_coeff > 5'd10) & (stats_trailing_ones != 2'd3);
       scan_total_coeff <= stats_total_coeff;
@@ -176,12 +191,36 @@ module ienc_cavlc_block_bits (
   end
 
   always_ff @(posedge clk) begin
-    lane_first       <= (scan_group == 2'd3);
-    lane_last        <= (scan_group == 2'd0);
-    lane_offset      <= scan_offset;
-    lane_long_start  <= scan_long_start;
-    lane_base_length <= scan_base_length;
-    lane_total_coeff <= scan_total_coeff;
+    if (!rst_n) begin
+      lane_first       <= 1'b0;
+      lane_last        <= 1'b0;
+      lane_offset      <= '0;
+      lane_long_start  <= 1'b0;
+      lane_base_length <= '0;
+      lane_total_coeff <= '0;
+      lane_nonzero     <= '0;
+      lane_trailing    <= '0;
+      for (int j = 0; j < 4; j++) begin
+        lane_position[j] <= '0;
+      end
+    end else begin
+      lane_first       <= (scan_group == 2'd3);
+      lane_last        <= (scan_group == 2'd0);
+      lane_offset      <= scan_offset;
+      lane_long_start  <= scan_long_start;
+      lane_base_length <= scan_base_length;
+      lane_total_coeff <= scan_total_coeff;
+      for (int j = 0; j < 4; j++) begin
+        logic [3:0] position;
+        position = {scan_group, 2'd3 - 2'(j)};
+        lane_nonzero[j]  <= scan_nonzero[position];
+        lane_trailing[j] <= scan_trailing[position];
+        lane_position[j] <= 5'(position);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       logic [3:0]         position;
       logic signed [15:0] coeff;
@@ -202,9 +241,6 @@ module ienc_cavlc_block_bits (
                      + 3'((coeff > 16'sd12) | (coeff < -16'sd12))
                      + 3'((coeff > 16'sd24) | (coeff < -16'sd24))
                      + 3'((coeff > 16'sd48) | (coeff < -16'sd48));
-      lane_nonzero[j]  <= scan_nonzero[position];
-      lane_trailing[j] <= scan_trailing[position];
-      lane_position[j] <= 5'(position);
     end
   end
 
@@ -258,9 +294,16 @@ module ienc_cavlc_block_bits (
   always_ff @(posedge clk) begin
     if (lane_valid) begin
       suffix_state <= suffix_next;
-      run_state    <= run_next;
       seen_state   <= seen_next;
       count_state  <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_state <= '0;
+    end else if (lane_valid) begin
+      run_state <= run_next;
     end
   end
 

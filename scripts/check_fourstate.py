@@ -7,7 +7,6 @@ import argparse
 import json
 import os
 import re
-from concurrent.futures import ThreadPoolExecutor
 
 from check_support import (CHECK_BUILD, FLOW_BUILD, ROOT, CheckError, cell_models, main_guard, need_file,
                            need_tool, relative, run, tool_version)
@@ -18,26 +17,6 @@ CONTROLS = ["s_mb_tready", "m_bs_tvalid", "m_bs_tlast", "s_isp_tready", "s_axil_
             "s_axil_arready", "s_axil_bvalid", "s_axil_rvalid", "irq"]
 ID_VALUE = "49454e43"
 REGISTER_WRITES = 4
-POWER_UP_STATES = (0, 1)
-FLOP_PRIMITIVE = r"(primitive\s+altos_dff(?:_r|_s|_sr_\d)?\s*\(q,[^;]*\);\s*output q;\s*reg q;\s*input [^;]*;)"
-
-
-def power_up_models(models, state, out_dir):
-    # An unreset datapath flop at X reaches the controls through reconvergent
-    # gates even where the logic does not depend on it, so every cell flop
-    # starts at a known state instead. The check runs with all flops at 0 and
-    # again at 1, and a control output that differs between the two runs
-    # depends on a flop that no reset loads.
-    with open(models) as handle:
-        text = handle.read()
-    text, count = re.subn(FLOP_PRIMITIVE, rf"\1\n\tinitial q = 1'b{state};", text)
-    if count == 0:
-        raise CheckError(f"no flop primitive in {relative(models)} takes a power-up state")
-    path = os.path.join(out_dir, f"asap7_cells_power_up_{state}.v")
-    with open(path, "w") as out:
-        out.write(text)
-    print(f"wrote  {relative(path)} ({count} flop primitives start at {state})")
-    return path
 
 
 def compile_bench(design_files, models, out_dir, name):
@@ -82,8 +61,7 @@ def icarus_faults(files, out_dir):
 
 
 def simulate(image, out_dir, name):
-    trace = os.path.join(out_dir, f"controls_{name}.trace")
-    text = run(["vvp", "-n", image, f"+trace={trace}"], os.path.join(out_dir, f"simulation_{name}.log"), 3600)
+    text = run(["vvp", "-n", image], os.path.join(out_dir, f"simulation_{name}.log"), 3600)
 
     # report lines of the bench
     signals = {}
@@ -109,27 +87,7 @@ def simulate(image, out_dir, name):
         raise CheckError(f"the simulation {name} ended before its summary")
     if sorted(signals) != sorted(CONTROLS):
         raise CheckError(f"the bench reported {sorted(signals)}, not the control outputs {sorted(CONTROLS)}")
-    need_file(trace, "control trace", quiet=True)
-    return {"signals": signals, "first_seen": first_seen, "traffic": traffic, "trace": trace}
-
-
-def first_differences(trace_a, trace_b):
-    # samples as "time first last bits phase", bit 0 of bits rightmost
-    samples = []
-    for path in (trace_a, trace_b):
-        with open(path) as handle:
-            fields = [line.split(maxsplit=4) for line in handle if line.strip()]
-        samples.append({(time, first): (last, bits, phase.strip()) for time, first, last, bits, phase in fields})
-    differences = {}
-    for key, (last, bits_a, phase) in samples[0].items():
-        if key not in samples[1]:
-            raise CheckError(f"the second run has no sample at {key[0]} ns, so the traces cannot be compared")
-        bits_b = samples[1][key][1]
-        for index in range(int(key[1]), int(last) + 1):
-            name = CONTROLS[index]
-            if bits_a[::-1][index] != bits_b[::-1][index] and name not in differences:
-                differences[name] = f"first at {key[0]} ns during {phase}"
-    return differences
+    return {"signals": signals, "first_seen": first_seen, "traffic": traffic}
 
 
 def check(verdict, arguments):
@@ -140,13 +98,14 @@ def check(verdict, arguments):
     print(f"tool   {tool_version(['iverilog', '-V'])}")
     models = cell_models(os.path.join(out_dir, "asap7_cells.v"))
 
-    # RTL first, then the synthesized netlist where Icarus can't take the RTL
-    images = {}
+    # RTL first, then the synthesized netlist where Icarus can't take the RTL.
+    # Every register and cell flop starts at X, as at power-up.
+    image = None
     source = None
     if arguments.source in ("auto", "rtl"):
         files = rtl_files()
         try:
-            images["rtl"] = compile_bench(files, models, out_dir, "rtl")
+            image = compile_bench(files, models, out_dir, "rtl")
             source = "RTL in design.json order, registers starting at X"
         except CheckError as error:
             if arguments.source == "rtl":
@@ -155,44 +114,29 @@ def check(verdict, arguments):
             print("note   Errors of each RTL file compiled alone behind the packages:")
             for line in icarus_faults(files, out_dir) or str(error).splitlines()[1:]:
                 print(f"note     {line}")
-    if not images:
+    if image is None:
         netlist = need_file(arguments.netlist or os.path.join(FLOW_BUILD, "1_synth.v"), "synthesized netlist")
-        names = [f"power_up_{state}" for state in POWER_UP_STATES]
-        power_up = {name: power_up_models(models, state, out_dir) for name, state in zip(names, POWER_UP_STATES)}
-        with ThreadPoolExecutor(len(names)) as pool:
-            compiled = {name: pool.submit(compile_bench, [netlist], power_up[name], out_dir, name) for name in names}
-            images = {name: job.result() for name, job in compiled.items()}
-        source = f"netlist {relative(netlist)}, flops starting at {' and at '.join(map(str, POWER_UP_STATES))}"
+        image = compile_bench([netlist], models, out_dir, "netlist")
+        source = f"netlist {relative(netlist)}, flops starting at X"
     print(f"source {source}")
-
-    with ThreadPoolExecutor(len(images)) as pool:
-        jobs = {name: pool.submit(simulate, image, out_dir, name) for name, image in images.items()}
-        results = {name: job.result() for name, job in jobs.items()}
-    runs = list(results)
-    differences = first_differences(results[runs[0]]["trace"], results[runs[-1]]["trace"]) if len(runs) > 1 else {}
+    result = simulate(image, out_dir, "netlist" if source.startswith("netlist") else "rtl")
 
     # one item a control output
     for name in CONTROLS:
-        domain = results[runs[0]]["signals"][name][0]
-        checked = min(result["signals"][name][1] for result in results.values())
-        unknown = max(result["signals"][name][2] for result in results.values())
-        seen = [result["first_seen"][name] for result in results.values() if name in result["first_seen"]]
+        domain, checked, unknown = result["signals"][name]
         if checked == 0:
             verdict.item(name, False, f"{domain:8} never checked, its domain stayed in reset")
         elif unknown:
-            verdict.item(name, False, f"{domain:8} X or Z in {unknown} of {checked} cycles, {seen[0]}")
-        elif name in differences:
-            verdict.item(name, False, f"{domain:8} differs between the power-up states, {differences[name]}")
+            verdict.item(name, False, f"{domain:8} X or Z in {unknown} of {checked} cycles, "
+                                      f"{result['first_seen'][name]}")
         else:
-            verdict.item(name, True, f"{domain:8} known and alike in all {checked} cycles checked")
+            verdict.item(name, True, f"{domain:8} known in all {checked} cycles checked")
 
     # the bench reached the logic behind each port
-    for run_name, result in results.items():
-        identifier, reads, writes, mb_beats, isp_beats = result["traffic"]
-        reached = identifier.lower() == ID_VALUE and int(writes) == REGISTER_WRITES and int(mb_beats) \
-            and int(isp_beats)
-        verdict.item(f"traffic/{run_name}", reached, f"ID 0x{identifier}, {reads} reads, {writes} writes, "
-                                                      f"{mb_beats} macroblock beats and {isp_beats} ISP beats taken")
+    identifier, reads, writes, mb_beats, isp_beats = result["traffic"]
+    reached = identifier.lower() == ID_VALUE and int(writes) == REGISTER_WRITES and int(mb_beats) and int(isp_beats)
+    verdict.item("traffic", reached, f"ID 0x{identifier}, {reads} reads, {writes} writes, "
+                                     f"{mb_beats} macroblock beats and {isp_beats} ISP beats taken")
 
 
 def main():

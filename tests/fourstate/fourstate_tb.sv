@@ -19,7 +19,6 @@ module fourstate_tb;
   logic axil_clk = 1'b0;
   logic isp_clk = 1'b0;
 
-  // the first edges wait for the power-up state to reach every flop output
   initial begin
     #1.0;
     forever begin
@@ -183,21 +182,7 @@ module fourstate_tb;
     isp_armed = 1'b1;
   end
 
-  // The check compares this trace between two runs that differ only in the
-  // power-up state of the flops.
-  int trace_file = 0;
-
-  initial begin
-    string trace_path;
-    if ($value$plusargs("trace=%s", trace_path)) begin
-      trace_file = $fopen(trace_path, "w");
-    end
-  end
-
   function automatic void sample(input int first, input int last);
-    if (trace_file != 0) begin
-      $fdisplay(trace_file, "%0.3f %0d %0d %b %s", $realtime, first, last, controls, phase);
-    end
     for (int i = first; i <= last; i++) begin
       checked[i]++;
       if (controls[i] !== 1'b0 && controls[i] !== 1'b1) begin
