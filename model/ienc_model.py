@@ -51,7 +51,8 @@ class MacroblockRecord:
     number of stream bytes up to its last bit. levels holds 'luma' (16 lists
     of 16 in zig-zag order, or 4 lists of 64 for 8x8), 'chroma_dc' (2 lists
     in the order c0 to c7) and 'chroma_ac' (2 x 8 lists of zig-zag positions
-    1 to 15), or 'pcm' with the three sample blocks.
+    1 to 15), or 'pcm' with the three sample blocks. input_dropped marks a
+    macroblock coded without input after a refused pause cut.
     """
     mb_x: int
     mb_y: int
@@ -71,6 +72,7 @@ class MacroblockRecord:
     levels: dict
     end_byte: int = 0
     slice_cut: bool = False
+    input_dropped: bool = False
 
 
 @dataclass
@@ -147,7 +149,8 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
     newest complete ActivityMap at frame start, or None. A missing map, or one
     made for another picture size, gives the flat map. Macroblocks from
     present_mbs on have no input. slice_cuts holds the macroblocks whose
-    successor the source delays past the pause limit (pause_cuts).
+    successor the source delays past the pause limit (pause_cuts), including
+    the last one with input when the frame is cut short after that limit.
     """
     s = settings
     width = s.width_mbs
@@ -185,6 +188,8 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
     bounds = [0] * count
     cut_of = [False] * count
     trace = []
+    extra_ends = 0
+    refused = False
     slice_number = -1
     slice_open = False
     qp_pred = s.frame_qp
@@ -216,9 +221,11 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
         # guard
         emitted_before = end_position[n - 3] if n >= 3 else header_bits
         allowance = rc.allowance(n, emitted_before, bounds[max(n - 2, 0):n], sum(cut_of[max(n - 2, 0):n]))
-        no_input = n >= present
+        # A refused pause cut issues n at once, without waiting for its input.
+        no_input = n >= present or refused
+        refused_before = refused
         fallback = no_input or allowance < IN_FLIGHT_BITS
-        if fallback and not no_input:
+        if fallback and (n < present or refused):
             flags.fallback = True
 
         # neighbours
@@ -245,7 +252,10 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
         qp_delta = ((qp - qp_pred + 32) % 64) - 32
         writer = BitWriter()
         bits = write_macroblock(mb, near, qp_delta, writer, packer.pending)
-        if bits > PCM_LIMIT_BITS:
+        # A macroblock under 64 bits that may not end its slice is sent as
+        # I_PCM, so that it still completes the word before it.
+        small_barred = (bits < SLICE_END_SIZE and not rc.grid_end(n) and not rc.slice_room(extra_ends))
+        if bits > PCM_LIMIT_BITS or small_barred:
             mb = make_pcm(*original)
             flags.pcm = True
             writer = BitWriter()
@@ -269,17 +279,23 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
 
         # slice end
         slice_last = bits < SLICE_END_SIZE or rc.grid_end(n)
+        if bits < SLICE_END_SIZE and not rc.grid_end(n):
+            extra_ends += 1
 
         # A pause cut is taken while the next macroblock waits for its input,
         # and only where its allowance still holds a fallback after the slice
-        # end, so that the frame keeps its size.
-        if n in cuts and not slice_last and n + 1 < present:
+        # end, so that the frame keeps its size, and the picture has slice
+        # room left. A refused cut codes n + 1 at once as a fallback.
+        refused = False
+        if n in cuts and not slice_last and n + 1 < count:
             following = n + 1
             emitted_next = end_position[following - 3] if following >= 3 else header_bits
             room = rc.allowance(following, emitted_next, bounds[max(following - 2, 0):following],
                                 sum(cut_of[max(following - 2, 0):following]) + 1)
-            cut_of[n] = room >= FALLBACK_BITS
+            cut_of[n] = room >= FALLBACK_BITS and rc.slice_room(extra_ends)
             slice_last = cut_of[n]
+            refused = not cut_of[n]
+            extra_ends += int(cut_of[n])
 
         if slice_last:
             packer.trailing_bits()
@@ -290,7 +306,7 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
             no_input=no_input, luma_modes=list(mb.luma_modes), chroma_mode=mb.chroma_mode,
             cbp=mb.cbp, bits=bits, emitted=end_position[n] - before,
             end_position=end_position[n], slice_first=slice_first, slice_last=slice_last,
-            levels=_levels_record(mb), slice_cut=cut_of[n]))
+            levels=_levels_record(mb), slice_cut=cut_of[n], input_dropped=refused_before))
 
     # filler
     data = packer.out

@@ -18,10 +18,13 @@ SLICE_END_SIZE = 64
 PCM_LIMIT_BITS = 5248
 PCM_REPORTED_BITS = 9 + 7 + 5120
 
+# Slices a picture of level 5.2 at 60 frames a second (2,073,600 / 60 / 24)
+MAX_SLICES = 1440
+
 # A macroblock ends its slice when the last beat of the next one is not in
 # this many cycles after its own and the input refused no beat meanwhile,
 # provided that the guard can hold the slice end.
-PAUSE_CUT_CYCLES = 550
+PAUSE_CUT_CYCLES = 546
 
 QP_SCALE = [65536, 58386, 52016, 46341, 41285, 36781]
 
@@ -137,6 +140,11 @@ class RateController:
 
     def grid_end(self, n):
         return (n + 1) % self.grid == 0 or n == self.count - 1
+
+    def slice_room(self, extra_ends):
+        """Whether one more slice end off the grid keeps the picture within the
+        level's slice count, extra_ends being those taken so far."""
+        return extra_ends + 1 + self.groups <= MAX_SLICES
 
     def ends_left(self, n):
         """Grid slice ends at or after macroblock n - 2."""

@@ -131,6 +131,7 @@ module ienc
   // stage 1 results
   logic        s1_done;
   logic [12:0] s1_done_bits;
+  logic        s1_slice_room;
   logic        s1_free_soon;
 
   // input banks, stage 1 side
@@ -204,6 +205,7 @@ module ienc
     .slice_cut           (slice_cut),
     .s1_done             (s1_done),
     .s1_done_bits        (s1_done_bits),
+    .s1_slice_room       (s1_slice_room),
     .s1_free_soon        (s1_free_soon),
     .s1_pcm_event        (s1_pcm_event),
     .in_rd_valid         (in_rd_valid),
@@ -244,6 +246,7 @@ module ienc
     .cmd_cfg           (cmd_cfg),
     .done              (s1_done),
     .done_bits         (s1_done_bits),
+    .slice_room        (s1_slice_room),
     .free_soon         (s1_free_soon),
     .pcm_event         (s1_pcm_event),
     .in_rd_valid       (in_rd_valid),

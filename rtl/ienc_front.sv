@@ -65,6 +65,7 @@ module ienc_front
   // stage 1 results
   input  logic        s1_done,
   input  logic [12:0] s1_done_bits,
+  output logic        s1_slice_room,
   input  logic        s1_free_soon,
   input  logic        s1_pcm_event,
 
@@ -262,6 +263,8 @@ module ienc_front
   logic        frame_start;
   logic        frame_cut;
   logic        input_stalled;
+  logic        drop_mb;
+  logic        mb_dropped;
   logic        mb_tready;
 
   // The reset port closes the input at once, two edges ahead of the core reset.
@@ -287,6 +290,8 @@ module ienc_front
     .wr_data        (wr_data),
     .wr_done        (wr_done),
     .wr_frame_first (wr_frame_first),
+    .drop_mb        (drop_mb),
+    .mb_dropped     (mb_dropped),
     .frame_start    (frame_start),
     .frame_cut      (frame_cut),
     .input_stalled  (input_stalled),
@@ -330,6 +335,8 @@ module ienc_front
     .cfg            (cmd_cfg),
     .frame_start    (frame_start),
     .mb_stored      (wr_done),
+    .mb_dropped     (mb_dropped),
+    .drop_next      (drop_mb),
     .frame_cut      (frame_cut),
     .input_stalled  (input_stalled),
     .rc_frame_begin (rc_frame_begin),
@@ -348,6 +355,7 @@ module ienc_front
     .cmd            (cmd),
     .s1_done        (s1_done),
     .s1_done_bits   (s1_done_bits),
+    .slice_room     (s1_slice_room),
     .slice_cut      (slice_cut),
     .pk_mb_done     (pk_mb_done),
     .pk_frame_bits  (pk_frame_bits),

@@ -32,6 +32,8 @@ module ienc_mb_input (
   output logic        wr_frame_first,
 
   // frame progress
+  input  logic        drop_mb,
+  output logic        mb_dropped,
   output logic        frame_start,
   output logic        frame_cut,
   output logic        input_stalled,
@@ -129,6 +131,7 @@ module ienc_mb_input (
 
   input_state_t state;
   logic         frame_busy;
+  logic         dropping;
   logic [6:0]   beat_index;
   logic [7:0]   mb_x;
   logic [7:0]   mb_y;
@@ -161,7 +164,7 @@ module ienc_mb_input (
         if (head_valid & head_user & ~first_position) begin
           frame_cut   = 1'b1;
           input_error = 1'b1;
-        end else if (head_valid & wr_ready) begin
+        end else if (head_valid & (wr_ready | dropping)) begin
           pop         = 1'b1;
           input_error = (head_last != last_beat);
         end
@@ -226,10 +229,25 @@ module ienc_mb_input (
     end
   end
 
+  // The macroblock in progress at a refused pause cut has already been coded
+  // without input, so its remaining beats are taken and not written. Beats
+  // written before stay in the free bank, which the next macroblock refills.
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_cut || state != IN_FRAME) begin
+      dropping <= 1'b0;
+    end else if (drop_mb) begin
+      dropping <= 1'b1;
+    end else if (pop && last_beat) begin
+      dropping <= 1'b0;
+    end
+  end
+
+  assign mb_dropped = (state == IN_FRAME) & pop & last_beat & dropping;
+
   // ==========================================================================
   // Bank writes
   // ==========================================================================
-  assign wr_en          = (state == IN_FRAME) & pop;
+  assign wr_en          = (state == IN_FRAME) & pop & ~dropping;
   assign wr_addr        = beat_index;
   assign wr_data        = head_data;
   assign wr_done        = wr_en & last_beat;

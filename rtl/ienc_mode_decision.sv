@@ -20,6 +20,7 @@ module ienc_mode_decision
   input  frame_cfg_t  cmd_cfg,
   output logic        done,
   output logic [12:0] done_bits,
+  input  logic        slice_room,
   output logic        free_soon,
   output logic        pcm_event,
 
@@ -131,7 +132,7 @@ module ienc_mode_decision
   logic [12:0] quadrant_bits [4];
   logic [3:0]  quadrant_coded;
   logic [12:0] chroma_dc_bits;
-  logic [12:0] chroma_ac_bits;
+  logic [13:0] chroma_ac_bits;
   logic        chroma_dc_coded;
   logic        chroma_ac_coded;
   logic        pcm_early;
@@ -219,6 +220,7 @@ module ienc_mode_decision
   logic [5:0] predicted_qp_next;
   logic       row_last;
   logic       grid_end;
+  logic       end_barred;
 
   // slices also end on a fixed grid of SLICE_ROWS picture rows
   assign row_last = mb_cmd.mb_x == 8'(mb_cfg.width_mbs - 8'd1);
@@ -230,6 +232,7 @@ module ienc_mode_decision
       slice_number      <= '0;
       grid_row          <= '0;
       slice_first       <= 1'b0;
+      end_barred        <= 1'b0;
       predicted_qp      <= '0;
     end else begin
       if (accept) begin
@@ -241,6 +244,12 @@ module ienc_mode_decision
         if (cmd.frame_first) begin
           grid_row <= '0;
         end
+      end
+
+      // The slice count is current once the previous macroblock is reported
+      // and any pause cut before this one is taken.
+      if (path_start) begin
+        end_barred <= ~slice_room & ~grid_end & ~mb_cmd.frame_last;
       end
 
       if (state == HANDOVER) begin
@@ -776,23 +785,23 @@ module ienc_mode_decision
   // is a lower bound of the final size once a nonzero level fixes each part
   // of the coded block pattern, so passing the limit with it is final for the
   // path whose levels are being counted.
-  logic [13:0] size_low;
+  logic [15:0] size_low;
   logic        size_low_over;
   logic        pcm_sure;
 
   // A 4x4 header is at least 20 bits. After the loop the levels may be the
   // 8x8 path's, whose header is at least 9.
   always_comb begin
-    size_low = (state == RUN) ? 14'd20 : 14'd9;
+    size_low = (state == RUN) ? 16'd20 : 16'd9;
     for (int q = 0; q < 4; q++) begin
       if (quadrant_coded[q]) begin
-        size_low = size_low + 14'(quadrant_bits[q]);
+        size_low = size_low + 16'(quadrant_bits[q]);
       end
     end
     if (chroma_ac_coded) begin
-      size_low = size_low + 14'(chroma_dc_bits) + 14'(chroma_ac_bits);
+      size_low = size_low + 16'(chroma_dc_bits) + 16'(chroma_ac_bits);
     end else if (chroma_dc_coded) begin
-      size_low = size_low + 14'(chroma_dc_bits);
+      size_low = size_low + 16'(chroma_dc_bits);
     end
   end
 
@@ -803,7 +812,7 @@ module ienc_mode_decision
     if (!rst_n || path_start) begin
       size_low_over <= 1'b0;
     end else begin
-      size_low_over <= size_low > 14'(PCM_LIMIT_BITS);
+      size_low_over <= size_low > 16'(PCM_LIMIT_BITS);
     end
   end
 
@@ -821,7 +830,7 @@ module ienc_mode_decision
     if (!rst_n || path_start) begin
       pcm_sure <= 1'b0;
     end else if (((state == RUN) & luma4x4_wins & pcm_early)
-                 | ((state == WRITEBACK) & (size_low > 14'(PCM_LIMIT_BITS)))
+                 | ((state == WRITEBACK) & (size_low > 16'(PCM_LIMIT_BITS)))
                  | ((state == SIZE) & parts_valid & size_pcm)) begin
       pcm_sure <= 1'b1;
     end
@@ -908,7 +917,7 @@ module ienc_mode_decision
                                                 : {1'b1, chroma_cr, chroma_row[3:0], 1'b1};
 
   assign luma_blocks_done = luma4x4_busy ? {1'b0, luma4x4_levels_block} : 5'd16;
-  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & size_over) | pcm_sure;
+  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & (size_over | end_barred)) | pcm_sure;
   assign edge_ready       = (edge_issued < 6'(LUMA_EDGE_WORDS)) ? (luma_edges_open & (5'(edge_block) < luma_blocks_done))
                                                                 : (pcm_sure & ~chroma_busy);
   assign edge_rd_request  = (edge_issued != 6'(EDGE_WORDS)) & edge_ready;
@@ -1165,7 +1174,7 @@ module ienc_mode_decision
         chroma_dc_bits  <= chroma_dc_bits + 13'(count_bits);
         chroma_dc_coded <= chroma_dc_coded | (count_total != 5'd0);
       end else begin
-        chroma_ac_bits  <= chroma_ac_bits + 13'(count_bits);
+        chroma_ac_bits  <= chroma_ac_bits + 14'(count_bits);
         chroma_ac_coded <= chroma_ac_coded | (count_total != 5'd0);
       end
     end
@@ -1175,7 +1184,7 @@ module ienc_mode_decision
   // Macroblock size
   // --------------------------------------------------------------------------
   logic [12:0] mode_bits;
-  logic [12:0] residual_bits;
+  logic [15:0] residual_bits;
   logic [3:0]  chroma_mode_length;
   logic [5:0]  cbp;
   logic [5:0]  cbp_code;
@@ -1184,7 +1193,8 @@ module ienc_mode_decision
   logic signed [6:0] qp_delta;
   logic [6:0]  qp_delta_code;
   logic [3:0]  qp_delta_length;
-  logic [13:0] mb_bits;
+  logic [15:0] mb_bits;
+  logic        mb_pcm;
   logic [12:0] coded_bits;
 
   assign size_ready = parts_valid;
@@ -1199,14 +1209,14 @@ module ienc_mode_decision
     residual_bits = '0;
     for (int q = 0; q < 4; q++) begin
       if (quadrant_coded[q]) begin
-        residual_bits = residual_bits + quadrant_bits[q];
+        residual_bits = residual_bits + 16'(quadrant_bits[q]);
       end
     end
     if (chroma_cbp != 2'd0) begin
-      residual_bits = residual_bits + chroma_dc_bits;
+      residual_bits = residual_bits + 16'(chroma_dc_bits);
     end
     if (chroma_cbp == 2'd2) begin
-      residual_bits = residual_bits + chroma_ac_bits;
+      residual_bits = residual_bits + 16'(chroma_ac_bits);
     end
 
     case (chroma_mode)
@@ -1234,9 +1244,9 @@ module ienc_mode_decision
   logic [3:0]  chroma_part;
   logic [3:0]  cbp_part;
   logic [3:0]  qp_part;
-  logic [12:0] residual_part;
+  logic [15:0] residual_part;
   logic        size_enter;
-  logic [13:0] size_sum;
+  logic [15:0] size_sum;
 
   // After a write-back every field is final once the last luma count is in,
   // so the fields are taken in the cycle that moves to SIZE.
@@ -1258,13 +1268,16 @@ module ienc_mode_decision
       if (parts_valid && !size_valid) begin
         size_valid <= 1'b1;
         mb_bits    <= size_sum;
+        mb_pcm     <= size_pcm;
       end
     end
   end
 
-  assign size_sum   = 14'd2 + 14'(chroma_part) + 14'(mode_part) + 14'(cbp_part) + 14'(qp_part) + 14'(residual_part);
-  assign size_pcm   = size_sum > 14'(PCM_LIMIT_BITS);
-  assign choose_pcm = mb_bits > 14'(PCM_LIMIT_BITS);
+  // I_PCM replaces a macroblock over the limit, and one under 64 bits that
+  // may not end its slice, since the picture has no slice room left.
+  assign size_sum   = 16'd2 + 16'(chroma_part) + 16'(mode_part) + 16'(cbp_part) + 16'(qp_part) + residual_part;
+  assign size_pcm   = (size_sum > 16'(PCM_LIMIT_BITS)) | (end_barred & (size_sum < 16'(SLICE_END_BITS)));
+  assign choose_pcm = mb_pcm;
 
   // I_PCM size is mb_type, the worst-case alignment and the samples
   assign coded_bits = choose_pcm ? 13'(9 + 7 + 5120) : 13'(mb_bits);
@@ -1359,21 +1372,22 @@ module ienc_mode_decision
   localparam int EDGE_RELEASE      = EDGE_WORDS - 26;
 
   logic [5:0]  blocks_open;
-  logic [14:0] size_bound;
+  logic [15:0] size_bound;
   logic [4:0]  writeback_beats;
   logic        edges_late;
+  logic        small_ruled_out;
 
   always_comb begin
     blocks_open = 6'(5'd16 - luma_counted) + 6'(5'd18 - chroma_counted);
-    size_bound  = 15'd97 + 15'(chroma_dc_bits) + 15'(chroma_ac_bits) + {blocks_open, 9'd0};
+    size_bound  = 16'd97 + 16'(chroma_dc_bits) + 16'(chroma_ac_bits) + 16'({blocks_open, 9'd0});
     for (int q = 0; q < 4; q++) begin
-      size_bound = size_bound + 15'(quadrant_bits[q]);
+      size_bound = size_bound + 16'(quadrant_bits[q]);
     end
   end
 
   // registered, since it only ever delays free_soon by a cycle
   always_ff @(posedge clk) begin
-    size_over <= size_bound > 15'(PCM_LIMIT_BITS);
+    size_over <= size_bound > 16'(PCM_LIMIT_BITS);
   end
 
   always_ff @(posedge clk) begin
@@ -1386,9 +1400,15 @@ module ienc_mode_decision
 
   assign edges_late = pcm_sure & ~chroma_busy & (edge_issued >= 6'(EDGE_RELEASE));
 
+  // A macroblock that may not end its slice early is open to I_PCM until its
+  // exact size is in.
+  assign small_ruled_out = ~end_barred | ((state == SIZE) & parts_valid & ~size_pcm);
+
   assign free_soon = (state == IDLE)
-                   | ((((state == RUN) & luma4x4_wins) | (state == SIZE)) & chroma_coded & (~size_over | edges_late))
-                   | ((state == WRITEBACK) & (writeback_beats >= 5'(WRITEBACK_RELEASE)) & (~size_over | edges_late))
+                   | ((((state == RUN) & luma4x4_wins) | (state == SIZE)) & chroma_coded
+                      & ((~size_over & small_ruled_out) | edges_late))
+                   | ((state == WRITEBACK) & (writeback_beats >= 5'(WRITEBACK_RELEASE))
+                      & ((~size_over & small_ruled_out) | edges_late))
                    | (state == HANDOVER);
 
 endmodule

@@ -13,6 +13,8 @@ module ienc_rate_control
   input  frame_cfg_t  cfg,
   input  logic        frame_start,
   input  logic        mb_stored,
+  input  logic        mb_dropped,
+  output logic        drop_next,
   input  logic        frame_cut,
   input  logic        input_stalled,
 
@@ -35,6 +37,7 @@ module ienc_rate_control
   output mb_cmd_t     cmd,
   input  logic        s1_done,
   input  logic [12:0] s1_done_bits,
+  output logic        slice_room,
 
   // stage 2
   output logic        slice_cut,
@@ -63,7 +66,10 @@ module ienc_rate_control
 
   // A pause cut needs A(n + 1) - S >= F, which is guard - E >= S + F - B_IF.
   localparam logic [31:0] CUT_ROOM       = SLICE_BOUND + FALLBACK_BITS - IN_FLIGHT_BITS;
-  localparam logic [9:0]  CUT_CYCLES     = 10'd550;
+  localparam logic [9:0]  CUT_CYCLES     = 10'd546;
+
+  // slices a picture at level 5.2 and 60 frames a second
+  localparam logic [10:0] MAX_SLICES     = 11'd1440;
 
   function automatic logic [16:0] quant_scale(input logic [2:0] remainder);
     case (remainder)
@@ -338,10 +344,13 @@ module ienc_rate_control
   logic       cut_newer;
   logic       cut_older;
   logic       cut_ready;
+  logic       cut_fits;
   logic       cut_take;
+  logic       cut_refuse;
+  logic       drop_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || mb_stored) begin
+    if (!rst_n || mb_stored || mb_dropped) begin
       pause_cycles  <= '0;
       pause_stalled <= 1'b0;
     end else begin
@@ -357,10 +366,23 @@ module ienc_rate_control
   // n reported at 64 bits or more, not at a grid end, and E(n - 1) emitted,
   // so stage 2 is past n - 1
   assign cut_ready = (pause_cycles == CUT_CYCLES) & ~pause_stalled & ~input_closed & ~has_input
-                   & (issued != 2'd0) & ~cut_newer & ~newer.grid_end
+                   & ~drop_pending & (issued != 2'd0) & ~cut_newer & ~newer.grid_end
                    & report_valid & (report_bits >= 13'(SLICE_END_BITS))
                    & ({1'b0, emitted_count} >= {1'b0, issued} - 3'd1);
   assign slice_cut = (state == CUT);
+
+  // A refused cut issues n + 1 at once as a fallback without input, so that
+  // its bits complete the last word of n. The beats of n + 1 are then taken
+  // at the port and dropped, and the next pause is counted from its last beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE || frame_cut || mb_dropped) begin
+      drop_pending <= 1'b0;
+    end else if (cut_refuse) begin
+      drop_pending <= 1'b1;
+    end
+  end
+
+  assign drop_next = cut_refuse;
 
   always_ff @(posedge clk) begin
     if (!rst_n || state == IDLE) begin
@@ -371,6 +393,35 @@ module ienc_rate_control
       cut_older <= cut_newer;
     end else if (state == CUT) begin
       cut_newer <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Slice count
+  // ==========================================================================
+  // Slice ends off the grid, early ends and pause cuts, use up the room that
+  // the grid leaves under the level's slice limit. Stage 1 reports macroblock
+  // n while newer still holds it, since n + 1 is issued no earlier.
+  logic [10:0] slices_left;
+  logic        early_end;
+
+  assign early_end  = s1_done & (s1_done_bits < 13'(SLICE_END_BITS)) & ~newer.grid_end;
+  assign slice_room = (slices_left != 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slices_left <= MAX_SLICES;
+    end else if (state == GRID_SCALE) begin
+      slices_left <= MAX_SLICES - {3'd0, accumulator[7:0]};
+    end else if ((state == CUT) || early_end) begin
+      slices_left <= slices_left - 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(((state == CUT) | early_end) & ~slice_room));
+      assert (!((state == CUT) & early_end));
     end
   end
 
@@ -454,8 +505,12 @@ module ienc_rate_control
   assign b_operand = b_negate ? ~b_value : b_value;
   assign {carry_out, sum} = {1'b0, a_operand} + {1'b0, b_operand} + {32'd0, carry_in};
 
-  // a cut is taken in the guard state while the guard sum leaves its room
-  assign cut_take = (state == GUARD) & cut_ready & ($signed(sum) >= $signed(CUT_ROOM));
+  // A cut is taken in the guard state while the guard sum leaves its room
+  // and the picture has slice room. A store in the same cycle wins over a
+  // refusal, because the stored bank is that of n + 1.
+  assign cut_fits   = ($signed(sum) >= $signed(CUT_ROOM)) & slice_room;
+  assign cut_take   = (state == GUARD) & cut_ready & cut_fits;
+  assign cut_refuse = (state == GUARD) & cut_ready & ~cut_fits & ~mb_stored;
 
   // ==========================================================================
   // Step decode
@@ -792,6 +847,10 @@ module ienc_rate_control
             state          <= ISSUE;
             cmd_valid      <= 1'b1;
             fallback_event <= guard_low & has_input;
+          end else if (cut_refuse) begin
+            state          <= ISSUE;
+            cmd_valid      <= 1'b1;
+            fallback_event <= 1'b1;
           end else if (cut_take) begin
             state <= CUT;
           end

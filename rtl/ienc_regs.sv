@@ -280,8 +280,8 @@ module ienc_regs
 
   assign take_grant = take_request & ~take_ack;
 
-  // Either reset marks a commit pending, so the next frame runs on the set
-  // that the registers read back.
+  // Either reset marks a commit pending, so the next frame start takes the
+  // staging set.
   assign gate_enable[GATE_STAGING] = ~axil_rst_n | (check_done & check_pass);
   assign gate_enable[GATE_TAKEN]   = take_grant & commit_pending;
 

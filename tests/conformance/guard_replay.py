@@ -12,8 +12,9 @@ sys.path.insert(0, ROOT)
 
 from model import Settings, minimum_frame_words  # noqa: E402
 from model.bitstream import header_bits  # noqa: E402
-from model.ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, PCM_LIMIT_BITS, SLICE_END_BITS,  # noqa: E402
-                               SLICE_END_SIZE, ActivityMap, RateController, code_weight)
+from model.ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, MAX_SLICES, PCM_LIMIT_BITS,  # noqa: E402
+                               PCM_REPORTED_BITS, SLICE_END_BITS, SLICE_END_SIZE, ActivityMap,
+                               RateController, code_weight)
 
 # ----------------------------------------------------------------------------
 # Worst cases of the stream
@@ -54,7 +55,9 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
     with a source pause after each macroblock in cuts.
 
     Returns one record a macroblock (qp, fallback, reported bits, E(k), pause
-    cut) and the worst frame size in bits.
+    cut, coded without input, slice room) and the worst frame size in bits.
+    A small macroblock without slice room is sent as I_PCM, and a refused
+    cut codes the next macroblock at once without input.
     """
     count = settings.width_mbs * settings.height_mbs
     header = header_bits(settings.width_mbs, settings.height_mbs, idr_id, settings.frame_qp)
@@ -62,6 +65,8 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
     total = header
     records = []
     bounds = []
+    extra_ends = 0
+    refused = False
     for n in range(count):
         if n >= 2:
             old = records[n - 2]
@@ -69,30 +74,40 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
         qp = rc.qp(n)
         before = records[n - 3]['position'] if n >= 3 else header
         recent_cuts = sum(record['cut'] for record in records[max(n - 2, 0):n])
-        fallback = rc.allowance(n, before, bounds[max(n - 2, 0):n], recent_cuts) < IN_FLIGHT_BITS
+        fallback = refused or rc.allowance(n, before, bounds[max(n - 2, 0):n], recent_cuts) < IN_FLIGHT_BITS
         kind = 'fallback' if fallback else kinds[n]
+        slice_room = rc.slice_room(extra_ends)
+        if kind == 'small' and not rc.grid_end(n) and not slice_room:
+            kind = 'pcm'
 
         if kind == 'fallback':
             bits = FALLBACK_BITS
             total += FALLBACK_BITS
             position = total
         else:
-            bits = PCM_LIMIT_BITS if kind == 'big' else SMALL_BITS
-            total += escaped_bits(bits)
+            bits = {'big': PCM_LIMIT_BITS, 'small': SMALL_BITS, 'pcm': PCM_REPORTED_BITS}[kind]
+            total += escaped_bits(PCM_LIMIT_BITS if kind == 'pcm' else bits)
             position = total - PENDING_BITS
 
         bounds.append(FALLBACK_BITS if fallback else IN_FLIGHT_BITS)
-        record = {'qp': qp, 'fallback': fallback, 'bits': bits, 'position': position, 'cut': False}
+        record = {'qp': qp, 'fallback': fallback, 'bits': bits, 'position': position, 'cut': False,
+                  'no_input': refused, 'room': slice_room}
         records.append(record)
         slice_end = bits < SLICE_END_SIZE or rc.grid_end(n)
+        if bits < SLICE_END_SIZE and not rc.grid_end(n):
+            extra_ends += 1
 
-        # the model's rule: a pause cut only where A(n + 1) still holds a fallback
+        # the model's rule: a pause cut only where A(n + 1) still holds a
+        # fallback and the picture has slice room, else n + 1 goes at once
+        refused = False
         if n in cuts and not slice_end:
             following = n + 1
             emitted = records[following - 3]['position'] if following >= 3 else header
             room = rc.allowance(following, emitted, bounds[max(following - 2, 0):following],
                                 sum(r['cut'] for r in records[max(following - 2, 0):following]) + 1)
-            record['cut'] = room >= FALLBACK_BITS
+            record['cut'] = room >= FALLBACK_BITS and rc.slice_room(extra_ends)
+            refused = not record['cut']
+            extra_ends += int(record['cut'])
             slice_end = record['cut']
         if slice_end:
             total += SLICE_END_RAW
@@ -120,6 +135,18 @@ def scenarios(seed=0, pauses=False):
                     cuts = {n for n in range(width * height - 1) if pause_rng.random() < 0.35}
                 number += 1
                 yield settings, kinds, make_map(width, height, map_seed), cuts
+
+    # A picture of small macroblocks past the level's slice limit, with pauses
+    # after coded macroblocks on both sides of it.
+    width, height = 48, 31
+    count = width * height
+    settings = Settings(width, height, 0, height, 30, rc_enable=True)
+    settings.frame_words = minimum_frame_words(settings) + 4000
+    kinds = ['small'] * count
+    for n in range(MAX_SLICES - 8, count, 2):
+        kinds[n] = 'big'
+    cuts = {n for n in range(MAX_SLICES - 8, count - 1, 2)} if pauses else set()
+    yield settings, kinds, make_map(width, height, None), cuts
 
 
 def run(seed=0):

@@ -18,7 +18,8 @@ sys.path.insert(0, ROOT)
 
 from model import Settings, activity_map, encode_frame, minimum_frame_words  # noqa: E402
 from model import pictures  # noqa: E402
-from model.ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, PCM_LIMIT_BITS,  # noqa: E402
+from model.bitstream import NAL_IDR  # noqa: E402
+from model.ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, MAX_SLICES, PCM_LIMIT_BITS,  # noqa: E402
                                SLICE_END_BITS, SLICE_END_SIZE, RateController)
 
 import guard_replay  # noqa: E402
@@ -35,6 +36,7 @@ class Case:
     height: int
     qp: int
     slice_rows: int = 1
+    qp_min: int = 0
     rc: bool = False
     deblock: bool = False
     words: int = 0
@@ -114,6 +116,17 @@ def escape_counts(stream, trace):
     return counts
 
 
+def nal_count(stream, nal_type):
+    """NAL units of one type in a byte stream."""
+    count = 0
+    start = stream.find(b'\x00\x00\x01')
+    while start >= 0 and start + 3 < len(stream):
+        if stream[start + 3] & 0x1F == nal_type & 0x1F:
+            count += 1
+        start = stream.find(b'\x00\x00\x01', start + 3)
+    return count
+
+
 def frame_words_for(rate_mbps, width, height):
     return int(rate_mbps * 1e6 / MB_RATE * width * height / 64)
 
@@ -149,6 +162,10 @@ CASES = [
     Case('escape_runs', 'escape_patterns', 8, 2, 3, seed=9, expect={'escapes_over_two': True}),
     Case('pause_cuts', 'natural', 8, 4, 30, rc=True, cuts=(0, 3, 4, 9, 14, 20, 26, 30),
          expect={'cuts': True}),
+    Case('refused_cut', 'natural', 4, 1, 37, slice_rows=2, qp_min=1, rc=True, words=257, flat_map=True,
+         cuts=(1,), expect={'refused': True}),
+    Case('slice_limit', 'flat', 48, 31, 30, slice_rows=31, words=-5, options={'level': 600},
+         expect={'pcm': True, 'slice_limit': True}),
 ]
 
 
@@ -189,8 +206,23 @@ def frame_checks(case, settings, result, problems):
     if len(trace) != count:
         problems.append('trace holds %d macroblocks' % len(trace))
 
+    # A pause asked after n must not leave n's last word waiting for the input
+    # of n + 1: n ends its slice, or n + 1 is coded at once without input.
+    for n in case.cuts:
+        if n + 1 < len(trace) and not trace[n].slice_last and not trace[n + 1].input_dropped:
+            problems.append('mb %d waits for the input of mb %d after a pause' % (n, n + 1))
+
+    slices = nal_count(result.stream[:result.payload_bytes], NAL_IDR)
+    if slices != sum(r.slice_last for r in trace):
+        problems.append('%d slice NAL units for %d slice ends' % (slices, sum(r.slice_last for r in trace)))
+    if slices > MAX_SLICES:
+        problems.append('%d slices, the level allows %d' % (slices, MAX_SLICES))
+
     for n, record in enumerate(trace):
         where = 'mb %d (%d,%d)' % (n, record.mb_x, record.mb_y)
+        if record.input_dropped and (not record.fallback or n == 0 or n - 1 not in case.cuts
+                                     or trace[n - 1].slice_cut):
+            problems.append('%s was coded without its input after no refused cut' % where)
         if record.bits > PCM_LIMIT_BITS:
             problems.append('%s is %d bits' % (where, record.bits))
         if record.bits < SLICE_END_SIZE and not record.slice_last:
@@ -246,6 +278,10 @@ def frame_checks(case, settings, result, problems):
                    and trace[n].bits >= SLICE_END_SIZE and not (n + 1) % grid == 0]
         if missing:
             problems.append('pause cuts not taken after macroblocks %s' % missing)
+    if expect.get('refused') and not any(r.input_dropped for r in trace):
+        problems.append('no pause cut was refused')
+    if expect.get('slice_limit') and slices != MAX_SLICES:
+        problems.append('%d slices, the case should reach the limit of %d' % (slices, MAX_SLICES))
     if expect.get('escapes_over_two') and not any(
             escaped > 2 for escaped, r in zip(escapes, trace) if r.kind != 'IPCM' and not r.fallback):
         problems.append('no coded macroblock needs more than two emulation prevention bytes')
@@ -260,7 +296,7 @@ def run_case(case, corrupt=None):
     if case.rate_mbps:
         words = frame_words_for(case.rate_mbps, case.width, case.height)
     settings = Settings(case.width, case.height, max(words, 1), case.slice_rows, case.qp,
-                        rc_enable=case.rc, deblock=case.deblock)
+                        qp_min=case.qp_min, rc_enable=case.rc, deblock=case.deblock)
     minimum = minimum_frame_words(settings)
     if words == 0:
         settings.frame_words = 6 * minimum + 200 * case.width * case.height
@@ -270,6 +306,8 @@ def run_case(case, corrupt=None):
         settings.frame_words = minimum
     elif words == -4:
         settings.frame_words = minimum + case.width * case.height * PCM_LIMIT_BITS // 256
+    elif words == -5:
+        settings.frame_words = minimum + 4000
     elif words < 0:
         settings.frame_words = 3 * minimum
     activity = None if case.flat_map else activity_map(luma, settings)
@@ -360,13 +398,17 @@ def run_sequence(corrupt=None):
 
 
 def main():
+    global OUTPUT
     parser = argparse.ArgumentParser(description='Decode the model\'s streams and compare.')
     parser.add_argument('--corrupt', choices=['recon', 'size', 'slice', 'bits'],
                         help='damage every result before the checks: one reconstructed sample, '
                              'the last word, one slice end, or one macroblock size')
     parser.add_argument('--only', nargs='*', help='case names to run')
     parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--out', help='folder for the streams and decoded pictures (default %s)' % OUTPUT)
     arguments = parser.parse_args()
+    if arguments.out:
+        OUTPUT = os.path.abspath(arguments.out)
 
     if shutil.which('ffmpeg') is None:
         print('ffmpeg not found')

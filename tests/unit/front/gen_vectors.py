@@ -13,7 +13,7 @@ sys.path.insert(0, ROOT)
 import numpy as np                      # noqa: E402
 
 import model.pictures as pictures       # noqa: E402
-from model import Settings, activity_map, encode_frame, minimum_frame_words  # noqa: E402
+from model import Settings, activity_map, encode_frame, minimum_frame_words, pause_cuts  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Layout shared with tb_front.sv and tb_preanalysis.sv
@@ -23,6 +23,11 @@ RC_ENABLE = 1 << 0
 SEND_ISP = 1 << 1
 FALLBACK = 1 << 2
 FLAT_MAP = 1 << 3
+PAUSE = 1 << 4
+
+# a pause of the source after one macroblock, with its number above the flags
+PAUSE_SHIFT = 8
+PAUSE_CYCLES = 6000
 
 # word offsets of a frame header
 HEADER_WORDS = 12
@@ -39,7 +44,8 @@ ANALYSIS_CASES = [
 
 # front: picture, size, frame words, slice rows, frame QP, QP range, RC on,
 # map from the ISP (or the picture size that the ISP frame is analysed
-# under), macroblocks with input
+# under), macroblocks with input, and the macroblock that the source pauses
+# after
 FRONT_CASES = [
     ('natural', 6, 4, 400, 1, 30, 0, 51, True, False, None),
     ('natural', 6, 4, 400, 1, 30, 0, 51, True, True, None),
@@ -50,6 +56,8 @@ FRONT_CASES = [
     ('letterbox', 7, 4, 500, 1, 36, 10, 45, True, True, None),
     ('natural', 6, 4, 400, 1, 30, 0, 51, True, (4, 3), None),
     ('edges', 5, 3, 200, 2, 30, 20, 40, True, (7, 4), None),
+    ('natural', 4, 1, 257, 2, 37, 1, 51, True, False, 2, 1),
+    ('natural', 4, 1, 257, 2, 37, 1, 51, True, False, None, 1),
 ]
 
 # header word 0 carries the ISP picture size above the flags when it differs
@@ -81,7 +89,9 @@ def analysis_vectors():
 def front_vectors():
     words = [len(FRONT_CASES)]
     for number, case in enumerate(FRONT_CASES):
-        name, width, height, frame_words, slice_rows, frame_qp, qp_min, qp_max, rc_enable, isp, present = case
+        name, width, height, frame_words, slice_rows, frame_qp, qp_min, qp_max, rc_enable, isp, present = case[:11]
+        pause = case[11] if len(case) > 11 else None
+        cuts = pause_cuts({pause: PAUSE_CYCLES + 128}) if pause is not None else None
         settings = Settings(width_mbs=width, height_mbs=height, frame_words=frame_words,
                             slice_rows=slice_rows, frame_qp=frame_qp, qp_min=qp_min, qp_max=qp_max,
                             rc_enable=rc_enable)
@@ -98,9 +108,12 @@ def front_vectors():
             isp_luma = pictures.GENERATORS[name](isp_width, isp_height, seed=31 + number)[0]
             isp_size = (isp_height << 8 | isp_width) << ISP_SIZE_SHIFT
             activity = activity_map(isp_luma, isp_settings)
-        result = encode_frame(luma, cb, cr, settings, activity, number % 2, present_mbs=present)
+        result = encode_frame(luma, cb, cr, settings, activity, number % 2, present_mbs=present,
+                              slice_cuts=cuts)
         count = width * height
         flags = (RC_ENABLE if rc_enable else 0) | (SEND_ISP if isp else 0) | isp_size
+        if pause is not None:
+            flags |= PAUSE | pause << PAUSE_SHIFT
         flags |= (FALLBACK if result.flags.fallback else 0)
         flags |= (FLAT_MAP if result.flags.flat_map and rc_enable else 0)
         header = [flags, width, height, frame_words, slice_rows, frame_qp, qp_min, qp_max,

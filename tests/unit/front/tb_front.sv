@@ -14,6 +14,8 @@ module tb_front;
   localparam int FLAG_SEND_ISP  = 1;
   localparam int FLAG_FALLBACK  = 2;
   localparam int FLAG_FLAT_MAP  = 3;
+  localparam int FLAG_PAUSE     = 4;
+  localparam int PAUSE_CYCLES   = 6000;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -296,12 +298,17 @@ module tb_front;
     s_mb_tvalid = 1'b0;
   endtask
 
+  // A pause that the guard can't cut codes the next macroblock without input,
+  // so its beats must be dropped and never reach a bank.
   task automatic send_frame(input int frame, input int mbs);
     for (int mb = 0; mb < mbs; mb++) begin
       for (int word = 0; word < 128; word++) begin
         send_beat(sample_word(frame, mb, word), (mb == 0) && (word == 0), word == 127);
       end
       repeat (source_gap) @(negedge clk);
+      if ((header(frame, 0) & (1 << FLAG_PAUSE)) && mb == ((header(frame, 0) >> 8) & 255)) begin
+        repeat (PAUSE_CYCLES) @(negedge clk);
+      end
     end
   endtask
 

@@ -21,6 +21,8 @@ HEADER_WORDS = 12
 FALLBACK_FLAG = 1 << 8
 CUT_FLAG = 1 << 9
 PAUSE_FLAG = 1 << 10
+NO_INPUT_FLAG = 1 << 11
+ROOM_FLAG = 1 << 12
 
 
 def frame_words(settings, activity, records, idr_id, cuts):
@@ -34,7 +36,8 @@ def frame_words(settings, activity, records, idr_id, cuts):
     words += [int(code) for code in codes.ravel()]
     for number, record in enumerate(records):
         words += [record['qp'] | (FALLBACK_FLAG if record['fallback'] else 0)
-                  | (CUT_FLAG if record['cut'] else 0) | (PAUSE_FLAG if number in cuts else 0),
+                  | (CUT_FLAG if record['cut'] else 0) | (PAUSE_FLAG if number in cuts else 0)
+                  | (NO_INPUT_FLAG if record['no_input'] else 0) | (ROOM_FLAG if record['room'] else 0),
                   record['bits'], record['position']]
     return words
 

@@ -26,6 +26,9 @@ module tb_rate;
   frame_cfg_t  cfg = '0;
   logic        frame_start = 1'b0;
   logic        mb_stored = 1'b0;
+  logic        mb_dropped = 1'b0;
+  logic        drop_next;
+  logic        slice_room;
   logic        rc_frame_begin;
   logic        rc_flat = 1'b0;
   logic [29:0] rc_weight_sum = '0;
@@ -54,6 +57,8 @@ module tb_rate;
     .cfg            (cfg),
     .frame_start    (frame_start),
     .mb_stored      (mb_stored),
+    .mb_dropped     (mb_dropped),
+    .drop_next      (drop_next),
     .frame_cut      (1'b0),
     .input_stalled  (1'b0),
     .rc_frame_begin (rc_frame_begin),
@@ -72,6 +77,7 @@ module tb_rate;
     .cmd            (cmd),
     .s1_done        (s1_done),
     .s1_done_bits   (s1_done_bits),
+    .slice_room     (slice_room),
     .slice_cut      (slice_cut),
     .pk_mb_done     (pk_mb_done),
     .pk_frame_bits  (pk_frame_bits),
@@ -187,15 +193,23 @@ module tb_rate;
         $display("FAIL frame %0d: slice_start on the first macroblock", coding_frame);
         errors++;
       end
-      if (taken.qp != 6'(expected) || taken.fallback != expected[8] || taken.no_input) begin
-        $display("FAIL frame %0d macroblock %0d: qp %0d fallback %0d no_input %0d, model qp %0d fallback %0d",
-                 coding_frame, coded_mbs, taken.qp, taken.fallback, taken.no_input, expected & 63, expected[8]);
+      if (taken.qp != 6'(expected) || taken.fallback != expected[8] || taken.no_input != expected[11]) begin
+        $display("FAIL frame %0d macroblock %0d: qp %0d fallback %0d no_input %0d, model qp %0d fallback %0d no_input %0d",
+                 coding_frame, coded_mbs, taken.qp, taken.fallback, taken.no_input, expected & 63, expected[8],
+                 expected[11]);
         errors++;
       end
       fallbacks += int'(taken.fallback);
       commands++;
 
       repeat ($urandom_range(20, 300)) @(negedge clk);
+
+      // stage 1 may end a small macroblock's slice only with room left
+      if (slice_room != expected[12]) begin
+        $display("FAIL frame %0d macroblock %0d: slice_room %0d, model %0d", coding_frame, coded_mbs,
+                 slice_room, expected[12]);
+        errors++;
+      end
       s1_done      = 1'b1;
       s1_done_bits = 13'(trace(coding_frame, coded_mbs, 1));
       @(negedge clk);
@@ -208,13 +222,26 @@ module tb_rate;
   // --------------------------------------------------------------------------
   // Input stand-in: two banks ahead of the commands
   // --------------------------------------------------------------------------
+  // After a refused pause cut the macroblock that was coded without input is
+  // dropped when its last beat comes.
   int stored_mbs = 0;
+  int drops_pending = 0;
+
+  always @(posedge clk) begin
+    if (drop_next) drops_pending++;
+  end
 
   task automatic store_one();
     @(negedge clk);
-    mb_stored = 1'b1;
+    if (drops_pending > 0) begin
+      drops_pending--;
+      mb_dropped = 1'b1;
+    end else begin
+      mb_stored = 1'b1;
+    end
     @(negedge clk);
-    mb_stored = 1'b0;
+    mb_stored  = 1'b0;
+    mb_dropped = 1'b0;
     stored_mbs++;
   endtask
 
@@ -315,7 +342,7 @@ module tb_rate;
       @(negedge clk);
       frame_start = 1'b0;
 
-      wait (emitted_mbs == frame_mbs(frame));
+      wait (emitted_mbs == frame_mbs(frame) && stored_mbs == frame_mbs(frame));
       repeat (20) @(negedge clk);
       if (cmd_valid) begin
         $display("FAIL frame %0d: a command beyond the frame's last macroblock", frame);

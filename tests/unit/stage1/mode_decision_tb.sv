@@ -49,6 +49,7 @@ module mode_decision_tb;
     .cmd_cfg           (cfg),
     .done              (done),
     .done_bits         (done_bits),
+    .slice_room        (1'b1),
     .free_soon         (free_soon),
     .pcm_event         (pcm_event),
     .in_rd_valid       (1'b1),

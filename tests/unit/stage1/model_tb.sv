@@ -20,6 +20,7 @@ module model_tb;
   logic        done;
   logic [12:0] done_bits;
   logic        free_soon;
+  logic        slice_room;
   logic        pcm_event;
   logic        in_rd_en;
   logic [6:0]  in_rd_addr;
@@ -47,6 +48,7 @@ module model_tb;
     .cmd_cfg           (cfg),
     .done              (done),
     .done_bits         (done_bits),
+    .slice_room        (slice_room),
     .free_soon         (free_soon),
     .pcm_event         (pcm_event),
     .in_rd_valid       (1'b1),
@@ -240,6 +242,7 @@ module model_tb;
     cmd.no_input    = command[23];
     cmd.frame_first = command[24];
     cmd.frame_last  = command[25];
+    slice_room      = command[26];
 
     // With +misfire the 4x4 path counts as over the limit in every macroblock
     // that the model codes as I8x8, so that I_PCM edges reach the 4x4 path

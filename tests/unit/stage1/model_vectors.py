@@ -10,7 +10,8 @@ stage 1 must hand over: the coefficient bank words, the record and done_bits.
 The output is one hex word of 64 bits a line, read by model_tb.sv. Each
 macroblock takes STRIDE words:
 
-    0        command: mb_x, mb_y, qp, fallback, no_input, frame_first, frame_last
+    0        command: mb_x, mb_y, qp, fallback, no_input, frame_first, frame_last,
+             slice room
     1        settings: width, height, slice rows, frame QP
     2        record: kind, chroma mode, cbp, qp_delta, slice and neighbour flags
     3        prev_intra_pred_mode_flag (16) and rem_intra_pred_mode (48)
@@ -30,13 +31,15 @@ from types import SimpleNamespace
 sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
 from model import Settings, encode_frame, mb_beats, pictures  # noqa: E402
-from model import macroblock  # noqa: E402
+from model import macroblock, ratecontrol  # noqa: E402
 from model.tables import LUMA4X4_INDEX  # noqa: E402
 
 STRIDE = 284
 PCM_REPORTED_BITS = 9 + 7 + 5120
 
-# picture, size, settings, options; each a case of its own frame
+# picture, size, settings, options; each a case of its own frame. The option
+# slices lowers the level's slice limit, so that small pictures run out of
+# slice room and send their small macroblocks as I_PCM.
 CASES = [
     ('gradient', 4, 3, dict(frame_words=4000, slice_rows=2, frame_qp=28), {}),
     ('natural', 5, 3, dict(frame_words=6000, slice_rows=1, frame_qp=24), {}),
@@ -46,6 +49,8 @@ CASES = [
     ('natural', 4, 3, dict(frame_words=330, slice_rows=3, frame_qp=26), {'seed': 3}),
     ('natural', 4, 3, dict(frame_words=130, slice_rows=3, frame_qp=30), {'seed': 5}),
     ('noise_patches', 4, 2, dict(frame_words=4000, slice_rows=1, frame_qp=20), {'present': 5}),
+    ('flat', 4, 3, dict(frame_words=9000, slice_rows=3, frame_qp=30), {'slices': 4}),
+    ('letterbox', 4, 3, dict(frame_words=9000, slice_rows=3, frame_qp=40), {'slices': 2}),
 ]
 
 
@@ -144,8 +149,24 @@ def case_vectors(name, width, height, options, extra):
     luma, cb, cr = pictures.GENERATORS[name](width, height, seed=seed)
     settings = Settings(width_mbs=width, height_mbs=height, **options)
     present = extra.get('present')
-    result = encode_frame(luma, cb, cr, settings, None, 0, present_mbs=present)
+    limit = ratecontrol.MAX_SLICES
+    ratecontrol.MAX_SLICES = extra.get('slices', limit)
+    try:
+        result = encode_frame(luma, cb, cr, settings, None, 0, present_mbs=present)
+    finally:
+        ratecontrol.MAX_SLICES = limit
     trace = result.trace
+
+    # slice room as the rate controller gives it for each macroblock
+    groups = ratecontrol.slice_groups(height, settings.slice_rows)
+    grid = settings.slice_rows * width
+    room = []
+    extra_ends = 0
+    for n, record in enumerate(trace):
+        room.append(extra_ends + 1 + groups <= extra.get('slices', limit))
+        grid_end = (n + 1) % grid == 0 or n == width * height - 1
+        if record.slice_last and not grid_end:
+            extra_ends += 1
 
     slice_of = []
     slice_number = -1
@@ -189,7 +210,8 @@ def case_vectors(name, width, height, options, extra):
             top_compared = 1 if near.top is not None else 0
 
         command = (record.mb_x | (record.mb_y << 8) | (record.qp << 16) | (int(record.fallback) << 22)
-                   | (int(record.no_input) << 23) | (int(n == 0) << 24) | (int(n == count - 1) << 25))
+                   | (int(record.no_input) << 23) | (int(n == 0) << 24) | (int(n == count - 1) << 25)
+                   | (int(room[n]) << 26))
         config = width | (height << 8) | (settings.slice_rows << 16) | (settings.frame_qp << 24)
         rec = (kind | (record.chroma_mode << 2) | (cbp << 4) | ((qp_delta & 0x7F) << 10)
                | (int(record.slice_first) << 17) | (int(record.slice_last) << 18)
