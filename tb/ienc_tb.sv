@@ -529,10 +529,13 @@ module ienc_tb;
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
-      if (mb_pause(index) > 0) begin
+      if (mb_pause(index) > 0 && mb_beat(index + 1) >= 0) begin
         note($sformatf("frame %0d macroblock %0d (%0d bits), next last beat %0d cycles later: latency %0d",
                        frame, index - first, mb_size(index),
                        u_mb.accept_cycle[mb_beat(index + 1)] - u_mb.accept_cycle[beat], latency));
+      end else if (mb_pause(index) > 0) begin
+        note($sformatf("frame %0d macroblock %0d (%0d bits), next coded without input: latency %0d",
+                       frame, index - first, mb_size(index), latency));
       end
       if (flags[FF_LATENCY] && latency > LATENCY_LIMIT) begin
         latency_misses++;
@@ -638,6 +641,20 @@ module ienc_tb;
       feed_frames(0, last_frame);
     join_none
     check_frames(0, last_frame);
+  endtask
+
+  // up to two ISP resets that cut ISP frames inside a line; slot 0 is none
+  task automatic run_isp_stops();
+    for (int reset = 0; reset < 2; reset++) begin
+      automatic int slot  = header(H_EVENT + 2 * reset);
+      automatic int delay = header(H_EVENT + 2 * reset + 1);
+      if (slot > 0) begin
+        fork
+          isp_reset_after_slot(slot, delay);
+        join_none
+      end
+    end
+    run_stream();
   endtask
 
   task automatic run_core_reset();
@@ -826,6 +843,22 @@ module ienc_tb;
     note($sformatf("isp reset at %0.3f ns, %0d ps after an isp_clk edge", $realtime, phase_ps));
     repeat (12) @(posedge isp_clk);
     #(phase_ps / 1000.0);
+    isp_rst_n = 1'b1;
+  endtask
+
+  // An ISP reset of 10 ns that falls delay clk cycles after the beat of an
+  // ISP slot was taken, while that beat is still in the ISP FIFO.
+  task automatic isp_reset_after_slot(input int slot, input int delay);
+    while (u_isp.sent <= slot) begin
+      @(negedge isp_clk);
+    end
+    @(posedge isp_clk);
+    repeat (delay) @(posedge clk);
+    #0.1;
+    isp_rst_n = 1'b0;
+    note($sformatf("isp reset at %0.3f ns, %0d clk cycles after ISP slot %0d was taken",
+                   $realtime, delay, slot));
+    #10;
     isp_rst_n = 1'b1;
   endtask
 
@@ -1083,6 +1116,7 @@ module ienc_tb;
     power_on_reset();
 
     case (test_name)
+      "lag050":     run_isp_stops();
       "core_reset": run_core_reset();
       "side_reset": run_side_reset();
       "registers":  run_registers();
@@ -1104,8 +1138,9 @@ module ienc_tb;
     end else begin
       note($sformatf("mb_cycles %0d, worst latency %0d cycles", mean_interval(), worst_latency));
     end
-    note($sformatf("%0d frames, %0d words and %0d macroblocks checked",
-                   header(H_FRAMES), header(H_WORDS), header(H_MBS)));
+    note($sformatf("%0d frames, %0d words and %0d macroblocks checked", header(H_FRAMES),
+                   header(H_WORDS), header(H_MBS)));
+    note($sformatf("%0d slices in a picture at most", u_bs.most_slices));
     note("BENCH PASS");
     $finish;
   end

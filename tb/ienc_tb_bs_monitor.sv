@@ -16,6 +16,9 @@ module ienc_tb_bs_monitor
   input  logic            tlast
 );
 
+  // level 5.2 at 60 frames a second
+  localparam int SLICE_LIMIT = 1440;
+
   logic [64:0]     expected [0:MAX_WORDS-1];
   longint unsigned leave_cycle [0:MAX_WORDS-1];
 
@@ -31,6 +34,11 @@ module ienc_tb_bs_monitor
   bit          hold_last;
   bit          release_last;
 
+  int          zero_bytes;
+  bit          nal_header_next;
+  int          slices;
+  int          most_slices;
+
   initial begin
     tready          = 1'b0;
     word_count      = 0;
@@ -43,6 +51,10 @@ module ienc_tb_bs_monitor
     held_word       = '0;
     hold_last       = 1'b0;
     release_last    = 1'b0;
+    zero_bytes      = 0;
+    nal_header_next = 1'b0;
+    slices          = 0;
+    most_slices     = 0;
   end
 
   task automatic load(input string path, input int count, input int percent);
@@ -53,9 +65,36 @@ module ienc_tb_bs_monitor
 
   // after a core reset the next word is the first word of a later frame
   task automatic restart_at(input int frame_index, input int word_index);
-    frame       = frame_index;
-    frame_first = word_index;
-    next        = word_index;
+    frame           = frame_index;
+    frame_first     = word_index;
+    next            = word_index;
+    zero_bytes      = 0;
+    nal_header_next = 1'b0;
+    slices          = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slice count
+  // --------------------------------------------------------------------------
+  // NAL units are found by their start codes, which emulation prevention
+  // keeps out of every payload. Each IDR slice (NAL unit type 5) counts.
+  task automatic count_slices(input logic [63:0] word);
+    logic [7:0] data;
+    for (int lane = 0; lane < 8; lane++) begin
+      data = word[8 * lane +: 8];
+      if (nal_header_next) begin
+        nal_header_next = 1'b0;
+        if (data[4:0] == 5'd5) begin
+          slices = slices + 1;
+        end
+      end else if (data == 8'h01 && zero_bytes >= 2) begin
+        nal_header_next = 1'b1;
+      end
+      zero_bytes = (data == 8'h00) ? zero_bytes + 1 : 0;
+    end
+    if (slices > SLICE_LIMIT) begin
+      bench_fail($sformatf("bitstream: frame %0d holds more than %0d slices", frame, SLICE_LIMIT));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -98,9 +137,12 @@ module ienc_tb_bs_monitor
       end
       leave_cycle[next] = cycle;
       next = next + 1;
+      count_slices(taken_word[63:0]);
       if (taken_word[64]) begin
         frame       = frame + 1;
         frame_first = next;
+        most_slices = (slices > most_slices) ? slices : most_slices;
+        slices      = 0;
       end
     end
 

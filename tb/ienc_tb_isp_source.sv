@@ -20,7 +20,7 @@ module ienc_tb_isp_source
   // tready may stay low this many cycles after both resets are released
   localparam int RELEASE_CYCLES = 8;
 
-  logic [33:0] beats [0:MAX_ISP-1];
+  logic [ISP_BITS-1:0] beats [0:MAX_ISP-1];
 
   int  frames;
   int  line_beats;
@@ -85,7 +85,8 @@ module ienc_tb_isp_source
   // --------------------------------------------------------------------------
   // Line schedule; the source never waits for tready
   // --------------------------------------------------------------------------
-  // Driven and sampled at the falling edge, like the other sources.
+  // Driven and sampled at the falling edge, like the other sources. An empty
+  // slot keeps its place in the schedule with tvalid low.
   int line_number;
   int beat_in_line;
   bit in_line;
@@ -105,9 +106,9 @@ module ienc_tb_isp_source
 
     if (in_line) begin
       tdata  = beats[sent][31:0];
-      tlast  = beats[sent][32];
-      tuser  = beats[sent][33];
-      tvalid = 1'b1;
+      tlast  = beats[sent][I_LAST];
+      tuser  = beats[sent][I_USER];
+      tvalid = !beats[sent][I_EMPTY];
       sent   = sent + 1;
       beat_in_line = beat_in_line + 1;
       if (beat_in_line == line_beats) begin

@@ -42,10 +42,10 @@ package ienc_tb_pkg;
   // Vector layout, as written by tests/gen_cases.py
   // --------------------------------------------------------------------------
   localparam int CASE_WORDS   = 512;
-  localparam int MAX_BEATS    = 65536;
+  localparam int MAX_BEATS    = 262144;
   localparam int MAX_ISP      = 32768;
   localparam int MAX_WORDS    = 32768;
-  localparam int MAX_MBS      = 1024;
+  localparam int MAX_MBS      = 2048;
   localparam int MAX_FRAMES   = 16;
   localparam int MAX_SETS     = 4;
   localparam int MAX_EVENTS   = 8;
@@ -96,6 +96,12 @@ package ienc_tb_pkg;
   localparam int FF_PARTIAL    = 16;
   localparam int FF_LATENCY    = 17;
   localparam int FF_RATE_INPUT = 18;
+
+  // ISP slot: data, tlast, tuser, or no beat
+  localparam int ISP_BITS       = 35;
+  localparam int I_LAST         = 32;
+  localparam int I_USER         = 33;
+  localparam int I_EMPTY        = 34;
 
   // beat record: data, tlast, tuser, hold base and hold cycles
   localparam int BEAT_BITS      = 96;
