@@ -229,7 +229,7 @@ An I_PCM macroblock is 5,129 to 5,136 bits.
 
 A slice ends after a macroblock when any of these holds:
 
-* the macroblock is under 64 bits,
+* the macroblock is under 64 bits and the picture has slice room (below),
 * the macroblock is the last of a row whose number plus one is a multiple of
   SLICE_ROWS (the slice grid),
 * the macroblock is the frame's last,
@@ -240,9 +240,17 @@ more than SLICE_ROWS macroblock rows, and the frame has G = ceil(HEIGHT_MBS /
 SLICE_ROWS) grid slice ends, the frame end included. L = SLICE_ROWS x WIDTH_MBS
 is the number of macroblocks between grid ends.
 
+A picture holds at most 1,440 slices, the limit of level 5.2 at 60 frames a
+second (specification, section 7.4). The slice ends off the grid, early ends and
+pause cuts, are counted from the frame start, and the picture has slice room
+for one more while that count plus 1 plus G is at most 1,440. A macroblock under
+64 bits without slice room, and not at a grid slice end, is coded as I_PCM
+instead. An I_PCM macroblock is at least 5,129 bits, so it completes the word
+before it, and the guard admitted it at B_IF, which bounds I_PCM.
+
 A pause cut completes the last word of a macroblock whose successor is late
 (section 6.2). It is asked for after macroblock n when the last beat of
-macroblock n+1 has not been taken 550 cycles after that of n, and no beat was
+macroblock n+1 has not been taken 546 cycles after that of n, and no beat was
 offered and refused at the input (``s_mb_tvalid`` high with ``s_mb_tready``
 low) in that time. Only a pause of the source counts, because the model can't
 know when the input holds beats back. The rate controller takes the cut once
@@ -250,22 +258,29 @@ all of the following hold, as long as the last beat of n+1 has not been taken:
 
 * n is 64 bits or more and not at a grid slice end, since it would otherwise
   end its slice anyway,
-* n+1 belongs to the frame's input, which was not cut short before it,
+* no ``s_mb_tuser`` has cut the frame short before n+1, and a cut or refusal
+  made before a later ``s_mb_tuser`` cuts it short stands,
 * stage 1 has reported the size of n and the packer has taken macroblock n-1,
+* the picture has slice room,
 * the guard holds the slice end, which is A(n+1) - S >= F with the cut counted
   (section 5.7.4).
 
-A cut that fails the last condition is refused, and n then waits for n+1 as
-before. Stage 1 starts n+1 as a new slice (``slice_start`` of its command),
+A cut that fails either of the last two conditions is refused. Macroblock n+1
+is then issued at once as a fallback without input (section 5.5), and its 69 or
+72 bits complete the last word of n. A refusal by the guard means A(n+1) < F +
+S, which is below B_IF, so n+1 would be a fallback whatever its input. The
+beats of n+1 are taken at the port when they come and dropped, and the pause
+count for a cut after n+1 starts from its last beat.
+
+A cut that is taken starts n+1 as a new slice (``slice_start`` of its command),
 with the next slice number, its neighbours' availability and its predicted QP
 reset to FRAME_QP. Stage 2 ends the open slice after n on the ``slice_cut``
 pulse, at once when n is already coded.
 
 The model takes the cuts from the pause schedule of a case, as every gap of
-more than 550 cycles from one last beat to the next. The count in the rate
-controller starts and ends a few cycles after the beats at the port, so a case
-must keep every gap at least 3 cycles away from 550, and the model refuses a
-schedule that does not.
+more than 546 cycles from one last beat to the next. A case keeps every gap at
+least 3 cycles away from 546, so that its cuts do not rest on the exact window
+of section 6.2, and the model refuses a schedule that does not.
 
 5.5 Fallback macroblocks
 ------------------------
@@ -282,8 +297,9 @@ Because no block sends ``rem_intra4x4_pred_mode`` 0, a fallback macroblock
 holds no run of more than five zero bits. It is 72 bits, or 69 bits when its
 first block has neither neighbour, so it never ends a slice.
 
-A macroblock that has no input (its frame was cut short) is coded as a fallback
-with every original sample taken as 512.
+A macroblock that has no input, because its frame was cut short or a pause cut
+before it was refused (section 5.4), is coded as a fallback with every original
+sample taken as 512.
 
 5.6 Pre-analysis
 ----------------
@@ -434,7 +450,9 @@ its allowance is:
 
 The terms b(n - 2) and b(n - 1) are left out where n - 2 or n - 1 is below 0.
 When A(n) is below B_IF, macroblock n is coded as a fallback, whatever its QP.
-The FALLBACK event is raised for the frame.
+The FALLBACK event is raised for the frame when n has input or follows a
+refused pause cut, so the other fallbacks of a frame cut short (section 5.5)
+never raise it.
 
 A pause cut after macroblock n is taken only when A(n+1), with the cut counted
 in C(n+1), is at least F, so that n+1 can still be coded as a fallback. The
@@ -504,7 +522,8 @@ ceil(2,348,716 / 64) = 36,699 words, below the 39,063 words of a 150 Mbit/s
 frame at 60 frames a second. At the minimum every macroblock is a fallback, and
 a macroblock can be coded only with about (B_IF + S - F) / 64 = 124 words
 more. A pause cut needs S more than a fallback in A(n+1), so near the minimum
-most cuts are refused.
+most cuts are refused, and the macroblock after each refused cut is a fallback
+without input.
 
 5.9 Changes from the first draft
 --------------------------------
@@ -537,8 +556,13 @@ Map of another size (5.6)      A map made for another picture size gives
                                the flat map, because its W can be below the
                                frame's weights and WEIGHT_LEFT can reach 0.
 Pause cut (5.4)                A macroblock whose successor's last beat is
-                               over 550 cycles late ends its slice, so that
-                               its last word leaves within the latency
-                               limit. The first draft had no rule for a
-                               pausing source.
+                               over 546 cycles late ends its slice, or has
+                               its successor coded at once as a fallback
+                               when the cut is refused, so that its last
+                               word leaves within the latency limit. The
+                               first draft had no rule for a pausing source.
+Slice room (5.4)               A macroblock under 64 bits is coded as I_PCM
+                               once the picture has no room for another
+                               slice, so that every picture stays within
+                               the 1,440 slices of level 5.2.
 =============================  ============================================

@@ -14,7 +14,8 @@ its stream's figure. In shift mode every port has a budget of 3.0 ns. Every
 input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 
 Every input is captured by a flop near its pin, and every output is driven from
-a flop, or from a flop and the gate that drops a ready in reset (section 3).
+a flop, or from a flop and the gate that drops a ready or valid in reset
+(section 3).
 The supplies VDD and VSS are pins on M9 and are not RTL ports.
 
 1.1 Core clock and test
@@ -53,7 +54,7 @@ Name               Dir  Width  Clock         Edge   Budget  Description
 ------------------
 
 The ISP luma input is an AXI4-Stream slave with its own clock and reset on the
-upper half of the west edge.
+upper half of the west edge. ``isp_clk`` must run while ``isp_rst_n`` is high.
 
 =================  ===  =====  ============  =====  ======  ========================================
 Name               Dir  Width  Clock         Edge   Budget  Description
@@ -150,21 +151,20 @@ aligned by ``s_mb_tuser`` alone, by the following rules.
 ``s_mb_tready`` is low while the core is in reset. It also falls, after at most
 two more beats have been taken into the input buffer, while no input bank is
 free and while the first beat of a frame waits for the last word of the
-previous frame to leave. The 128th beat of a macroblock itself is held at the
-port, with ``s_mb_tready`` low, until 32 cycles before stage 1 is free.
-Otherwise a beat is taken every cycle. A source must
-follow the handshake and must not rely on when ``s_mb_tready`` is high.
+previous frame to leave, so at most two beats of a frame are taken before the
+last word of the previous frame has left. The 128th beat of a macroblock itself
+is held at the port, with ``s_mb_tready`` low, until 32 cycles before stage 1
+is free. Otherwise a beat is taken every cycle. A source must follow the
+handshake and must not rely on when ``s_mb_tready`` is high.
 
 A pause of the source inside a frame can add a slice. When the last beat of a
-macroblock is taken more than 550 cycles after the last beat of the macroblock
+macroblock is taken more than 546 cycles after the last beat of the macroblock
 before it, and no beat was refused (``s_mb_tvalid`` high with ``s_mb_tready``
 low) in that time, the earlier macroblock can end its slice, so that its last
 word leaves within the latency limit (Specification, sections 5.4 and 6.2).
 The frame keeps its size, but its bitstream differs from that of the same
-frame fed without the pause. The gap is counted between the cycles in which the
-two last beats are taken. A gap of 547 cycles or less never adds a slice, one
-of 553 cycles or more adds one whenever the guard can hold it (Specification,
-section 5.4), and in between the outcome is not specified.
+frame fed without the pause. The Specification, section 6.2, gives the exact
+window.
 
 2.2 ISP luma input
 ------------------
@@ -227,12 +227,13 @@ Reset port        Ports held idle                                      Unaffecte
 
 The following rules apply to every reset.
 
-* When a reset port is asserted, every ready behind it falls before the next
-  rising edge of the port's clock, so no transfer completes at that edge or
-  until the reset has ended. ``m_bs_tvalid``, ``s_axil_bvalid`` and
-  ``s_axil_rvalid`` are low from that edge on. The port drives these gates
-  without a clock, so the promise holds for a port that falls at least 943 ps
-  plus the port's budget before the edge.
+* When a reset port falls at or before a rising edge of its clock, every ready
+  and valid behind it is low before the next rising edge, within the port's
+  output budget, so no transfer completes at that edge or until the reset has
+  ended. The port drives these gates without a clock. ``rst_n`` also closes
+  ``s_isp_tready`` at once, but as ``isp_clk`` has no phase relation to
+  ``clk``, the ISP write side is closed by its synchronized copy of the core
+  reset at the ``isp_clk`` edge from which it is held in reset.
 * ``irq`` falls at the third rising edge of ``axil_clk`` after ``axil_rst_n``
   falls, or at the fourth when the port falls within the setup time of the
   first edge.
@@ -324,9 +325,8 @@ FRAME_QP, QP_MIN, QP_MAX    0 to 51 each, with QP_MIN at most QP_MAX
 ==========================  ====================================================================
 
 COMMIT_PENDING is also 1 from a reset of either the core or the register unit
-until the next frame start, so that the next frame runs on the set that the
-registers read back. CONFIG_VALID is 0 from a core reset until the next frame
-start.
+until the next frame start, so that the next frame start takes the staging
+set. CONFIG_VALID is 0 from a core reset until the next frame start.
 
 4.4 Status and interrupt
 ------------------------
@@ -339,9 +339,12 @@ The events in IRQ_STATUS are the following.
 * SIZE_ERROR: a COMMIT was refused because FRAME_WORDS is below the minimum for
   the picture size and slice rows (Specification, section 5.8), or a setting is
   out of range (section 4.3). The staging set and COMMIT_PENDING are unchanged.
-* FLAT_MAP: the frame was coded with a flat complexity map.
+* FLAT_MAP: the frame was coded with a flat complexity map, never with
+  RC_ENABLE 0.
 * OVERFLOW: the packer had to cut a frame at FRAME_WORDS.
-* FALLBACK: the frame-size guard coded at least one fallback macroblock.
+* FALLBACK: the frame-size guard coded at least one fallback macroblock that
+  has input or follows a refused pause cut (Specification, section 5.4). The
+  other fallbacks of a frame cut short by ``s_mb_tuser`` never raise it.
 * PCM: at least one macroblock was coded as I_PCM.
 * ISP_ERROR: an ISP frame was short, long or cut by a reset, or lost beats to a
   full ISP FIFO (section 2.2).
@@ -419,8 +422,24 @@ frame has left and the previous take has completed. The take happens at an
 
 Pre-analysis writes only a map that the rate controller does not read, or rows
 of the held map that it has freed, so the two units never meet on one word. The
-Specification, section 8, gives the hand-over. Where their requests meet in one
-cycle, the outcomes are the following.
+Specification, section 8, gives the hand-over.
+
+The times at which a map changes state are given below as rising edges of
+``clk`` after the ``isp_clk`` edge at which the ISP beat is accepted at the
+port, with both clocks at the periods of section 1.
+
+=================================================  ==============================
+Change                                             ``clk`` edge after the beat
+=================================================  ==============================
+Map complete, after the last beat of its frame     14th to 16th
+Map withdrawn, after the extra beat of a long      6th or 7th, and at least the
+frame                                              2nd after the map completed
+=================================================  ==============================
+
+A frame start takes a map at the fourth ``clk`` edge after the ``axil_clk`` edge
+of its take (section 5.2). That is the sixth or seventh ``clk`` edge after its
+first beat is accepted, when the frame start does not wait. Where the requests
+of the two units meet in one cycle, the outcomes are the following.
 
 * A map that completes in the cycle of a frame start is not taken by that
   frame. It stays complete for the next frame start.

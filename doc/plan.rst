@@ -120,8 +120,9 @@ of them. Prediction outputs are registered before the cost units.
 Stage 1 counts the exact CAVLC size of each macroblock from its levels and
 contexts. The count serves three rules of sections 5.4 and 5.7. A macroblock
 over 5,248 bits is coded as I_PCM (section 7.3), a macroblock under 64 bits
-ends its slice (section 6.2), and the rate controller uses the count as the
-size of a macroblock still in flight (section 7.1).
+ends its slice (section 6.2) or, once the picture has no slice room, is coded
+as I_PCM (section 7.4), and the rate controller uses the count as the size of
+a macroblock still in flight (section 7.1).
 
 An I_PCM macroblock is not copied. Its samples stay in its input bank, which
 stage 1 releases to stage 2 instead of the macroblock input (section 3.1).
@@ -136,6 +137,14 @@ the 8x8 write-back passes it. An I_PCM macroblock decided in the 4x4 loop is
 handed over after about 425 cycles. When the 8x8 count passes the limit only
 with its last block, the chroma words follow that count, and the macroblock
 takes up to about 495 cycles, which the budget above does not hold.
+
+A macroblock under 64 bits without slice room is known only from the size sum.
+Its luma words go to the 4x4 path during the write-back of an 8x8 winner, and
+its chroma words follow the sum. In the stage 1 unit bench such a macroblock
+takes up to 450 cycles when the 4x4 path wins and up to 494 cycles when the
+8x8 path wins, which the budget above does not hold either. It occurs only
+after the early slice ends and pause cuts of a picture have used the room that
+its grid leaves under 1,440 slices.
 
 2.3 Units
 ---------
@@ -464,15 +473,18 @@ input beat. That word is completed by the bits of the next macroblock, unless
 the macroblock ends a slice or the frame. Three rules bound the wait. A
 macroblock of 64 bits or more fills any open word alone. A macroblock under 64
 bits ends its slice, and the trailing bits of the slice and the next slice
-header complete the word at once. A macroblock whose successor has not arrived
-550 cycles after it ends its slice as well (the pause cut of section 5.4).
+header complete the word at once, or it is coded as I_PCM once the picture has
+no slice room. A macroblock whose successor has not arrived 546 cycles after
+it ends its slice as well (the pause cut of section 5.4), or, when the cut is
+refused, has its successor coded at once as a fallback without input.
 Each slice starts at the frame QP, so its header is ready as soon as the
 previous slice ends.
 
 The input accepts beats into the free bank at any time. It holds the 128th beat
 of a macroblock until 32 cycles before stage 1 is free, which bounds the wait
-after the last beat. It also holds the first beat of a frame until the last
-word of the previous frame has left, so that no macroblock waits behind filler.
+after the last beat. The first beat of a frame is held in the input buffer
+until the last word of the previous frame has left, so that no macroblock waits
+behind filler.
 The latency then adds up as follows.
 
 ==============================================  ======
@@ -494,35 +506,27 @@ then holds while the last beat of each macroblock arrives within 546 cycles
 This covers the design point of 512 cycles and the real-time feed of 545
 cycles, at which the worst latency is 1,079 cycles.
 
-A longer gap is covered by the pause cut. The rate controller asks for it 550
-cycles after the last beat of a macroblock when the next last beat has not
-come and the input has refused no beat in that time. The slice end then
-completes the word. The directed run pause and its variants near the threshold
-gave the following latencies.
+A longer gap is covered by the pause cut. The rate controller counts the gap
+from the cycle after the last beat of macroblock n is taken, and asks for the
+cut when the count reaches 546 while the last beat of n+1 has not been taken
+and the input has refused no beat. It sees that beat in the cycle after it is
+taken, so a gap of 546 cycles or less between the two last beats is never cut,
+and one of 547 cycles or more is cut unless the cut is refused. A gap that is
+not cut is therefore within the bound above, and the slice end of a cut
+completes the word. In the directed run pause, gaps of 560 to 2,000 cycles
+are cut, and those macroblocks leave 562 to 566 cycles after their last beat.
+The worst latency of the run is 1,029 cycles.
 
-==================================  =====  =================
-Gap between last beats (cycles)     Cut    Latency (cycles)
-==================================  =====  =================
-545 to 547                          no     956 to 1,024
-553 and 554                         yes    not recorded
-560 to 2,000                        yes    562 to 566
-==================================  =====  =================
+A refused cut issues the next macroblock when the count reaches 546, as a
+fallback without input. Stage 1 codes a fallback within 391 cycles in its unit
+bench, so the last word of the macroblock before it leaves within 547 + 5 + 391
++ 33 + 32 = 1,008 cycles of its last beat. The bench case flat holds such a
+refusal, at 948 cycles.
 
-The worst latency of the run is 1,029 cycles. The pause cut leaves the
-following cases open.
-
-* A gap of 546 to 549 cycles is not cut, and the worst-case steps then add up
-  to 1,080 cycles at 546 and about 549 + 5 + 464 + 33 + 32 = 1,083 cycles at
-  549. The measured worst near the threshold is 1,024 cycles.
-* A cut that the guard can't hold is refused (section 5.7.4), and the latency
-  of that macroblock is then unbounded, as without the rule. This happens in
-  frames near the minimum ``FRAME_WORDS``.
-* A wait caused by the input itself never cuts, because the model can't know
-  when the input refuses beats. Such a wait comes from a busy stage 1, which
-  the table above covers, or from back-pressure at the output, which the
-  latency figures exclude.
-* Every cut adds a slice, which counts against the slices a picture of level
-  5.2 (section 7.4).
+A wait caused by the input itself never cuts, because the model can't know
+when the input refuses beats. Such a wait comes from a busy stage 1, which the
+table above covers, or from back-pressure at the output, which the latency
+figures exclude.
 
 The word that completes a macroblock can need 63 bits of the next one. The
 accumulator of stage 2 passes a full 32-bit chunk only while more than 32 bits
@@ -633,10 +637,13 @@ A pause cut after macroblock n (section 6.2) is taken only when the allowance
 of n+1, less the S of the cut, still holds a fallback. Its S stays reserved
 until macroblock n+2 is issued, and after that the single slice-end bound for
 what follows the emitted bits holds it. The bit model charges S to EXCESS, as
-for an early slice end. In the conformance case guard_replay, with every
-admitted macroblock at its worst size, 578 of 1,593 requested cuts were taken
-over 192 frames, and the least margin to ``FRAME_WORDS`` was 23 bits. The
-1,015 refused cuts all fell in frames near the minimum ``FRAME_WORDS``.
+for an early slice end. A refused cut codes n+1 as a fallback at once, which
+uses only the F already reserved for it. In the conformance case guard_replay,
+with every admitted macroblock at its worst size, 582 of 1,621 requested cuts
+were taken over 193 frames, and the least margin to ``FRAME_WORDS`` was 23
+bits. The cuts were refused in frames up to 1,000 words above the minimum
+``FRAME_WORDS`` and, in one picture of small macroblocks, for lack of slice
+room.
 
 Every bound is a worst case after emulation prevention (section 5.7.4). A coded
 macroblock can need many emulation prevention bytes, because escape-coded
@@ -703,11 +710,12 @@ Bit rate (A.3.3 h)              1,152 Mbit/s         MaxBR 240,000 x cpbBrNalFac
 
 A commit that breaks the slice size limit is refused with SIZE_ERROR. The bit
 rate depends on the frame rate, which the block does not know, so it is left to
-software. Note that the rule of section 5.4 that ends a slice after each
-macroblock under 64 bits can give a flat frame far more than 1,440 slices, and
-each pause cut adds one more.
-Section 5 must keep the slice count within this limit, and until it does,
-frames with large flat areas are not conforming at 60 frames a second.
+software. The slice count of a picture is kept within its limit by the slice
+room of section 5.4. Once the early slice ends and pause cuts have used the
+room that the grid leaves, a macroblock under 64 bits is coded as I_PCM and a
+pause cut is refused. A flat picture of more than 1,440 macroblocks therefore
+holds exactly 1,440 slices, and its later small macroblocks cost an I_PCM each
+until the guard turns them into fallbacks.
 
 8 Complexity map hand-over
 ==========================
@@ -733,7 +741,7 @@ frame start takes it or drops it. The rules are the following.
 * At each frame start, the rate controller takes the newest complete map and
   holds it until the end of the frame. The other map, if complete, is dropped.
   If no map is complete, the frame is coded with a flat map and FLAT_MAP is
-  set.
+  set, unless RC_ENABLE is 0.
 * The rate controller frees the region rows of the held map in order, once both
   macroblock rows that use a region row have their QP.
 * If pre-analysis must write a region row of the held map that is not yet
