@@ -255,13 +255,20 @@ and has run.
        picture (ITU-T H.264, Annex A, subclause A.3.3), and the rule also
        applies to the High 4:2:2 Intra profile.
      - High
-     - None yet. The candidate fix codes a macroblock that would be under 64
-       bits as a fallback macroblock (69 to 72 bits) once the frame has used
-       its slice allowance, which needs a second pass in stage 1 and a change
-       of the architecture, so it goes through the same review first.
-     - The model's conformance check, extended with a slice count per
-       picture against 1,440 on a flat 4K-width picture.
-     - Open
+     - The rate controller keeps the slice room left under 1,440 after the
+       grid ends. An early end or a pause cut uses one. Without room, a
+       macroblock under 64 bits is coded as I_PCM, which the guard already
+       admitted at B_IF, and a pause cut is refused (row 25). Stage 1 then
+       takes up to 494 cycles when the 8x8 path wins (Specification,
+       sections 5.4 and 7.4).
+     - Conformance case slice_limit (48x31, SLICE_ROWS 31, flat), rate
+       controller unit bench with a 48x31 picture past the limit, stage 1
+       model bench with a lowered limit, and directed run slice_limit, whose
+       monitor fails a picture of more than 1,440 slices.
+     - Closed for the slice count: slice_limit gives 1,440 slices (1,488
+       before) with 32 I_PCM macroblocks in conformance and the directed
+       run. The 494-cycle stage 1 case stays open under the stage 1 budget,
+       and rate_150 stays open (content near 64 bits can't meet 150 Mbit/s).
    * - 18
      - The word that completes macroblock n can need up to 63 bits of
        macroblock n+1, and those bits can sit behind its empty blocks. The
@@ -427,18 +434,19 @@ samples, change the architecture and have not yet had a review of their own.
        cycles. Rate controller unit bench, 192 frames and 9,216 commands
        with 593 pause cuts. Conformance cases pause_cuts and guard_replay,
        the latter with every admitted macroblock at its worst size.
-     - Closed for the tested range: pause passes at 562 to 566 cycles
-       (worst 1,029), the unit bench gives 0 errors, conformance passes 25
-       of 26 (rate_150 open under row 17), and guard_replay passes 192
-       frames with a least margin of 23 bits and 578 of 1,593 cuts taken.
-       Gaps of 545 to 547 gave no cut (956 to 1,024 cycles) and 553 and 554
-       cut. Still open: a gap of 546 to 549 cycles is not cut and reaches
-       about 1,083 cycles by worst-case steps. A refused cut (1,015, all
-       near the minimum ``FRAME_WORDS``) leaves that latency unbounded.
-       Every cut adds a slice (row 17). No coder unit case holds a cut. The
-       case generator's check that a frame's own map shows in its bitstream
-       codes the other maps without cuts, so it proves nothing for frames
-       with cuts.
+     - Closed: pause passes at 562 to 566 cycles (worst 1,029), conformance
+       passes 27 of 28 (rate_150 open under row 17), and guard_replay passes
+       193 frames with a least margin of 23 bits and 582 of 1,621 cuts taken.
+       The cut is asked for at a count of 546, so a gap of 546 cycles or less
+       stays within 1,080 cycles by worst-case steps (550 before, which
+       allowed 1,084). A refused cut now issues n+1 at once as a fallback
+       without input, whose bits complete n's word, and drops n+1's beats
+       when they come: bench run flat frame 4 (6,000-cycle pause after
+       macroblock 1, cut refused) leaves macroblock 1 after 948 cycles,
+       against 6,534 before. Every cut uses slice room (row 17). No coder
+       unit case holds a cut. The case generator's check that a frame's own
+       map shows in its bitstream codes the other maps without cuts, so it
+       proves nothing for frames with cuts.
 
 3 Findings of the directed runs
 ===============================
@@ -478,3 +486,69 @@ shows is listed below in the same form.
      - Closed: long_isp, tb_maps and tb_preanalysis pass, and the old RTL
        fails both unit benches. The sign-off bench does not reach the new
        branches.
+
+4 Findings after the first layout
+=================================
+
+Cases worked through the RTL after the first layout pass gave the faults
+below, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 28 26 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 27
+     - An ISP frame stopped inside a line (next ``s_isp_tuser``, an early or
+       missing ``s_isp_tlast``, or an ISP reset while its last beats are in
+       the FIFO) leaves pre-analysis with an open segment and its partial
+       sum. Region 0 of the next ISP frame then carries a code 3 to 4 steps
+       too high, and a frame coded with that map gets QP 30 instead of 26
+       for macroblock 0 (Specification, section 5.6).
+     - High
+     - The first beat of each ISP frame clears the open segment. A frame
+       start that meets the return of the last frame's line fetch clears the
+       fetched flag first.
+     - Unit bench tb_preanalysis, a frame broken five ways before a frame
+       whose region 0 is flat; bench run lag050 frames 7 to 11.
+     - Closed: both fail on the old RTL (24 errors; lag050 at frame 7) and
+       pass. The fetched-flag race has no failing test, since the pipeline
+       recovered within line 0.
+   * - 28
+     - At QP 0 the chroma DC level of a block of residual 1,023 is 4,676
+       (qPdc 15). The chroma path held levels in 13 bits, so it was coded as
+       -3,516, and a standard decoder showed chroma 8,192 level steps off.
+     - High
+     - Levels in the chroma path are 14 bits. The largest levels at QP 0 are
+       1,637 (luma 4x4 and chroma AC), 3,273 (luma 8x8) and 4,676 (chroma
+       DC), and every other register, bank and code field holds them.
+     - Chroma unit bench with the QP 0 macroblock; bench run pcm frame 2.
+     - Closed: both fail on the old RTL (c0 -3,516) and pass.
+   * - 29
+     - A macroblock of random 0 and 1,023 samples at QP 0 codes in 8,132 to
+       8,372 bits. Mode decision summed the size in 13 bits, so it saw the
+       size modulo 8,192 and left one as I_NxN at 8,277 bits, over the
+       I_PCM limit of 5,248 and the guard's bound.
+     - High
+     - The size sums in mode decision are 16 bits (largest 34,879). No sum in
+       the coder, packer or rate controller can wrap.
+     - Bench run pcm frame 3, which must be all I_PCM.
+     - Closed: the pcm_sure assertion fails on the old RTL, and the run
+       passes.
+   * - 30
+     - The four-state simulation from an unknown start left ``s_mb_tready``,
+       ``m_bs_tvalid`` and ``m_bs_tlast`` unknown from about 802 ns, during
+       a macroblock cut by the ISP reset phase, through the stage 1 length
+       counter's unreset registers.
+     - Medium
+     - The length counter's run count, lane and scan controls, block
+       statistics and the count outputs of the CAVLC analysis take the
+       synchronous reset.
+     - scripts/check_fourstate.py, every flop of the netlist at X.
+     - Closed: the check fails three controls on the netlist of 7d13ea4 and
+       passes 11 of 11 on that of 43a7633 (run 16's synthesis).
