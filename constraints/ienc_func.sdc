@@ -131,16 +131,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 # which retimes both assertion and release. Bound them to one core period and
 # drop hold. The bound keeps clock latency, because the ports' input delays
 # stand at the tree's mean arrival.
-set_input_delay {*}$clk_outside  0 [get_ports rst_n]
-set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
-set_input_delay {*}$isp_outside  0 [get_ports isp_rst_n]
+set_input_delay {*}$clk_outside  -max 50 [get_ports rst_n]
+set_input_delay {*}$clk_outside  -min 0  [get_ports rst_n]
+set_input_delay {*}$axil_outside -max 50 [get_ports axil_rst_n]
+set_input_delay {*}$axil_outside -min 0  [get_ports axil_rst_n]
+set_input_delay {*}$isp_outside  -max 50 [get_ports isp_rst_n]
+set_input_delay {*}$isp_outside  -min 0  [get_ports isp_rst_n]
 set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
 
 # Each reset port also closes the handshake outputs of its own clock through
 # one gate. Those paths stay ordinary input-to-output paths of that clock, so
-# a port that falls at an edge has closed them by the next one, output budget
-# included.
+# a port that falls within 50 ps of an edge has closed them by the next one,
+# output budget included.
 #
 # rst_n also closes s_isp_tready, which belongs to isp_clk. That gate has no
 # cycle to meet, because the ISP write side closes the port through its own

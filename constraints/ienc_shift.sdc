@@ -103,6 +103,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
 # it stays inactive for the whole shift. Bound it to one core period and drop
 # hold, as the tester never changes it next to a clock edge. The bound keeps
 # clock latency, as in functional mode.
+set_input_delay {*}$clk_outside  -max 3000 [get_ports rst_n]
+set_input_delay {*}$clk_outside  -min 0    [get_ports rst_n]
+set_input_delay {*}$axil_outside -max 3000 [get_ports axil_rst_n]
+set_input_delay {*}$axil_outside -min 0    [get_ports axil_rst_n]
+set_input_delay {*}$isp_outside  -max 3000 [get_ports isp_rst_n]
+set_input_delay {*}$isp_outside  -min 0    [get_ports isp_rst_n]
 set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
 

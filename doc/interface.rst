@@ -27,7 +27,7 @@ The core clock, its reset and the scan ports are on the south edge.
 Name               Dir  Width  Clock         Edge   Budget  Description
 =================  ===  =====  ============  =====  ======  ========================================
 ``clk``            in   1                    south          core clock, 943 ps
-``rst_n``          in   1      async         south          core reset, active low
+``rst_n``          in   1      async         south  50 ps   core reset, active low (section 3)
 ``scan_en``        in   1      ``clk``       south  shift   scan shift enable, 0 in ``func``
 ``test_mode``      in   1      static        south  shift   1 in ``shift``, 0 in ``func``
 ``scan_in``        in   16     chain         south  shift   scan chain inputs
@@ -60,7 +60,7 @@ upper half of the west edge. ``isp_clk`` must run while ``isp_rst_n`` is high.
 Name               Dir  Width  Clock         Edge   Budget  Description
 =================  ===  =====  ============  =====  ======  ========================================
 ``isp_clk``        in   1                    west           ISP clock, 1.666 ns
-``isp_rst_n``      in   1      async         west           ISP reset, active low
+``isp_rst_n``      in   1      async         west   50 ps   ISP reset, active low (section 3)
 ``s_isp_tdata``    in   32     ``isp_clk``   west   830 ps  two luma samples (section 2.2)
 ``s_isp_tvalid``   in   1      ``isp_clk``   west   830 ps  beat valid
 ``s_isp_tready``   out  1      ``isp_clk``   west   830 ps  low only in reset
@@ -93,7 +93,7 @@ The register interface is an AXI4-Lite slave with a 12-bit byte address and
 Name                 Dir  Width  Clock         Edge   Budget    Description
 ===================  ===  =====  ============  =====  ========  ======================================
 ``axil_clk``         in   1                    north            register clock, ``clk`` divided by two
-``axil_rst_n``       in   1      async         north            register reset, active low
+``axil_rst_n``       in   1      async         north  50 ps     register reset, active low (section 3)
 ``s_axil_awaddr``    in   12     ``axil_clk``  north  1,040 ps  write address
 ``s_axil_awvalid``   in   1      ``axil_clk``  north  1,040 ps  write address valid
 ``s_axil_awready``   out  1      ``axil_clk``  north  1,040 ps  write address ready
@@ -227,9 +227,9 @@ Reset port        Ports held idle                                      Unaffecte
 
 The following rules apply to every reset.
 
-* When a reset port falls at or before a rising edge of its clock, every ready
-  and valid behind it is low before the next rising edge, within the port's
-  output budget, so no transfer completes at that edge or until the reset has
+* When a reset port falls no later than 50 ps after a rising edge of its
+  clock, every ready and valid behind it is low before the next rising edge,
+  within the port's output budget, so no transfer completes at that edge or until the reset has
   ended. The port drives these gates without a clock. ``rst_n`` also closes
   ``s_isp_tready`` at once, but as ``isp_clk`` has no phase relation to
   ``clk``, the ISP write side is closed by its synchronized copy of the core

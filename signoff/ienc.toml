@@ -33,6 +33,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.471]
 output_ns = [0.0, 0.471]
 
+# Reset ports fall within 50 ps of the clock edge at the tree's mean arrival,
+# so that their gates onto the handshake outputs close within the output
+# budgets.
+[[timing.port]]
+name      = ["rst_n", "axil_rst_n", "isp_rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
