@@ -20,3 +20,11 @@ set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en test_mode}]
 # their fan-out trees get the shift period instead of the core period. Hold
 # is kept, so that shift paths are still repaired.
 set_max_delay 9000 -from [get_ports {scan_en test_mode}]
+
+# With test_mode free the reset ports also reach every register and clock
+# gate through the synchronizers' test bypass, which only shift mode uses, at
+# its 10 ns period. The flow gives those paths the shift period, as for
+# scan_en, because at the core period they set the worst paths after the tree
+# (-664 ps into a clock gate's enable) and no sign-off mode has them.
+set_max_delay 9000 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
+set_max_delay 9000 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [get_pins -hierarchical */ENA]

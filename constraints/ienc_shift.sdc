@@ -37,6 +37,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode enables every clock gate and takes each reset from its port.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset port inactive for the whole shift.
+set_case_analysis 1 [get_ports {rst_n axil_rst_n isp_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -98,22 +100,3 @@ set_false_path -hold -from [get_clocks isp_clk] -to [get_clocks clk]
 # The read side of the ISP FIFO returns to isp_clk the same way.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks isp_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks isp_clk]
-
-# In shift mode each reset port drives its domain's registers directly, while
-# it stays inactive for the whole shift. Bound it to one core period and drop
-# hold, as the tester never changes it next to a clock edge. The bound keeps
-# clock latency, as in functional mode.
-set_input_delay {*}$clk_outside  -max 3000 [get_ports rst_n]
-set_input_delay {*}$clk_outside  -min 0    [get_ports rst_n]
-set_input_delay {*}$axil_outside -max 3000 [get_ports axil_rst_n]
-set_input_delay {*}$axil_outside -min 0    [get_ports axil_rst_n]
-set_input_delay {*}$isp_outside  -max 3000 [get_ports isp_rst_n]
-set_input_delay {*}$isp_outside  -min 0    [get_ports isp_rst_n]
-set_max_delay 943 -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_n axil_rst_n isp_rst_n}] -to [all_registers]
-
-# The reset ports' gates on the handshake outputs carry no transfer in shift
-# mode, because the ports stay inactive for the whole shift.
-set_false_path -from [get_ports {rst_n axil_rst_n isp_rst_n}] \
-               -to [get_ports {s_mb_tready m_bs_tvalid s_isp_tready s_axil_awready s_axil_wready
-                               s_axil_arready s_axil_bvalid s_axil_rvalid}]

@@ -210,8 +210,9 @@ frame gets no ``m_bs_tlast``. The sink must discard a frame cut in this way.
 
 A reset port may fall at any time, and it must then stay low for at least four
 cycles of the slowest clock that it reaches (Specification, section 4.2). A
-reset ends at the first rising edge of its clock at which the port is high. The
-ports held idle by each reset are listed below.
+reset ends at the first rising edge of its clock at which the port is high.
+Every reset port must stay high during scan shift. The ports held idle by each
+reset are listed below.
 
 ================  ===================================================  =================================
 Reset port        Ports held idle                                      Unaffected
