@@ -20,46 +20,48 @@ The specification is [doc/plan.rst](doc/plan.rst) (with the encoding rules in
 ## Status
 
 The block is **not signed off**. The RTL is complete in function and matches
-the reference model bit for bit in all twelve testbench runs and in the two
+the reference model bit for bit in all twelve testbench runs and in the three
 directed runs, and coverage and mutants are part of CI. The full-size design
-synthesizes with its 21 SRAMs, passes the floorplan and scan checks and the
-early sign-off run at global placement (run 14), and a first pass of the
-netlist of 005f88d has gone through the clock trees, global routing without
-overflow, detailed routing with no marker and extraction (run 12). It is still
-far larger and slower than planned: stage 1 holds three parallel datapaths, the
-netlist is about four times the planned cell count, and it misses the 943 ps
-clock by more than 800 ps before timing repair. The clock trees miss their
-skew target. A full sign-off run on the routed first pass fails size,
-structure, DRC, LVS, the RTL match and slack (run 12).
+synthesizes with its 21 SRAMs and passes the floorplan and scan checks and
+the early sign-off run at global placement. The current RTL has been taken
+through placement, the clock trees and global routing without overflow with
+a bounded setup repair (run 16); its detailed routing had not ended at this
+landing. The only routed and signed-off database is still the first pass of
+the older netlist of 005f88d (run 12). The design is far larger and slower
+than planned: stage 1 holds three parallel datapaths, the netlist is about
+four times the planned cell count, and it misses the 943 ps clock by about
+330 ps at global route. The clock trees miss their skew and slew targets.
 
-The figures below come from commit 6f6984b, except where a run names another
-netlist; later commits change the reset-port bounds of the SDC, the
-four-state check, the sign-off allow list and documents. Each figure names the run that made it:
+The figures below come from commit 43a7633 (RTL) and 81dd76f (constraints),
+except where a run names another netlist; later commits change only
+documents and run records. Each figure names the run that made it:
 *bench* is `signoff run signoff/ienc.toml --only
-lock,design,bench,coverage,mutants` on that commit, *run 14* is `bash .ci/run`
-on a clean clone of it (runs/14_landing_ci.rst), *run 12* is the first pass
-through routing on the netlist of 005f88d, which predates the coder, bank,
-reset and slice-cut changes (runs/12_first_pass_routed.rst), *run 15* is the
-clock-tree stage of b91938f on run 14's placement (runs/15_tree_current_rtl.rst),
-*conformance* is
-`tests/conformance/run_conformance.py`, *directed* is `make directed`, and
-*stage 1 bench* is `tests/unit/stage1/run.sh`.
+lock,design,bench,coverage,mutants` on 81dd76f in a clean-clone run of
+`bash .ci/run`, *run 16* is the layout pass of 43a7633 with bounded setup
+repair (runs/16_repair_pass.rst), *run 14* is `bash .ci/run` on a clean
+clone of 6f6984b (runs/14_landing_ci.rst), *run 12* is the first pass through
+routing on the netlist of 005f88d, which predates the coder, bank, reset,
+slice-cut and function repairs (runs/12_first_pass_routed.rst), *early* is
+`signoff run --early` on the placed database of 43a7633 with the constraints
+of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
+*directed* is `make directed`, and *stage 1 bench* is
+`tests/unit/stage1/run.sh`.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; review rows 1 to 26 (17 to 19 and 26 found in this work, 20 to 25 by a second review), 20 closed by their runs and 6 open |
-| Reference model and decoder conformance | in CI: 25 of 26 cases decode to the model's reconstruction; 150 Mbit/s open (row 17) |
-| RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches, far over its area |
-| Testbench | 12 of 12 runs pass; directed pause and long ISP frame runs pass (rows 25 and 26) |
-| Coverage | in CI: 97.7% of lines and 96.1% of branches (90% needed) |
-| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 17 of 20 of the control draw (70% needed) |
-| Gate-level simulation | not run |
-| Constraints, both modes | written; early sign-off passes sdc, constrained and exceptions (run 14) |
-| Flow through placement | runs on the full design without timing repair (run 14) |
-| Clock trees, global route | first pass without setup repair (run 12): clk skew 136 ps and insertion 585 ps at SS, slew within 60 ps on clk, no routing overflow |
-| Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no router marker, no unrouted net and no antenna violation; the ECO stage passes a first pass's database on unchanged; fill, GDS (SRAMs as black boxes) and views (LEF, Liberty at SS, TT and FF one corner a session, netlist, SPEF, SDC) built |
-| Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation passes 12 of 12 on the netlist of 6f6984b, with flops started at 0 and at 1 instead of X (an X start stops at the rate controller's unreset step register, through reconvergent gates); scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv, gatesim, parasitics and corners pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl, electrical (401 slew pins) and slack fail; mutants open; power, IR, routing, clocks and crossings had not ended at this landing (run 12) |
+| Specification, interface, review table | written; review rows 1 to 30 (17 to 19 and 26 to 30 found in this work, 20 to 25 by a second review), 25 closed by their runs and 5 open (5, 11, 14, 15, 19) |
+| Reference model and decoder conformance | in CI: 27 of 28 cases decode to the model's reconstruction; 150 Mbit/s open (row 17) |
+| RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches except two late I_PCM decisions, far over its area |
+| Testbench | 12 of 12 runs pass; directed pause, long ISP frame and slice limit runs pass (rows 17, 25 and 26) |
+| Coverage | in CI: 97.9% of lines and 96.4% of branches (90% needed) |
+| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) |
+| Gate-level simulation | passed 24 of 24 on run 12's netlist; not run on the current one |
+| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) |
+| Flow through placement | runs on the full design, with bounded setup repair at placement (run 16) |
+| Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
+| Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no router marker, no unrouted net and no antenna violation; the ECO stage passes a database without full repair on unchanged; fill, GDS (SRAMs as black boxes) and views built. Run 16's detailed routing had not ended at this landing |
+| Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
+| Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv, gatesim, parasitics and corners pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl, electrical (401 slew pins) and slack fail; mutants open; power, IR, routing, clocks and crossings did not end (run 12). The project's GDS streaming gives exactly the flow's own GDS for the stock gcd block (every layer's XOR empty), so the run 12 markers are not from streaming |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -70,23 +72,23 @@ The table gives each target of the specification against the measured figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Macroblock interval within a frame | at most 512 cycles | 391 | bench, workload |
-| Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 562 to 566 when the source pauses 560 to 2,000 cycles; about 1,083 by worst-case steps for a gap of 546 to 549 cycles (open, row 25) | bench; directed |
+| Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 948 after a refused pause cut (flat frame 4, 6,534 before the fix); 562 to 566 when the source pauses 560 to 2,000 cycles; at most 1,080 by worst-case steps for a gap of 546 cycles, the longest that is not cut | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
-| Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; about 495 by analysis for an I8x8 winner that turns I_PCM late (open) | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | WNS -870 ps on clk (7,032 endpoints) placed without timing repair (run 14); sign-off on the routed older netlist: setup -981 ps between registers (9,721 endpoints) and -1,357 ps from a reset port to an output at SS, hold -85 ps at SS and -92 ps at FF (run 12) | runs 12, 14 |
-| Placed cells | about 50,000 | 197,242 placed, 8,571 taps | run 14 |
-| Synthesized cells (locked ceiling) | at most 100,000 | 192,807 with buffers (28,099 flops); the size check has not run | run 14 |
-| Starting utilization | 54% | 54.00% | run 14 |
+| Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; over 464 in two late I_PCM cases (open): about 495 by analysis for an I8x8 winner that turns I_PCM late, and 487 to 494 for a macroblock under 64 bits coded as I_PCM once a picture has no slice room | stage 1 bench |
+| Core clock at SS with OCV | 943 ps, WNS 0 | clk WNS -715.8 ps at global placement, -247.6 ps after bounded repair at placement (5,541 endpoints), -329.5 ps at global route (7,494 endpoints); AXI4-Lite readies and valids from axil_rst_n -25.0 ps at global route (run 16); sign-off on the routed older netlist: setup -981 ps between registers, hold -85 ps at SS and -92 ps at FF (run 12) | runs 12, 16 |
+| Placed cells | about 50,000 | 197,558 placed, 8,571 taps; 221,139 after the tree and global route | run 16 |
+| Synthesized cells (locked ceiling) | at most 100,000 | 192,855 with buffers (28,224 flops); the size check has not run on it | run 16 |
+| Starting utilization | 54% | 54.00% (55.63% placed, 58.72% after global route) | run 16 |
 | Die aspect ratio | 2.18 to 2.22 | 2.2000 (413.4 x 187.9 um) | run 14 |
 | Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
-| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 128.6 ps, 564.5 ps mean, 51.7 ps at SS routed and extracted; axil_clk 23.4 ps, 592.1 ps, 49.8 ps (run 12); current RTL with balanced gated branches at the tree: clk 120.4 ps, 593.2 ps, 63.1 ps (run 15) | runs 12, 15 |
-| SRAM clock after driving flops | about 50 ps | 40 to 98 ps | run 12 |
-| Hold buffers (review row 13) | as few as hold needs | 21,158; hold -91.7 ps routed and extracted (run 12); 19,665 and -51.6 ps at the tree on the current RTL (run 15) | runs 12, 15 |
+| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 118.0 ps, 581.2 ps mean, 79.9 ps at SS at the tree and 136.2 ps skew at global route; axil_clk 27.7 ps, 587.4 ps, 65.6 ps (run 16); routed and extracted on the older netlist: clk 128.6 ps, 564.5 ps, 51.7 ps (run 12) | runs 12, 16 |
+| SRAM clock after driving flops | about 50 ps | 38.6 to 74.9 ps at the tree | run 16 |
+| Hold buffers (review row 13) | as few as hold needs | 19,666 and hold -49.3 ps at the tree, -63.7 ps at global route (run 16); 21,158 and -91.7 ps routed and extracted (run 12) | runs 12, 16 |
 | Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 14 |
 | SLVT share | at most 32% | 0% (synthesis and repair use LVT only) | run 08 |
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
-| Routing | no overflow, no DRC markers | no overflow at global route (26.8% used); no marker after five detailed-router iterations | run 12 |
+| Routing | no overflow, no DRC markers | no overflow at global route (26.9% used, M2 52%) (run 16); no marker after five detailed-router iterations (run 12) | runs 12, 16 |
 | IR drop, DRC, LVS, power | 3%, clean | DRC: 53,848 V1 enclosure and 4,195 spacing markers from the kit deck on 168 of 840 windows; LVS: 13 wires missing from the GDS; power and IR not finished | run 12 |
 | Layer RC against extraction | mean within 5% | -0.04% mean, 1.85% mean absolute on the 500 worst paths | run 12 |
 | Stage margins against routed WNS | within 25 ps | placement +493 ps, tree -154 ps, global route -27 ps off on a pass without setup repair (not refitted) | run 12 |
@@ -119,7 +121,7 @@ database. Other targets:
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | one flow stage each, from its checkpoint under `build/flow/` |
 | `make cts`, `route`, `finish`, `eco`, `views` | the back half of the flow and the hand-off views |
 | `make checks` | the project's own scripts: reset domains, scan shift, four-state simulation, SLVT share, clock trees, utilization |
-| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame) |
+| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame, slice limit) |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/ienc.toml` and the own scripts |
 
 `build/` holds every generated file and is not version-controlled.
