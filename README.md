@@ -124,6 +124,15 @@ database. Other targets:
 | `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame, slice limit) |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/ienc.toml` and the own scripts |
 
+The flow takes these settings from the environment or make's command line.
+
+| Setting | Values |
+|---|---|
+| `FLOW_THREADS` | threads of every OpenROAD stage (8); results repeat at a fixed count |
+| `FLOW_SETUP_REPAIR` | 1 full setup repair (default), 2 the worst path alone for a fixed number of moves at placement and global route (run 16), 0 none |
+| `FLOW_TIMING_DRIVEN` | 1 timing-driven global placement (default), 0 wirelength-driven (CI) |
+| `FLOW_ROUTE_ITERATIONS`, `FLOW_ROUTE_MARKERS` | detailed-router iterations (64), and 1 to keep a capped first pass's markers |
+
 `build/` holds every generated file and is not version-controlled.
 
 ## Layout of the repository
