@@ -12,7 +12,7 @@ synthesis through global routing at eight threads with
 number of moves at placement and global route. The back half from global
 route on was started from the tree's database outside make with the flow SDC
 of 81dd76f, which gives the reset ports' test-bypass paths the shift period
-(see below). Detailed routing runs at twelve threads.
+(see below). Detailed routing ran at twelve threads.
 
 ==================================  ==============  ==============
 Figure                              Run 14 / 15     Run 16
@@ -74,12 +74,45 @@ period, as it does for scan_en, and global route was started again from the
 tree's database with it. Sign-off's modes don't have these paths: func holds
 test_mode at 0, and shift now holds the reset ports high.
 
+3 Detailed routing
+==================
+
+Detailed routing took five iterations after 17 minutes of pin access, at
+twelve threads and up to 30 GB, and ended with no marker and no unrouted
+net. Extracted at SS, the routed database reads about as global routing
+predicted:
+
+.. code-block:: text
+
+   iteration   markers   elapsed
+   0            50,281   27:46
+   1             6,720   25:11
+   2             4,586   13:40
+   3               109    5:03
+   4                 1    0:33
+   detail_route: 0 DRC markers, 0 unrouted nets
+   eco: setup -328.5 ps, hold -56.9 ps, 100 slew or capacitance misses
+
+==================================  ==============  ==============
+Figure                              Global route    Routed
+==================================  ==============  ==============
+clk WNS (ps)                        -329.5          -328.5
+Failing clk endpoints               7,494           7,335
+axil_clk WNS (ps)                   -25.0           -68.2
+Hold (ps)                           -63.7           -56.9
+clk skew / slew at SS (ps)          136.2 / 81.0    115.2 / 70.3
+axil_clk skew / slew at SS (ps)     28.5 / 46.7     36.6 / 107.7
+==================================  ==============  ==============
+
+The routed wire is 1,432 mm (M2 296, M3 432, M4 407, M5 106). The ECO stage
+passed the database on unchanged, as a pass with bounded repair does, and the
+final database holds 221,139 cells, 8,571 taps and 997,811 fillers.
+
 3 Not checked at this point
 ===========================
 
-Detailed routing, extraction, the GDS, the views and sign-off on this
-database had not finished when this record was written. Hold was not
-repaired after the tree, the clk slew of 79.9 ps at the tree is over the
-60 ps limit, and the five AXI4-Lite paths from ``axil_rst_n`` to the
-readies and valids miss by 25 ps at global route; bounded repair works on
-the worst clk endpoint only.
+Hold was not repaired after the tree, clk slew is over the 60 ps limit at
+the tree and axil_clk slew after routing, and the five AXI4-Lite paths from
+``axil_rst_n`` to the readies and valids miss by 68 ps after routing;
+bounded repair works on the worst clk endpoint only. The views and the RC
+correlation were not run on this database.

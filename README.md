@@ -15,7 +15,7 @@ The specification is [doc/plan.rst](doc/plan.rst) (with the encoding rules in
 [doc/interface.rst](doc/interface.rst), and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Full design after global routing, run 12](runs/12_first_pass_routed.png)
+![Full design after global routing, run 16](runs/16_repair_pass_grt.png)
 
 ## Status
 
@@ -24,13 +24,11 @@ the reference model bit for bit in all twelve testbench runs and in the three
 directed runs, and coverage and mutants are part of CI. The full-size design
 synthesizes with its 21 SRAMs and passes the floorplan and scan checks and
 the early sign-off run at global placement. The current RTL has been taken
-through placement, the clock trees and global routing without overflow with
-a bounded setup repair (run 16); its detailed routing had not ended at this
-landing. The only routed and signed-off database is still the first pass of
-the older netlist of 005f88d (run 12). The design is far larger and slower
-than planned: stage 1 holds three parallel datapaths, the netlist is about
-four times the planned cell count, and it misses the 943 ps clock by about
-330 ps at global route. The clock trees miss their skew and slew targets.
+through placement, the clock trees, global routing without overflow and
+detailed routing with no marker, with a bounded setup repair (run 16). The
+design is far larger and slower than planned: stage 1 holds three parallel
+datapaths, the netlist is about four times the planned cell count, and it
+misses the 943 ps clock by about 330 ps routed. The clock trees miss their skew and slew targets.
 
 The figures below come from commit 43a7633 (RTL) and 81dd76f (constraints),
 except where a run names another netlist; later commits change only
@@ -59,7 +57,7 @@ of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
 | Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) |
 | Flow through placement | runs on the full design, with bounded setup repair at placement (run 16) |
 | Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
-| Detailed routing, ECO, GDS, views | first pass on the netlist of 005f88d (run 12): detailed routing with no router marker, no unrouted net and no antenna violation; the ECO stage passes a database without full repair on unchanged; fill, GDS (SRAMs as black boxes) and views built. Run 16's detailed routing had not ended at this landing |
+| Detailed routing, ECO, GDS, views | run 16: detailed routing with no router marker and no unrouted net; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for the older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
 | Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv, gatesim, parasitics and corners pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl, electrical (401 slew pins) and slack fail; mutants open; power, IR, routing, clocks and crossings did not end (run 12). The project's GDS streaming gives exactly the flow's own GDS for the stock gcd block (every layer's XOR empty), so the run 12 markers are not from streaming |
 
@@ -75,20 +73,20 @@ The table gives each target of the specification against the measured figure.
 | Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 948 after a refused pause cut (flat frame 4, 6,534 before the fix); 562 to 566 when the source pauses 560 to 2,000 cycles; at most 1,080 by worst-case steps for a gap of 546 cycles, the longest that is not cut | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; over 464 in two late I_PCM cases (open): about 495 by analysis for an I8x8 winner that turns I_PCM late, and 487 to 494 for a macroblock under 64 bits coded as I_PCM once a picture has no slice room | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | clk WNS -715.8 ps at global placement, -247.6 ps after bounded repair at placement (5,541 endpoints), -329.5 ps at global route (7,494 endpoints); AXI4-Lite readies and valids from axil_rst_n -25.0 ps at global route (run 16); sign-off on the routed older netlist: setup -981 ps between registers, hold -85 ps at SS and -92 ps at FF (run 12) | runs 12, 16 |
+| Core clock at SS with OCV | 943 ps, WNS 0 | clk WNS -715.8 ps at global placement, -247.6 ps after bounded repair at placement (5,541 endpoints), -329.5 ps at global route and -328.5 ps routed and extracted (7,335 endpoints); AXI4-Lite readies and valids from axil_rst_n -68.2 ps routed; hold -56.9 ps routed (run 16) | run 16 |
 | Placed cells | about 50,000 | 197,558 placed, 8,571 taps; 221,139 after the tree and global route | run 16 |
 | Synthesized cells (locked ceiling) | at most 100,000 | 192,855 with buffers (28,224 flops); the size check has not run on it | run 16 |
 | Starting utilization | 54% | 54.00% (55.63% placed, 58.72% after global route) | run 16 |
 | Die aspect ratio | 2.18 to 2.22 | 2.2000 (413.4 x 187.9 um) | run 14 |
 | Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
-| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 118.0 ps, 581.2 ps mean, 79.9 ps at SS at the tree and 136.2 ps skew at global route; axil_clk 27.7 ps, 587.4 ps, 65.6 ps (run 16); routed and extracted on the older netlist: clk 128.6 ps, 564.5 ps, 51.7 ps (run 12) | runs 12, 16 |
+| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 115.2 ps, 571.5 ps mean, 70.3 ps at SS routed and extracted; axil_clk 36.6 ps, 572.0 ps, 107.7 ps (run 16) | run 16 |
 | SRAM clock after driving flops | about 50 ps | 38.6 to 74.9 ps at the tree | run 16 |
-| Hold buffers (review row 13) | as few as hold needs | 19,666 and hold -49.3 ps at the tree, -63.7 ps at global route (run 16); 21,158 and -91.7 ps routed and extracted (run 12) | runs 12, 16 |
+| Hold buffers (review row 13) | as few as hold needs | 19,666; hold -49.3 ps at the tree and -56.9 ps routed and extracted, not repaired after the tree (run 16) | run 16 |
 | Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 14 |
 | SLVT share | at most 32% | 0% (synthesis and repair use LVT only) | run 08 |
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
-| Routing | no overflow, no DRC markers | no overflow at global route (26.9% used, M2 52%) (run 16); no marker after five detailed-router iterations (run 12) | runs 12, 16 |
+| Routing | no overflow, no DRC markers | no overflow at global route (26.9% used, M2 52%); no marker after five detailed-router iterations | run 16 |
 | IR drop, DRC, LVS, power | 3%, clean | DRC: 53,848 V1 enclosure and 4,195 spacing markers from the kit deck on 168 of 840 windows; LVS: 13 wires missing from the GDS; power and IR not finished | run 12 |
 | Layer RC against extraction | mean within 5% | -0.04% mean, 1.85% mean absolute on the 500 worst paths | run 12 |
 | Stage margins against routed WNS | within 25 ps | placement +493 ps, tree -154 ps, global route -27 ps off on a pass without setup repair (not refitted) | run 12 |
