@@ -99,11 +99,22 @@ modes  = ["func"]
 from   = ["rst_n", "axil_rst_n", "isp_rst_n"]
 reason = "asynchronous reset ports, sampled by ienc_reset_sync so that both assertion and release reach each domain on its own clock edges"
 
+# ISP FIFO: Gray pointers through two-flop synchronizers, and words that the
+# synchronized write pointer shows written. Synthesis merges the top bit of
+# each binary pointer with its Gray copy.
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "axil_rst_n", "isp_rst_n"]
-reason = "test_mode takes each reset from its port, held inactive for the whole shift"
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_front.u_isp_fifo.u_write_gray_sync.async_in", "u_front.u_isp_fifo.write_toggle",
+          "u_front.u_isp_fifo.read_gray", "u_front.u_isp_fifo.read_binary[4]"]
+reason = "Gray pointers of the ISP FIFO, one bit changing per write or read, each bit through two flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_front.u_isp_fifo.g_entry[*].word"]
+to     = ["u_front.beat_samples", "u_front.beat_user", "u_front.beat_last"]
+reason = "FIFO words, held from their write until the read pointer passes them, read only while the synchronized write pointer shows them written"
 
 [power]
 mode    = "func"
