@@ -108,7 +108,41 @@ The routed wire is 1,432 mm (M2 296, M3 432, M4 407, M5 106). The ECO stage
 passed the database on unchanged, as a pass with bounded repair does, and the
 final database holds 221,139 cells, 8,571 taps and 997,811 fillers.
 
-3 Not checked at this point
+4 Sign-off
+==========
+
+Sign-off ran on the final database in six groups side by side, each with
+``signoff run signoff/ienc.toml --only`` and its own folder. The function
+checks ran in CI on 81dd76f (bench 17 of 17, coverage 97.9% and 96.4%,
+mutants 23 of 30 open).
+
+===========================================  ================================
+Check                                        Result
+===========================================  ================================
+structure                                    pass, 7 of 7
+equiv                                        pass, 6 of 6
+gatesim                                      pass, 24 of 24
+power                                        pass, 117.6 mW (macros 59.0)
+ir                                           pass, 1.18% (8.2 mV)
+grid, placement, macros                      pass, 7, 4 and 11 items
+size                                         open, 184,840 cells judged
+crossings                                    fail, core reset synchronizer
+slack, clocks, electrical, corners           not ended at this record
+drc, lvs, rtl, routing, project checks       not ended at this record
+===========================================  ================================
+
+The first crossings run listed 363 crossings of the ISP FIFO without an
+entry; with a synchroniser entry for its Gray pointers and a qualified entry
+for its words, a second run of the check passed them, and only the core
+reset synchronizer fails:
+
+.. code-block:: text
+
+   fail reset/rst_n: rst_n to u_core_reset_sync.u_stage_1: stage 1 of 2
+   (u_core_reset_sync.u_stage_1) must feed one flip-flop of its own clock and
+   nothing else, and feeds u_core_reset_sync.u_stage_2[0], ... and 3 more
+
+5 Not checked at this point
 ===========================
 
 Hold was not repaired after the tree, clk slew is over the 60 ps limit at

@@ -53,13 +53,13 @@ of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
 | Testbench | 12 of 12 runs pass; directed pause, long ISP frame and slice limit runs pass (rows 17, 25 and 26) |
 | Coverage | in CI: 97.9% of lines and 96.4% of branches (90% needed) |
 | Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) |
-| Gate-level simulation | passed 24 of 24 on run 12's netlist; not run on the current one |
+| Gate-level simulation | sign-off gatesim passes 24 of 24 on run 16's final netlist |
 | Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) |
 | Flow through placement | runs on the full design, with bounded setup repair at placement (run 16) |
 | Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 16: detailed routing with no router marker and no unrouted net; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for the older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run` in full on run 12's database: lock, design, bench, coverage, placement, equiv, gatesim, parasitics and corners pass; size, structure, drc (V1 enclosure and corner spacing in the kit deck, 13 wires missing from the GDS), lvs, rtl, electrical (401 slew pins) and slack fail; mutants open; power, IR, routing, clocks and crossings did not end (run 12). The project's GDS streaming gives exactly the flow's own GDS for the stock gcd block (every layer's XOR empty), so the run 12 markers are not from streaming |
+| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement and macros pass; size open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); slack, clocks, electrical, corners, parasitics, drc, lvs, rtl, routing and the project checks had not ended at this landing. Run 12 (older netlist) failed drc with 53,848 V1 enclosure and 4,195 spacing markers; the project's GDS streaming gives exactly the flow's own GDS for the stock gcd block (every layer's XOR empty), so those markers are not from streaming |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -87,7 +87,7 @@ The table gives each target of the specification against the measured figure.
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
 | Routing | no overflow, no DRC markers | no overflow at global route (26.9% used, M2 52%); no marker after five detailed-router iterations | run 16 |
-| IR drop, DRC, LVS, power | 3%, clean | DRC: 53,848 V1 enclosure and 4,195 spacing markers from the kit deck on 168 of 840 windows; LVS: 13 wires missing from the GDS; power and IR not finished | run 12 |
+| IR drop, DRC, LVS, power | 3%, clean | IR drop 1.18% (8.2 mV) and power 117.6 mW (macros 59.0, clock 24.0, leakage 0.29) over the bench's workload window, both passing (run 16); DRC and LVS had not ended at this landing; run 12 failed DRC (V1 enclosure and spacing markers) | run 16 |
 | Layer RC against extraction | mean within 5% | -0.04% mean, 1.85% mean absolute on the 500 worst paths | run 12 |
 | Stage margins against routed WNS | within 25 ps | placement +493 ps, tree -154 ps, global route -27 ps off on a pass without setup repair (not refitted) | run 12 |
 
