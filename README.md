@@ -59,7 +59,7 @@ of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
 | Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 16: detailed routing with no router marker and no unrouted net; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for the older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement and macros pass; size open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); slack, clocks, electrical, corners, parasitics, drc, lvs, rtl, routing and the project checks had not ended at this landing. Run 12 (older netlist) failed drc with 53,848 V1 enclosure and 4,195 spacing markers; the project's GDS streaming gives exactly the flow's own GDS for the stock gcd block (every layer's XOR empty), so those markers are not from streaming |
+| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement, macros, parasitics and corners pass; size, slack (setup -328.5 ps at SS, hold -57 ps at SS and -52 ps at FF) and electrical (100 slew pins) open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); drc, lvs, rtl, clocks, routing and the project checks had not ended at this landing. The kit deck's V1.M2.EN.2 markers (run 12, and in every window of run 16 so far) sit on stacked V1 cuts whose M2 is only the LEF's via pad; the stock gcd block has none, and the project's GDS streaming gives exactly the flow's own GDS for it |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -73,7 +73,7 @@ The table gives each target of the specification against the measured figure.
 | Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 948 after a refused pause cut (flat frame 4, 6,534 before the fix); 562 to 566 when the source pauses 560 to 2,000 cycles; at most 1,080 by worst-case steps for a gap of 546 cycles, the longest that is not cut | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; over 464 in two late I_PCM cases (open): about 495 by analysis for an I8x8 winner that turns I_PCM late, and 487 to 494 for a macroblock under 64 bits coded as I_PCM once a picture has no slice room | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | clk WNS -715.8 ps at global placement, -247.6 ps after bounded repair at placement (5,541 endpoints), -329.5 ps at global route and -328.5 ps routed and extracted (7,335 endpoints); AXI4-Lite readies and valids from axil_rst_n -68.2 ps routed; hold -56.9 ps routed (run 16) | run 16 |
+| Core clock at SS with OCV | 943 ps, WNS 0 | sign-off setup -328.5 ps at SS on 7,330 of 58,088 endpoints, m_bs_tvalid output budget -52 ps, hold -57 ps at SS and -52 ps at FF (run 16); clk WNS -715.8 ps at global placement and -247.6 ps after bounded repair at placement (run 16) | run 16 |
 | Placed cells | about 50,000 | 197,558 placed, 8,571 taps; 221,139 after the tree and global route | run 16 |
 | Synthesized cells (locked ceiling) | at most 100,000 | 192,855 with buffers (28,224 flops); the size check has not run on it | run 16 |
 | Starting utilization | 54% | 54.00% (55.63% placed, 58.72% after global route) | run 16 |
