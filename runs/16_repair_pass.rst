@@ -125,11 +125,34 @@ gatesim                                      pass, 24 of 24
 power                                        pass, 117.6 mW (macros 59.0)
 ir                                           pass, 1.18% (8.2 mV)
 grid, placement, macros                      pass, 7, 4 and 11 items
+parasitics, corners                          pass, 3 and 11 items
 size                                         open, 184,840 cells judged
+slack                                        open, setup -328.5 ps at SS
+electrical                                   open, 100 slew pins at SS
 crossings                                    fail, core reset synchronizer
-slack, clocks, electrical, corners           not ended at this record
-drc, lvs, rtl, routing, project checks       not ended at this record
+clocks, drc, lvs, rtl, routing               not ended at this record
+sdc, constrained, exceptions, project        not ended at this record
 ===========================================  ================================
+
+Slack at SS misses setup on 7,330 of 58,088 endpoints, the worst in the
+coder, and hold on 95 (530 at FF), since hold was repaired only after the
+tree:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.3285 ns, u_cavlc.u_block_coder.code_tail_length[3]
+        to u_cavlc.coder_value[46]; 7330 of 58088 endpoints miss
+   fail output_setup/func/SS: -0.052404 ns, packer_tvalid to m_bs_tvalid
+   fail hold/func/FF: -0.052424 ns, u_mode_decision.u_luma8x8_path.older[0][855]
+        to u_front.u_maps.macro_read_data[45]/SI; 530 of 58083 endpoints miss
+
+The kit deck's windows that had ended all hold V1.M2.EN.2 markers (58,778 in
+126 windows). Each lies on a V1 cut stacked under a V2, whose M2 is only the
+technology LEF's VIA12 pad with 5 nm end caps; the deck takes the end cap
+from M2 within 5.5 nm of the cut and then shrinks and regrows it by 2.5 nm,
+which removes a cap of exactly 5 nm. The same deck on the stock gcd block's
+GDS gives no such marker, because its V1 cuts land on M2 wires. The global
+router's M2 adjustment of 0.50 sends signals up to M3 through such stacks.
 
 The first crossings run listed 363 crossings of the ISP FIFO without an
 entry; with a synchroniser entry for its Gray pointers and a qualified entry
