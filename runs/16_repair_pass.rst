@@ -130,7 +130,8 @@ size                                         open, 184,840 cells judged
 slack                                        open, setup -328.5 ps at SS
 electrical                                   open, 100 slew pins at SS
 crossings                                    fail, core reset synchronizer
-clocks, drc, lvs, rtl, routing               not ended at this record
+drc                                          open, 57,208 markers, 12 wires
+clocks, lvs, rtl, routing                    not ended at this record
 sdc, constrained, exceptions, project        not ended at this record
 ===========================================  ================================
 
@@ -153,6 +154,16 @@ from M2 within 5.5 nm of the cut and then shrinks and regrows it by 2.5 nm,
 which removes a cap of exactly 5 nm. The same deck on the stock gcd block's
 GDS gives no such marker, because its V1 cuts land on M2 wires. The global
 router's M2 adjustment of 0.50 sends signals up to M3 through such stacks.
+
+The deck ran on 160 of the die's 798 windows and judged 53,060 V1.M2.EN.2,
+3,654 M3.S.6, 474 M2.S.6, 16 V1.S.3 and 4 M4.S.2 markers (93,698 more lie in
+rules that stock blocks break too). It also found 12 database wires missing
+from the GDS, all on M2, where the DEF path ends on a point with an explicit
+zero extension; the GDS has metal there, drawn to a different end:
+
+.. code-block:: text
+
+   NEW M2 ( 276345 52875 ) ( 276450 * ) ( 276453 * 0 )
 
 The first crossings run listed 363 crossings of the ISP FIFO without an
 entry; with a synchroniser entry for its Gray pointers and a qualified entry

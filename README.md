@@ -59,7 +59,7 @@ of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
 | Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 16: detailed routing with no router marker and no unrouted net; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for the older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement, macros, parasitics and corners pass; size, slack (setup -328.5 ps at SS, hold -57 ps at SS and -52 ps at FF) and electrical (100 slew pins) open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); drc, lvs, rtl, clocks, routing and the project checks had not ended at this landing. The kit deck's V1.M2.EN.2 markers (run 12, and in every window of run 16 so far) sit on stacked V1 cuts whose M2 is only the LEF's via pad; the stock gcd block has none, and the project's GDS streaming gives exactly the flow's own GDS for it |
+| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement, macros, parasitics and corners pass; size, slack (setup -328.5 ps at SS, hold -57 ps at SS and -52 ps at FF), electrical (100 slew pins) and drc open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); lvs, rtl, clocks, routing and the project checks had not ended at this landing. drc: 53,060 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,148 corner spacing markers on M2 to M4, and 12 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -87,7 +87,7 @@ The table gives each target of the specification against the measured figure.
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
 | Routing | no overflow, no DRC markers | no overflow at global route (26.9% used, M2 52%); no marker after five detailed-router iterations | run 16 |
-| IR drop, DRC, LVS, power | 3%, clean | IR drop 1.18% (8.2 mV) and power 117.6 mW (macros 59.0, clock 24.0, leakage 0.29) over the bench's workload window, both passing (run 16); DRC and LVS had not ended at this landing; run 12 failed DRC (V1 enclosure and spacing markers) | run 16 |
+| IR drop, DRC, LVS, power | 3%, clean | IR drop 1.18% (8.2 mV) and power 117.6 mW (macros 59.0, clock 24.0, leakage 0.29) over the bench's workload window, both passing; DRC 57,208 judged markers in 160 of 798 windows (V1.M2.EN.2 53,060) and 12 wires missing from the GDS; LVS had not ended at this landing | run 16 |
 | Layer RC against extraction | mean within 5% | -0.04% mean, 1.85% mean absolute on the 500 worst paths | run 12 |
 | Stage margins against routed WNS | within 25 ps | placement +493 ps, tree -154 ps, global route -27 ps off on a pass without setup repair (not refitted) | run 12 |
 
