@@ -131,7 +131,8 @@ slack                                        open, setup -328.5 ps at SS
 electrical                                   open, 100 slew pins at SS
 crossings                                    fail, core reset synchronizer
 drc                                          open, 57,208 markers, 12 wires
-clocks, lvs, rtl, routing                    not ended at this record
+rtl                                          open, 4,781 registers differ
+clocks, lvs, routing                         not ended at this record
 sdc, constrained, exceptions, project        not ended at this record
 ===========================================  ================================
 

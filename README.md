@@ -59,7 +59,7 @@ of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
 | Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 16: detailed routing with no router marker and no unrouted net; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for the older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement, macros, parasitics and corners pass; size, slack (setup -328.5 ps at SS, hold -57 ps at SS and -52 ps at FF), electrical (100 slew pins) and drc open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); lvs, rtl, clocks, routing and the project checks had not ended at this landing. drc: 53,060 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,148 corner spacing markers on M2 to M4, and 12 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently |
+| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement, macros, parasitics and corners pass; size, slack (setup -328.5 ps at SS, hold -57 ps at SS and -52 ps at FF), electrical (100 slew pins), drc and rtl (4,781 register next states differ while equiv and gatesim pass) open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); lvs, clocks, routing, sdc, constrained, exceptions and the project checks had not ended at this landing. drc: 53,060 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,148 corner spacing markers on M2 to M4, and 12 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently |
 
 Open items with their figures stand in `signoff/pending`.
 
