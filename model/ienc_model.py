@@ -9,7 +9,7 @@ import numpy as np
 from . import bitstream, ratecontrol
 from .bitstream import NAL_FILLER, NAL_IDR, NAL_PPS, NAL_SPS, Packer
 from .cavlc import BitWriter
-from .macroblock import Neighbours, code_macroblock, make_pcm, write_macroblock
+from .macroblock import Neighbours, code_macroblock, make_pcm, take_fallback_luma, write_macroblock
 from .ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, PCM_LIMIT_BITS, PCM_REPORTED_BITS, SLICE_END_SIZE,
                           ActivityMap, RateController, pause_cuts)
 
@@ -248,14 +248,20 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
             original = (luma[16 * mb_y:16 * mb_y + 16, 16 * mb_x:16 * mb_x + 16],
                         cb[16 * mb_y:16 * mb_y + 16, 8 * mb_x:8 * mb_x + 8],
                         cr[16 * mb_y:16 * mb_y + 16, 8 * mb_x:8 * mb_x + 8])
-        mb = code_macroblock(*original, frame, (mb_x, mb_y), near, qp, fallback)
+        # Without slice room a macroblock may not end its slice early. It is
+        # then coded I8x8, or with the fallback's luma where that is under 64
+        # bits, so that it still completes the word before it.
+        barred = not fallback and not rc.grid_end(n) and not rc.slice_room(extra_ends)
+        mb = code_macroblock(*original, frame, (mb_x, mb_y), near, qp, fallback, barred)
         qp_delta = ((qp - qp_pred + 32) % 64) - 32
         writer = BitWriter()
         bits = write_macroblock(mb, near, qp_delta, writer, packer.pending)
-        # A macroblock under 64 bits that may not end its slice is sent as
-        # I_PCM, so that it still completes the word before it.
-        small_barred = (bits < SLICE_END_SIZE and not rc.grid_end(n) and not rc.slice_room(extra_ends))
-        if bits > PCM_LIMIT_BITS or small_barred:
+        if barred and bits < SLICE_END_SIZE:
+            mb = take_fallback_luma(mb)
+            writer = BitWriter()
+            bits = write_macroblock(mb, near, qp_delta, writer, packer.pending)
+            assert bits >= SLICE_END_SIZE
+        if bits > PCM_LIMIT_BITS:
             mb = make_pcm(*original)
             flags.pcm = True
             writer = BitWriter()
@@ -282,17 +288,18 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
         if bits < SLICE_END_SIZE and not rc.grid_end(n):
             extra_ends += 1
 
-        # A pause cut is taken while the next macroblock waits for its input,
-        # and only where its allowance still holds a fallback after the slice
-        # end, so that the frame keeps its size, and the picture has slice
-        # room left. A refused cut codes n + 1 at once as a fallback.
+        # A pause cut is asked while the next macroblock waits for its input
+        # and the picture has slice room left. It is taken only where the
+        # allowance still holds a fallback after the slice end, so that the
+        # frame keeps its size. A cut refused by the guard codes n + 1 at once
+        # as a fallback.
         refused = False
-        if n in cuts and not slice_last and n + 1 < count:
+        if n in cuts and not slice_last and n + 1 < count and rc.slice_room(extra_ends):
             following = n + 1
             emitted_next = end_position[following - 3] if following >= 3 else header_bits
             room = rc.allowance(following, emitted_next, bounds[max(following - 2, 0):following],
                                 sum(cut_of[max(following - 2, 0):following]) + 1)
-            cut_of[n] = room >= FALLBACK_BITS and rc.slice_room(extra_ends)
+            cut_of[n] = room >= FALLBACK_BITS
             slice_last = cut_of[n]
             refused = not cut_of[n]
             extra_ends += int(cut_of[n])

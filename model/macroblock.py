@@ -30,6 +30,7 @@ class CodedMacroblock:
     chroma_counts: list = field(default_factory=lambda: [[0] * 8, [0] * 8])
     pcm_samples: tuple = None
     recon: tuple = None
+    barred_luma: tuple = None
 
 
 class Neighbours:
@@ -416,12 +417,14 @@ def write_macroblock(mb, near, qp_delta, writer, bit_offset=0):
 # ----------------------------------------------------------------------------
 # Stage 1
 # ----------------------------------------------------------------------------
-def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback):
+def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback, barred=False):
     """Mode decision, transform and size count of one macroblock.
 
     luma (16x16), cb and cr (16 rows by 8) are the original samples, frame the
     reconstructed planes so far. Returns a CodedMacroblock whose recon holds
-    the three reconstructed blocks.
+    the three reconstructed blocks. A barred macroblock (no slice room) is
+    coded I8x8, and keeps the fallback's luma in barred_luma for
+    take_fallback_luma.
     """
     frame_luma, frame_cb, frame_cr = frame
     mb = CodedMacroblock(fallback=fallback)
@@ -434,9 +437,11 @@ def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback):
         mb.luma_levels = levels
         luma_recon = recon
     else:
-        recon4, modes4, levels4, cost4 = luma4x4_path(luma, frame_luma, origin, near, qp)
+        recon4, modes4, levels4, cost4 = luma4x4_path(luma, frame_luma, origin, near, qp, fallback=barred)
         recon8, modes48, modes8, levels8, cost8 = luma8x8_path(luma, frame_luma, origin, near, qp)
-        if cost8 < cost4:
+        if barred:
+            mb.barred_luma = (recon4, modes4)
+        if barred or cost8 < cost4:
             mb.kind = 'I8x8'
             mb.transform8x8 = True
             mb.modes4 = modes48
@@ -477,6 +482,21 @@ def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback):
     mb.cbp = cbp
     set_counts(mb)
     mb.recon = (luma_recon, chroma_recon[0], chroma_recon[1])
+    return mb
+
+
+def take_fallback_luma(mb):
+    """Replace the luma of a barred macroblock by the fallback's luma: explicit
+    4x4 modes, no luma residual, the prediction as reconstruction."""
+    recon4, modes4 = mb.barred_luma
+    mb.kind = 'I4x4'
+    mb.transform8x8 = False
+    mb.modes4 = modes4
+    mb.luma_modes = list(modes4)
+    mb.luma_levels = [[0] * 16 for _ in range(16)]
+    mb.cbp &= 0x30
+    set_counts(mb)
+    mb.recon = (recon4, mb.recon[1], mb.recon[2])
     return mb
 
 

@@ -22,8 +22,8 @@ PCM_REPORTED_BITS = 9 + 7 + 5120
 MAX_SLICES = 1440
 
 # A macroblock ends its slice when the last beat of the next one is not in
-# this many cycles after its own and the input refused no beat meanwhile,
-# provided that the guard can hold the slice end.
+# this many cycles after its own, no beat is being refused at the input and
+# the picture has slice room, provided that the guard can hold the slice end.
 PAUSE_CUT_CYCLES = 546
 
 QP_SCALE = [65536, 58386, 52016, 46341, 41285, 36781]

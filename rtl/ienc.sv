@@ -72,7 +72,7 @@ module ienc
   logic isp_side_core_rst_n;
   logic core_side_isp_rst_n;
 
-  // one second stage for each core unit and one for the output mask
+  // one third-stage copy for each core unit and one for the output mask
   ienc_reset_sync #(
     .COPIES (6)
   ) u_core_reset_sync (

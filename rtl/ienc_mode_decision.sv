@@ -114,6 +114,7 @@ module ienc_mode_decision
   logic       size_ready;
   logic       choose_pcm;
   logic       size_pcm;
+  logic       small_switch;
   logic       edges_settled;
   logic       writes_idle;
   logic       luma_settled;
@@ -221,10 +222,16 @@ module ienc_mode_decision
   logic       row_last;
   logic       grid_end;
   logic       end_barred;
+  logic       barred_now;
 
   // slices also end on a fixed grid of SLICE_ROWS picture rows
   assign row_last = mb_cmd.mb_x == 8'(mb_cfg.width_mbs - 8'd1);
   assign grid_end = row_last & (grid_row == 8'(mb_cfg.slice_rows - 8'd1));
+
+  // Without slice room a macroblock may not end its slice early. The 4x4
+  // path then builds the fallback's luma, which replaces the 8x8 coding when
+  // that is under 64 bits, so that the macroblock still completes its word.
+  assign barred_now = ~slice_room & ~grid_end & ~mb_cmd.frame_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,7 +256,7 @@ module ienc_mode_decision
       // The slice count is current once the previous macroblock is reported
       // and any pause cut before this one is taken.
       if (path_start) begin
-        end_barred <= ~slice_room & ~grid_end & ~mb_cmd.frame_last;
+        end_barred <= barred_now;
       end
 
       if (state == HANDOVER) begin
@@ -482,7 +489,7 @@ module ienc_mode_decision
     .cancel              (writeback_start),
     .qp                  (mb_cmd.qp),
     .lambda              (lambda),
-    .fallback            (mb_cmd.fallback),
+    .fallback            (mb_cmd.fallback | barred_now),
     .no_input            (mb_cmd.no_input),
     .left_available      (left_available_now),
     .top_available       (top_available_now),
@@ -594,7 +601,7 @@ module ienc_mode_decision
 
       if (writeback_start) begin
         use_8x8 <= 1'b1;
-      end else if (state == RUN && luma4x4_wins) begin
+      end else if ((state == RUN && luma4x4_wins) || small_switch) begin
         use_8x8 <= 1'b0;
       end
     end
@@ -625,9 +632,9 @@ module ienc_mode_decision
   assign luma8x8_known      = luma8x8_done_seen | luma8x8_done;
   assign luma8x8_known_cost = luma8x8_done_seen ? luma8x8_done_cost : luma8x8_cost;
 
-  assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_known & (luma8x8_known_cost < luma4x4_cost);
+  assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_known & (end_barred | (luma8x8_known_cost < luma4x4_cost));
   assign luma4x4_wins    = luma4x4_cost_final & (mb_cmd.fallback | (luma8x8_known & ~luma8x8_wins));
-  assign writeback_start = (state == RUN) & luma8x8_wins & chroma_closing;
+  assign writeback_start = (state == RUN) & luma8x8_wins & chroma_closing & (~end_barred | ~luma4x4_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n || path_start || writeback_start) begin
@@ -917,7 +924,7 @@ module ienc_mode_decision
                                                 : {1'b1, chroma_cr, chroma_row[3:0], 1'b1};
 
   assign luma_blocks_done = luma4x4_busy ? {1'b0, luma4x4_levels_block} : 5'd16;
-  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & (size_over | end_barred)) | pcm_sure;
+  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & size_over & ~end_barred) | pcm_sure;
   assign edge_ready       = (edge_issued < 6'(LUMA_EDGE_WORDS)) ? (luma_edges_open & (5'(edge_block) < luma_blocks_done))
                                                                 : (pcm_sure & ~chroma_busy);
   assign edge_rd_request  = (edge_issued != 6'(EDGE_WORDS)) & edge_ready;
@@ -1115,6 +1122,11 @@ module ienc_mode_decision
       end
       quadrant_coded <= '0;
       luma_counted   <= '0;
+    end else if (small_switch) begin
+      for (int q = 0; q < 4; q++) begin
+        quadrant_bits[q] <= '0;
+      end
+      quadrant_coded <= '0;
     end else if (luma_result) begin
       luma_counted                    <= luma_counted + 5'd1;
       quadrant_bits[result_tag[3:2]]  <= quadrant_bits[result_tag[3:2]] + 13'(count_bits);
@@ -1126,6 +1138,10 @@ module ienc_mode_decision
     if (writeback_start) begin
       for (int i = 0; i < 16; i++) begin
         total_coeff[i] <= luma8x8_total_coeff[5 * i +: 5];
+      end
+    end else if (small_switch) begin
+      for (int i = 0; i < 16; i++) begin
+        total_coeff[i] <= '0;
       end
     end else if (luma_result) begin
       total_coeff[result_tag[3:0]] <= count_total;
@@ -1197,7 +1213,7 @@ module ienc_mode_decision
   logic        mb_pcm;
   logic [12:0] coded_bits;
 
-  assign size_ready = parts_valid;
+  assign size_ready = parts_valid & ~small_switch;
 
   // A predicted mode takes one bit and any other four. The path is chosen
   // after the count, to keep the fanout of use_8x8 out of the sum.
@@ -1253,7 +1269,7 @@ module ienc_mode_decision
   assign size_enter = (state == WRITEBACK) & writeback_done_seen & luma_settled;
 
   always_ff @(posedge clk) begin
-    if (state != SIZE && !size_enter) begin
+    if ((state != SIZE && !size_enter) || small_switch) begin
       parts_valid <= 1'b0;
       size_valid  <= 1'b0;
     end else begin
@@ -1273,10 +1289,12 @@ module ienc_mode_decision
     end
   end
 
-  // I_PCM replaces a macroblock over the limit, and one under 64 bits that
-  // may not end its slice, since the picture has no slice room left.
-  assign size_sum   = 16'd2 + 16'(chroma_part) + 16'(mode_part) + 16'(cbp_part) + 16'(qp_part) + residual_part;
-  assign size_pcm   = (size_sum > 16'(PCM_LIMIT_BITS)) | (end_barred & (size_sum < 16'(SLICE_END_BITS)));
+  // I_PCM replaces a macroblock over the limit. An 8x8 coding under 64 bits
+  // that may not end its slice takes the fallback's luma instead, which is at
+  // least 65 bits with its chroma fields.
+  assign size_sum     = 16'd2 + 16'(chroma_part) + 16'(mode_part) + 16'(cbp_part) + 16'(qp_part) + residual_part;
+  assign size_pcm     = size_sum > 16'(PCM_LIMIT_BITS);
+  assign small_switch = (state == SIZE) & parts_valid & end_barred & use_8x8 & (size_sum < 16'(SLICE_END_BITS));
   assign choose_pcm = mb_pcm;
 
   // I_PCM size is mb_type, the worst-case alignment and the samples
@@ -1400,9 +1418,9 @@ module ienc_mode_decision
 
   assign edges_late = pcm_sure & ~chroma_busy & (edge_issued >= 6'(EDGE_RELEASE));
 
-  // A macroblock that may not end its slice early is open to I_PCM until its
-  // exact size is in.
-  assign small_ruled_out = ~end_barred | ((state == SIZE) & parts_valid & ~size_pcm);
+  // A macroblock that may not end its slice early may still switch to the
+  // fallback's luma until its exact size is in.
+  assign small_ruled_out = ~end_barred | ((state == SIZE) & parts_valid & ~small_switch);
 
   assign free_soon = (state == IDLE)
                    | ((((state == RUN) & luma4x4_wins) | (state == SIZE)) & chroma_coded

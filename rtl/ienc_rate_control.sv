@@ -336,9 +336,10 @@ module ienc_rate_control
   // Pause cut
   // ==========================================================================
   // Macroblock n ends its slice when n + 1 is not stored CUT_CYCLES after n,
-  // so that the slice end completes its last word. Only a pause of the
-  // source counts: a beat refused by the input in that time stops the cut,
-  // because the model can't know the timing of back-pressure.
+  // so that the slice end completes its last word. A beat that the input
+  // refuses holds the cut only while it is refused, because such a wait comes
+  // from a busy stage 1, whose latency is bounded without a cut. The count
+  // stays at CUT_CYCLES until the cut is asked or n + 1 is stored.
   logic [9:0] pause_cycles;
   logic       pause_stalled;
   logic       cut_newer;
@@ -357,23 +358,24 @@ module ienc_rate_control
       if (pause_cycles != CUT_CYCLES) begin
         pause_cycles <= pause_cycles + 10'd1;
       end
-      if (input_stalled) begin
-        pause_stalled <= 1'b1;
-      end
+      pause_stalled <= input_stalled;
     end
   end
 
   // n reported at 64 bits or more, not at a grid end, and E(n - 1) emitted,
-  // so stage 2 is past n - 1
+  // so stage 2 is past n - 1. Without slice room no cut is asked, and n + 1
+  // waits for its input.
   assign cut_ready = (pause_cycles == CUT_CYCLES) & ~pause_stalled & ~input_closed & ~has_input
+                   & slice_room
                    & ~drop_pending & (issued != 2'd0) & ~cut_newer & ~newer.grid_end
                    & report_valid & (report_bits >= 13'(SLICE_END_BITS))
                    & ({1'b0, emitted_count} >= {1'b0, issued} - 3'd1);
   assign slice_cut = (state == CUT);
 
-  // A refused cut issues n + 1 at once as a fallback without input, so that
-  // its bits complete the last word of n. The beats of n + 1 are then taken
-  // at the port and dropped, and the next pause is counted from its last beat.
+  // A cut refused by the guard issues n + 1 at once as a fallback without
+  // input, so that its bits complete the last word of n. The guard would
+  // code n + 1 as a fallback whatever its input. Its beats are then taken at
+  // the port and dropped, and the next pause is counted from its last beat.
   always_ff @(posedge clk) begin
     if (!rst_n || state == IDLE || frame_cut || mb_dropped) begin
       drop_pending <= 1'b0;
@@ -505,10 +507,10 @@ module ienc_rate_control
   assign b_operand = b_negate ? ~b_value : b_value;
   assign {carry_out, sum} = {1'b0, a_operand} + {1'b0, b_operand} + {32'd0, carry_in};
 
-  // A cut is taken in the guard state while the guard sum leaves its room
-  // and the picture has slice room. A store in the same cycle wins over a
-  // refusal, because the stored bank is that of n + 1.
-  assign cut_fits   = ($signed(sum) >= $signed(CUT_ROOM)) & slice_room;
+  // A cut is taken in the guard state while the guard sum leaves its room.
+  // A store in the same cycle wins over a refusal, because the stored bank
+  // is that of n + 1.
+  assign cut_fits   = $signed(sum) >= $signed(CUT_ROOM);
   assign cut_take   = (state == GUARD) & cut_ready & cut_fits;
   assign cut_refuse = (state == GUARD) & cut_ready & ~cut_fits & ~mb_stored;
 

@@ -13,7 +13,7 @@ sys.path.insert(0, ROOT)
 from model import Settings, minimum_frame_words  # noqa: E402
 from model.bitstream import header_bits  # noqa: E402
 from model.ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, MAX_SLICES, PCM_LIMIT_BITS,  # noqa: E402
-                               PCM_REPORTED_BITS, SLICE_END_BITS, SLICE_END_SIZE, ActivityMap,
+                               SLICE_END_BITS, SLICE_END_SIZE, ActivityMap,
                                RateController, code_weight)
 
 # ----------------------------------------------------------------------------
@@ -56,8 +56,10 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
 
     Returns one record a macroblock (qp, fallback, reported bits, E(k), pause
     cut, coded without input, slice room) and the worst frame size in bits.
-    A small macroblock without slice room is sent as I_PCM, and a refused
-    cut codes the next macroblock at once without input.
+    A small macroblock without slice room takes the fallback's luma and ends
+    no slice, counted here at the coded limit. A cut is asked only with slice
+    room, and one refused by the guard codes the next macroblock at once
+    without input.
     """
     count = settings.width_mbs * settings.height_mbs
     header = header_bits(settings.width_mbs, settings.height_mbs, idr_id, settings.frame_qp)
@@ -78,15 +80,15 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
         kind = 'fallback' if fallback else kinds[n]
         slice_room = rc.slice_room(extra_ends)
         if kind == 'small' and not rc.grid_end(n) and not slice_room:
-            kind = 'pcm'
+            kind = 'big'
 
         if kind == 'fallback':
             bits = FALLBACK_BITS
             total += FALLBACK_BITS
             position = total
         else:
-            bits = {'big': PCM_LIMIT_BITS, 'small': SMALL_BITS, 'pcm': PCM_REPORTED_BITS}[kind]
-            total += escaped_bits(PCM_LIMIT_BITS if kind == 'pcm' else bits)
+            bits = {'big': PCM_LIMIT_BITS, 'small': SMALL_BITS}[kind]
+            total += escaped_bits(bits)
             position = total - PENDING_BITS
 
         bounds.append(FALLBACK_BITS if fallback else IN_FLIGHT_BITS)
@@ -97,15 +99,16 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
         if bits < SLICE_END_SIZE and not rc.grid_end(n):
             extra_ends += 1
 
-        # the model's rule: a pause cut only where A(n + 1) still holds a
-        # fallback and the picture has slice room, else n + 1 goes at once
+        # the model's rule: a pause cut is asked only with slice room, and
+        # taken only where A(n + 1) still holds a fallback, else n + 1 goes
+        # at once
         refused = False
-        if n in cuts and not slice_end:
+        if n in cuts and not slice_end and rc.slice_room(extra_ends):
             following = n + 1
             emitted = records[following - 3]['position'] if following >= 3 else header
             room = rc.allowance(following, emitted, bounds[max(following - 2, 0):following],
                                 sum(r['cut'] for r in records[max(following - 2, 0):following]) + 1)
-            record['cut'] = room >= FALLBACK_BITS and rc.slice_room(extra_ends)
+            record['cut'] = room >= FALLBACK_BITS
             refused = not record['cut']
             extra_ends += int(record['cut'])
             slice_end = record['cut']

@@ -314,6 +314,9 @@ module model_tb;
     for (int w = 0; w < 128; w++) begin
       if (record[1:0] == MB_IPCM) begin
         check($sformatf("sample word %0d", w), mb, pcm_word(bank[w]), vectors[base + 136 + w]);
+      end else if (w < 64 && !record[4 + w / 16]) begin
+        // luma quadrant outside the coded block pattern, which the coder
+        // never reads
       end else if (!word_seen[w]) begin
         check($sformatf("word %0d written", w), mb, 64'd0, 64'd1);
       end else begin
