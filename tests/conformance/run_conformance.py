@@ -165,7 +165,9 @@ CASES = [
     Case('refused_cut', 'natural', 4, 1, 37, slice_rows=2, qp_min=1, rc=True, words=257, flat_map=True,
          cuts=(1,), expect={'refused': True}),
     Case('slice_limit', 'flat', 48, 31, 30, slice_rows=31, words=-5, options={'level': 600},
-         expect={'pcm': True, 'slice_limit': True}),
+         expect={'no_pcm': True, 'slice_limit': True, 'past_room': True}),
+    Case('slice_limit_pause', 'flat', 48, 31, 30, slice_rows=31, words=-5, options={'level': 600},
+         cuts=tuple(range(1436, 1480, 3)), expect={'no_pcm': True, 'slice_limit': True, 'past_room': True}),
 ]
 
 
@@ -206,10 +208,28 @@ def frame_checks(case, settings, result, problems):
     if len(trace) != count:
         problems.append('trace holds %d macroblocks' % len(trace))
 
+    # slice room after each macroblock: off-grid slice ends so far, plus one,
+    # plus the grid's ends, within the level's limit
+    groups = -(-settings.height_mbs // settings.slice_rows)
+    room_after = []
+    extra_ends = 0
+    for n, record in enumerate(trace):
+        if record.slice_last and not ((n + 1) % grid == 0 or n == count - 1):
+            extra_ends += 1
+        room_after.append(extra_ends + 1 + groups <= MAX_SLICES)
+
     # A pause asked after n must not leave n's last word waiting for the input
     # of n + 1: n ends its slice, or n + 1 is coded at once without input.
+    # Without slice room n + 1 waits for its input, the latency's one stated
+    # exception, and is never coded without it.
     for n in case.cuts:
-        if n + 1 < len(trace) and not trace[n].slice_last and not trace[n + 1].input_dropped:
+        if n + 1 >= len(trace):
+            continue
+        if not room_after[n]:
+            if trace[n + 1].input_dropped:
+                problems.append('mb %d was coded without its input for lack of slice room' % (n + 1))
+            continue
+        if not trace[n].slice_last and not trace[n + 1].input_dropped:
             problems.append('mb %d waits for the input of mb %d after a pause' % (n, n + 1))
 
     slices = nal_count(result.stream[:result.payload_bytes], NAL_IDR)
@@ -255,6 +275,18 @@ def frame_checks(case, settings, result, problems):
     expect = case.expect
     if expect.get('pcm') and not any(r.kind == 'IPCM' for r in trace):
         problems.append('no I_PCM macroblock')
+    if expect.get('no_pcm') and any(r.kind == 'IPCM' for r in trace):
+        problems.append('%d I_PCM macroblocks' % sum(r.kind == 'IPCM' for r in trace))
+    if expect.get('past_room'):
+        # past the slice room a macroblock off the grid ends no slice and is
+        # coded in 64 bits or more, not as I_PCM
+        past = [n for n in range(1, count) if not room_after[n - 1] and not ((n + 1) % grid == 0 or n == count - 1)]
+        if not past:
+            problems.append('no macroblock past the slice room')
+        for n in past:
+            if trace[n].slice_last or trace[n].bits < SLICE_END_SIZE or trace[n].kind == 'IPCM':
+                problems.append('mb %d past the slice room is %s of %d bits, slice end %s'
+                                % (n, trace[n].kind, trace[n].bits, trace[n].slice_last))
     if expect.get('early_ends') and not early:
         problems.append('no slice ended early')
     if expect.get('fallback') and not fallbacks:
