@@ -75,6 +75,6 @@ tee -o $report_dir/1_synth_stat.txt stat {*}$liberty_args
 
 # DFFHQx4 has no scan twin, so the scan swap can't take it. The reset
 # synchronizers instantiate it on purpose to stay out of the chains.
-select -assert-none t:DFFHQx4* n:*_reset_sync.u_stage_* %d
+select -assert-none t:DFFHQx4* n:*_reset_sync.u_stage_* %d n:*_reset_sync.g_copies.u_stage_* %d
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
