@@ -342,6 +342,68 @@ module ienc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Port readies after a reset
+  // --------------------------------------------------------------------------
+  // Edges are counted from the first rising edge after the reset ends, and
+  // each ready is sampled 0.2 ns after every edge. The core reset passes one
+  // more synchronizer stage than the AXI4-Lite and ISP resets. Every ready
+  // checked here can take a transfer as soon as its logic leaves reset.
+  localparam int CORE_READY_EDGE = 4;
+  localparam int SIDE_READY_EDGE = 3;
+  localparam real READY_SAMPLE_NS = 0.2;
+
+  function automatic void check_ready(input string name, input logic value, input string clock,
+                                      input int edge_number, input int ready_edge);
+    if (value !== (edge_number >= ready_edge)) begin
+      bench_fail($sformatf("%s is %b after rising edge %0d of %s from the reset end, expected low until edge %0d and high after it",
+                           name, value, edge_number, clock, ready_edge));
+    end
+  endfunction
+
+  task automatic check_mb_ready_release();
+    #0.01;
+    check_ready("s_mb_tready", s_mb_tready, "clk", 0, CORE_READY_EDGE);
+    for (int edge_number = 1; edge_number <= CORE_READY_EDGE; edge_number++) begin
+      @(posedge clk);
+      #(READY_SAMPLE_NS);
+      check_ready("s_mb_tready", s_mb_tready, "clk", edge_number, CORE_READY_EDGE);
+    end
+    note($sformatf("s_mb_tready rises at edge %0d of clk after the core reset", CORE_READY_EDGE));
+  endtask
+
+  task automatic check_isp_ready_release(input string what);
+    #0.01;
+    check_ready("s_isp_tready", s_isp_tready, "isp_clk", 0, SIDE_READY_EDGE);
+    for (int edge_number = 1; edge_number <= SIDE_READY_EDGE; edge_number++) begin
+      @(posedge isp_clk);
+      #(READY_SAMPLE_NS);
+      check_ready("s_isp_tready", s_isp_tready, "isp_clk", edge_number, SIDE_READY_EDGE);
+    end
+    note($sformatf("s_isp_tready rises at edge %0d of isp_clk after the %s reset", SIDE_READY_EDGE, what));
+  endtask
+
+  task automatic check_axil_ready_release();
+    #0.01;
+    for (int edge_number = 0; edge_number <= SIDE_READY_EDGE; edge_number++) begin
+      if (edge_number > 0) begin
+        @(posedge axil_clk);
+        #(READY_SAMPLE_NS);
+      end
+      check_ready("s_axil_awready", s_axil_awready, "axil_clk", edge_number, SIDE_READY_EDGE);
+      check_ready("s_axil_wready", s_axil_wready, "axil_clk", edge_number, SIDE_READY_EDGE);
+      check_ready("s_axil_arready", s_axil_arready, "axil_clk", edge_number, SIDE_READY_EDGE);
+    end
+    note($sformatf("AXI4-Lite readies rise at edge %0d of axil_clk after the register reset", SIDE_READY_EDGE));
+  endtask
+
+  task automatic check_core_release();
+    fork
+      check_mb_ready_release();
+      check_isp_ready_release("core");
+    join_none
+  endtask
+
+  // --------------------------------------------------------------------------
   // Per-frame register checks
   // --------------------------------------------------------------------------
   int          frames_counted;
@@ -429,9 +491,11 @@ module ienc_tb;
   // Latency and throughput
   // --------------------------------------------------------------------------
   longint unsigned worst_latency;
+  longint unsigned worst_exempt_latency;
   longint unsigned interval_sum;
   longint unsigned interval_count;
   int              latency_misses;
+  int              exempt_count;
   int              rate_misses;
 
   function automatic int record_field(input int index, input int lsb, input int width);
@@ -459,11 +523,13 @@ module ienc_tb;
   endfunction
 
   task automatic measure_macroblocks();
-    worst_latency  = 0;
-    interval_sum   = 0;
-    interval_count = 0;
-    latency_misses = 0;
-    rate_misses    = 0;
+    worst_latency        = 0;
+    worst_exempt_latency = 0;
+    interval_sum         = 0;
+    interval_count       = 0;
+    latency_misses       = 0;
+    exempt_count         = 0;
+    rate_misses          = 0;
     for (int frame = 0; frame < header(H_FRAMES); frame++) begin
       if (!frame_word(frame, F_FLAGS)[FF_PARTIAL]) begin
         measure_frame(frame);
@@ -526,6 +592,20 @@ module ienc_tb;
         continue;
       end
       latency = leave - u_mb.accept_cycle[beat];
+      if (mb_table[index][M_REFUSED_NEXT]) begin
+        check_successor_refused(frame, index - first, beat, mb_beat(index + 1));
+      end
+
+      // The last word waits for a successor that the source holds back past
+      // the pause limit in a picture without slice room, so no cut can close it.
+      if (mb_table[index][M_LATE_NEXT]) begin
+        exempt_count++;
+        if (latency > worst_exempt_latency) begin
+          worst_exempt_latency = latency;
+        end
+        continue;
+      end
+
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
@@ -566,6 +646,22 @@ module ienc_tb;
       if (mean > longint'(frame_word(frame, F_RATE))) begin
         rate_misses++;
       end
+    end
+  endtask
+
+  // the premise of a pause cut after a refusal
+  task automatic check_successor_refused(input int frame, input int number, input int beat,
+                                         input int next_beat);
+    int refused;
+    refused = 0;
+    for (int index = beat + 1; index <= next_beat; index++) begin
+      refused = refused + u_mb.refused_cycles[index];
+    end
+    note($sformatf("frame %0d macroblock %0d: beats of the next macroblock refused in %0d cycles",
+                   frame, number, refused));
+    if (refused == 0) begin
+      bench_fail($sformatf("frame %0d macroblock %0d: no beat of the next macroblock was refused",
+                           frame, number));
     end
   endtask
 
@@ -689,6 +785,7 @@ module ienc_tb;
     @(negedge clk);
     #0.1;
     rst_n = 1'b1;
+    check_core_release();
     u_axil.read_held(REG_STATUS, status);
     u_axil.release_bus();
     if (status[STATUS_COMMIT_PENDING] !== 1'b1 || status[STATUS_CONFIG_VALID] !== 1'b0) begin
@@ -756,6 +853,7 @@ module ienc_tb;
     @(posedge axil_clk);
     #0.3;
     rst_n = 1'b1;
+    check_core_release();
 
     // read in the first axil_clk cycle after the reset ends
     @(negedge axil_clk);
@@ -812,6 +910,9 @@ module ienc_tb;
     end
     #0.1;
     axil_rst_n = 1'b1;
+    fork
+      check_axil_ready_release();
+    join_none
 
     // read in the first cycle after the reset ends
     @(negedge axil_clk);
@@ -844,6 +945,9 @@ module ienc_tb;
     repeat (12) @(posedge isp_clk);
     #(phase_ps / 1000.0);
     isp_rst_n = 1'b1;
+    fork
+      check_isp_ready_release("ISP");
+    join_none
   endtask
 
   // An ISP reset of 10 ns that falls delay clk cycles after the beat of an
@@ -1141,6 +1245,11 @@ module ienc_tb;
     note($sformatf("%0d frames, %0d words and %0d macroblocks checked", header(H_FRAMES),
                    header(H_WORDS), header(H_MBS)));
     note($sformatf("%0d slices in a picture at most", u_bs.most_slices));
+    if (exempt_count > 0) begin
+      note($sformatf("%0d macroblocks wait for a late successor without slice room, worst latency %0d cycles",
+                     exempt_count, worst_exempt_latency));
+      note($sformatf("FIGURE late_successor_latency_cycles %0d", worst_exempt_latency));
+    end
     note("BENCH PASS");
     $finish;
   end

@@ -19,6 +19,7 @@ module ienc_tb_mb_source
 
   logic [BEAT_BITS-1:0] beats [0:MAX_BEATS-1];
   longint unsigned accept_cycle [0:MAX_BEATS-1];
+  int              refused_cycles [0:MAX_BEATS-1];
 
   int  beat_count;
   int  limit;
@@ -28,6 +29,7 @@ module ienc_tb_mb_source
 
   longint unsigned frame_cycle;
   longint unsigned end_cycle;
+  longint unsigned beat_cycle;
   bit              first_macroblock;
 
   initial begin
@@ -42,7 +44,11 @@ module ienc_tb_mb_source
     idle             = 0;
     frame_cycle      = 0;
     end_cycle        = 0;
+    beat_cycle       = 0;
     first_macroblock = 1'b0;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      refused_cycles[i] = 0;
+    end
   end
 
   task automatic load(input string path, input int count);
@@ -71,15 +77,24 @@ module ienc_tb_mb_source
     #(SAMPLE_NS);
     taking          = tvalid && tready;
     taking_in_reset = !rst_n;
+    if (tvalid && !tready && rst_n) begin
+      refused_cycles[next] = refused_cycles[next] + 1;
+    end
   end
 
   // A beat with a hold waits until that many cycles after the last beat of
-  // the previous macroblock, or of the first macroblock of its frame, was
-  // taken. The first beat of a frame can be taken long before its frame
-  // starts, so it is no base.
+  // the previous macroblock, of the first macroblock of its frame, or the
+  // beat before it was taken. The first beat of a frame can be taken long
+  // before its frame starts, so it is no base.
   function automatic bit held(input int index);
     longint unsigned base;
-    base = beats[index][B_FROM_FRAME] ? frame_cycle : end_cycle;
+    if (beats[index][B_FROM_BEAT]) begin
+      base = beat_cycle;
+    end else if (beats[index][B_FROM_FRAME]) begin
+      base = frame_cycle;
+    end else begin
+      base = end_cycle;
+    end
     return cycle < base + longint'(beats[index][BEAT_BITS-1:B_HOLD_LSB]);
   endfunction
 
@@ -89,6 +104,7 @@ module ienc_tb_mb_source
         bench_fail($sformatf("mb source: beat %0d accepted while rst_n was low", next));
       end
       accept_cycle[next] = cycle;
+      beat_cycle         = cycle;
       if (beats[next][B_USER]) begin
         first_macroblock = 1'b1;
       end

@@ -108,9 +108,10 @@ package ienc_tb_pkg;
   localparam int B_LAST         = 64;
   localparam int B_USER         = 65;
   localparam int B_FROM_FRAME   = 66;
+  localparam int B_FROM_BEAT    = 67;
   localparam int B_HOLD_LSB     = 72;
 
-  // macroblock record: frame, bits, last beat, last word, kind and pause
+  // macroblock record: frame, bits, last beat, last word, kind, flags and pause
   localparam int MB_BITS        = 120;
   localparam int M_WORD_LSB     = 0;
   localparam int M_BEAT_LSB     = 32;
@@ -118,6 +119,8 @@ package ienc_tb_pkg;
   localparam int M_FRAME_LSB    = 80;
   localparam int M_PCM          = 96;
   localparam int M_FALLBACK     = 97;
+  localparam int M_LATE_NEXT    = 98;
+  localparam int M_REFUSED_NEXT = 99;
   localparam int M_PAUSE_LSB    = 104;
 
   // --------------------------------------------------------------------------

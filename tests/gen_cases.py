@@ -57,12 +57,18 @@ FF_RATE_INPUT = 1 << 18
 # ISP slot: data, tlast, tuser, or no beat
 I_LAST, I_USER, I_EMPTY = 32, 33, 34
 
-# beat record: data, tlast, tuser, hold from the frame's first macroblock, hold
-B_LAST, B_USER, B_FROM_FRAME, B_HOLD = 64, 65, 66, 72
+# beat record: data, tlast, tuser, hold base, hold
+B_LAST, B_USER, B_FROM_FRAME, B_FROM_BEAT, B_HOLD = 64, 65, 66, 67, 72
 BEAT_DIGITS = 24
 
-# macroblock record: last word, last beat, size, frame, I_PCM, fallback, pause
-M_BEAT, M_SIZE, M_FRAME, M_PCM, M_FALLBACK, M_PAUSE = 32, 64, 80, 96, 97, 104
+# hold bases: last beat of the macroblock before, of the frame's first
+# macroblock, or the beat before
+FROM_MACROBLOCK, FROM_FRAME, FROM_BEAT = 0, 1 << B_FROM_FRAME, 1 << B_FROM_BEAT
+
+# macroblock record: last word, last beat, size, frame, I_PCM, fallback,
+# latency exempt, successor refused, pause
+M_BEAT, M_SIZE, M_FRAME, M_PCM, M_FALLBACK, M_LATE_NEXT, M_REFUSED_NEXT, M_PAUSE = \
+    32, 64, 80, 96, 97, 98, 99, 104
 MB_DIGITS = 30
 
 # ----------------------------------------------------------------------------
@@ -252,10 +258,13 @@ class Case:
 
     # Macroblock n+1 of pauses {n: cycles} has its last beat that many cycles
     # after the last beat of n. With pace, macroblock m has its last beat m x
-    # pace cycles after the last beat of macroblock 0.
+    # pace cycles after the last beat of macroblock 0. holds {m: {beat: (cycles,
+    # base)}} replaces the holds of macroblock m, and then its pause entry
+    # only gives the model its cut. A pause in refused_pauses must see a beat
+    # of n+1 refused at the input.
     def add_frame(self, picture, set_index, start_ns=0, drop=None, flags=0,
                   allowed=0, partial=False, latency=True, reset_after=False,
-                  pauses=None, pace=None, rate=None):
+                  pauses=None, pace=None, rate=None, holds=None, refused_pauses=()):
         luma, cb, cr = picture
         setting = self.settings[set_index]
         settings = setting.model()
@@ -279,15 +288,19 @@ class Case:
         for number, (mb_x, mb_y) in enumerate(order):
             beats = ienc_model.mb_beats(luma, cb, cr, mb_x, mb_y)
             assert len(beats) == 128
-            holds = beat_holds(number, pauses.get(number - 1), pace)
+            if holds and number in holds:
+                beat_hold = holds[number]
+            else:
+                beat_hold = beat_holds(number, pauses.get(number - 1), pace)
             for index, beat in enumerate(beats):
                 last = index == 127
                 first = number == 0 and index == 0
-                hold, from_frame = holds.get(index, (0, False))
+                hold, base = beat_hold.get(index, (0, FROM_MACROBLOCK))
                 self.beats.append(int(beat) | int(last) << B_LAST | int(first) << B_USER
-                                  | int(from_frame) << B_FROM_FRAME | hold << B_HOLD)
+                                  | base | hold << B_HOLD)
             last_beats.append(len(self.beats) - 1)
 
+        assert all(number in pauses for number in refused_pauses)
         cuts = ienc_model.pause_cuts(pauses)
         if drop is None:
             result = ienc_model.encode_frame(luma, cb, cr, settings, activity, self.idr_id,
@@ -310,6 +323,7 @@ class Case:
 
         # a macroblock coded before its input came has no latency to meet
         frame_index = len(self.frames)
+        late_next = late_successor_waits(result, setting, pauses)
         for number, (bits, word) in enumerate(macroblock_ends(result)):
             record = result.trace[number]
             beat = last_beats[number] if number < len(last_beats) else NO_BEAT
@@ -318,7 +332,8 @@ class Case:
             pause = pauses.get(number, 0)
             assert pause == 0 or number + 1 < len(last_beats)
             self.macroblocks.append((frame_index, bits, beat, first_word + word,
-                                     record.kind == "IPCM", record.fallback, pause))
+                                     record.kind == "IPCM", record.fallback, pause,
+                                     number in late_next, number in refused_pauses))
 
         if rate is None:
             rate = self.rate
@@ -398,18 +413,52 @@ class Case:
         write_hex(os.path.join(folder, "bs.hex"), self.words, 17)
         records = [frame << M_FRAME | bits << M_SIZE | beat << M_BEAT | word
                    | int(pcm) << M_PCM | int(fallback) << M_FALLBACK | pause << M_PAUSE
-                   for frame, bits, beat, word, pcm, fallback, pause in self.macroblocks]
+                   | int(late) << M_LATE_NEXT | int(refused) << M_REFUSED_NEXT
+                   for frame, bits, beat, word, pcm, fallback, pause, late, refused
+                   in self.macroblocks]
         write_hex(os.path.join(folder, "mbs.hex"), records, MB_DIGITS)
 
 
-# {beat index: (hold cycles, counted from the frame's first macroblock)}; a
-# beat is taken one cycle after its hold ends
+# {beat index: (hold cycles, hold base)}; a beat is taken one cycle after
+# its hold ends
 def beat_holds(number, pause, pace):
     if pace and number > 0:
-        return {0: (number * pace - 128, True), 127: (number * pace - 1, True)}
+        return {0: (number * pace - 128, FROM_FRAME), 127: (number * pace - 1, FROM_FRAME)}
     if pause:
-        return {0: (max(pause - 128, 0), False), 127: (pause - 1, False)}
+        return {0: (max(pause - 128, 0), FROM_MACROBLOCK), 127: (pause - 1, FROM_MACROBLOCK)}
     return {}
+
+
+# Macroblocks whose last word stays open while the source delays the next one
+# past the pause limit in a picture without slice room. No cut is asked
+# there, so that word leaves only once n+1 is coded, and the latency limit
+# does not hold for it.
+def late_successor_waits(result, setting, pauses):
+    room = slice_room(result, setting)
+    waits = set()
+    for number, record in enumerate(result.trace[:-1]):
+        if (pauses.get(number, 0) > ratecontrol.PAUSE_CUT_CYCLES and not room[number + 1]
+                and not record.slice_last and record.end_position % 64):
+            waits.add(number)
+    return waits
+
+
+# whether the picture has slice room before each macroblock, with the slice
+# ends off the grid counted from the frame start
+def slice_room(result, setting):
+    grid_ends = -(-setting.height // setting.slice_rows)
+    extra_ends = 0
+    room = []
+    for number, record in enumerate(result.trace):
+        room.append(extra_ends + 1 + grid_ends <= ratecontrol.MAX_SLICES)
+        if record.slice_last and not grid_end(setting, number):
+            extra_ends += 1
+    return room
+
+
+def grid_end(setting, number):
+    count = setting.width * setting.height
+    return (number + 1) % (setting.width * setting.slice_rows) == 0 or number == count - 1
 
 
 def write_hex(path, values, digits):
@@ -1049,6 +1098,99 @@ def run_slice_limit():
     return case
 
 
+# Rows 0 to 6 flat, so that their early slice ends use up the picture's
+# slice room in row 5, and a textured row 7. Without slice room a macroblock
+# under 64 bits takes the fallback's luma, never I_PCM, and row 7 keeps its
+# share of the frame.
+def run_slice_budget():
+    case = Case("slice_budget")
+    width, height = 240, 8
+    setting = Setting(width, height, frame_words=12000, slice_rows=1, frame_qp=28)
+    set_index = case.add_setting(setting)
+    luma = np.full((16 * height, 16 * width), 512, dtype=np.uint16)
+    chroma = np.full((16 * height, 8 * width), 512, dtype=np.uint16)
+    rng = np.random.default_rng(191)
+    luma[16 * (height - 1):, :] = rng.integers(300, 641, (16, 16 * width))
+    frame = case.add_frame((luma, chroma, chroma.copy()), set_index)
+    result = case.frames[frame]["result"]
+    trace = result.trace
+    room = slice_room(result, setting)
+    barred = [number for number, record in enumerate(trace)
+              if not room[number] and not grid_end(setting, number) and not record.fallback]
+    small = [number for number in barred if trace[number].kind == "I4x4"]
+    assert not any(record.kind == "IPCM" for record in trace)
+    assert not any(record.fallback for record in trace[(height - 1) * width:])
+    assert all(trace[number].kind in ("I8x8", "I4x4") for number in barred)
+    assert all(trace[number].bits >= ratecontrol.SLICE_END_SIZE for number in barred)
+    assert small and all(not any(any(block) for block in trace[number].levels["luma"])
+                         for number in small)
+    print(f"slice_budget frame {frame}: {len(small)} macroblocks with the fallback's luma, "
+          f"{len(barred)} without slice room, {8 * result.payload_bytes} of "
+          f"{64 * setting.frame_words} bits")
+    return case
+
+
+# Rows 0 to 29 of 12-bit macroblocks, each ending its slice, and a textured
+# row 30 whose macroblocks come 654 cycles apart. The picture has no slice
+# room from macroblock 1439 on, so no cut is asked and every macroblock is
+# coded from its input. The last words left open before each late macroblock
+# are exempt from the latency limit.
+def run_slice_pace():
+    case = Case("slice_pace")
+    width, height = 48, 31
+    setting = Setting(width, height, frame_words=frame_minimum_words(width, height, height) + 12000,
+                      slice_rows=height, frame_qp=30, rc_enable=False)
+    set_index = case.add_setting(setting)
+    rng = np.random.default_rng(193)
+    levels = rng.integers(510, 515, (height, width))
+    luma = np.kron(levels, np.ones((16, 16), dtype=np.int64))
+    luma[16 * (height - 1):, :] = rng.integers(412, 613, (16, 16 * width))
+    chroma = np.full((16 * height, 8 * width), 512, dtype=np.uint16)
+    picture = (luma.astype(np.uint16), chroma, chroma.copy())
+    last_row = (height - 1) * width
+    pauses = {number: 654 for number in range(last_row - 1, width * height - 1)}
+    frame = case.add_frame(picture, set_index, pauses=pauses)
+    trace = case.frames[frame]["result"].trace
+    assert all(record.kind == "I8x8" and record.bits == 12 and record.slice_last
+               for record in trace[:ratecontrol.MAX_SLICES - 1])
+    assert not trace[ratecontrol.MAX_SLICES - 1].slice_last
+    assert all(record.bits > 300 for record in trace[last_row:])
+    assert not any(record.slice_cut or record.no_input or record.input_dropped or record.fallback
+                   for record in trace)
+    assert sum(record.slice_first for record in trace) == ratecontrol.MAX_SLICES
+    exempt = [record[7] for record in case.macroblocks]
+    print(f"slice_pace   frame {frame}: {sum(exempt)} of {len(pauses)} late successors "
+          f"leave a word open, row 30 at {min(r.bits for r in trace[last_row:])} to "
+          f"{max(r.bits for r in trace[last_row:])} bits")
+    return case
+
+
+# Every beat is offered from the frame start, so the input refuses the first
+# beats of macroblock 3 until a bank is free. After 93 beats of macroblock 3
+# the source idles, and the refusal must not hold back the pause cut after
+# macroblock 2.
+REFUSED_BEATS = 93
+REFUSED_IDLE = 3379
+
+
+def run_pause_refused():
+    case = Case("pause_refused")
+    width, height = 4, 2
+    setting = Setting(width, height, frame_words=frame_minimum_words(width, height, 2) + 4000,
+                      slice_rows=2, frame_qp=28)
+    set_index = case.add_setting(setting)
+    # the refusal adds a few cycles to this gap
+    gap = REFUSED_IDLE + 128
+    frame = case.add_frame(textured(width, height, 195), set_index, pauses={2: gap},
+                           holds={3: {REFUSED_BEATS: (REFUSED_IDLE, FROM_BEAT)}},
+                           refused_pauses={2})
+    record = case.frames[frame]["result"].trace[2]
+    assert record.slice_cut and record.bits >= ratecontrol.SLICE_END_SIZE
+    print(f"{case.name} frame {frame}: macroblock 2 of {record.bits} bits, cut "
+          f"{record.slice_cut}, next last beat about {gap} cycles later")
+    return case
+
+
 RUNS = {
     "workload": run_workload,
     "flat": run_flat_cut,
@@ -1069,6 +1211,9 @@ DIRECTED = {
     "pause": run_pause,
     "long_isp": lambda: run_lag050("long_isp", long_frame=True),
     "slice_limit": run_slice_limit,
+    "slice_budget": run_slice_budget,
+    "slice_pace": run_slice_pace,
+    "pause_refused": run_pause_refused,
 }
 
 
@@ -1089,8 +1234,9 @@ def main():
     with open(os.path.join(CASES, "README"), "w") as handle:
         handle.write("The files in this folder are generated by tests/gen_cases.py from the\n"
                      "reference model. Run it again after any change to the model. The folders\n"
-                     "pause, long_isp and slice_limit belong to directed runs outside the\n"
-                     "sign-off list, which tests/directed/run.sh builds and runs.\n")
+                     "pause, long_isp, slice_limit, slice_budget, slice_pace and pause_refused\n"
+                     "belong to directed runs outside the sign-off list, which\n"
+                     "tests/directed/run.sh builds and runs.\n")
 
 
 if __name__ == "__main__":
