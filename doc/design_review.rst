@@ -257,18 +257,18 @@ and has run.
      - High
      - The rate controller keeps the slice room left under 1,440 after the
        grid ends. An early end or a pause cut uses one. Without room, a
-       macroblock under 64 bits is coded as I_PCM, which the guard already
-       admitted at B_IF, and a pause cut is refused (row 25). Stage 1 then
-       takes up to 494 cycles when the 8x8 path wins (Specification,
-       sections 5.4 and 7.4).
+       macroblock off the grid is coded I8x8, or with the fallback's luma
+       where I8x8 is under 64 bits (row 31), and no pause cut is asked
+       (row 32) (Specification, sections 5.4 and 7.4).
      - Conformance case slice_limit (48x31, SLICE_ROWS 31, flat), rate
        controller unit bench with a 48x31 picture past the limit, stage 1
        model bench with a lowered limit, and directed run slice_limit, whose
        monitor fails a picture of more than 1,440 slices.
-     - Closed for the slice count: slice_limit gives 1,440 slices (1,488
-       before) with 32 I_PCM macroblocks in conformance and the directed
-       run. The 494-cycle stage 1 case stays open under the stage 1 budget,
-       and rate_150 stays open (content near 64 bits can't meet 150 Mbit/s).
+     - Closed for the slice count: slice_limit gave 1,440 slices (1,488
+       before) in conformance and the directed run, with 32 I_PCM
+       macroblocks under the rule that row 31 replaces. The coding past the
+       slice room is open under row 31, and rate_150 stays open (content
+       near 64 bits can't meet 150 Mbit/s).
    * - 18
      - The word that completes macroblock n can need up to 63 bits of
        macroblock n+1, and those bits can sit behind its empty blocks. The
@@ -364,10 +364,11 @@ samples, change the architecture and have not yet had a review of their own.
        could clear one FIFO pointer while the other side ran. Timing analysis
        covers only the release, and RTL simulation switches every flop at once.
      - High
-     - Every reset synchronizer samples its port with two plain flops, so
-       assertion and release both reach a domain on its own clock edges. The
-       reset ports close the handshake outputs at once, bounded in the SDC,
-       and reach no flop (Specification, section 4.2).
+     - Every reset synchronizer samples its port with plain flops (two, and
+       three for the core, row 34), so assertion and release both reach a
+       domain on its own clock edges. The reset ports close the handshake
+       outputs at once, bounded in the SDC, and reach no flop
+       (Specification, section 4.2).
      - ``scripts/check_reset_domains.py`` in CI (seven failures on the old
        RTL). Unit bench tb_resets with 300 core resets at random phases.
        Bench run side_reset with the core reset 1,215 ps after an
@@ -419,16 +420,15 @@ samples, change the architecture and have not yet had a review of their own.
        n+1, and the plan's 560-cycle arrival condition leaves 15 cycles of
        jitter on a real-time feed.
      - High
-     - When the last beat of n+1 has not been taken 550 cycles after that of
-       n, and the input refused no beat in that time, the rate controller
-       cuts the slice after n, so that its trailing bits and the next slice
-       header complete the word. A cut needs n at 64 bits or more and not at
-       a grid end, n out of stage 1, n-1 out of the packer, and
-       A(n+1) - S >= F. The guard reserves S until n+2 is issued, and the bit
-       model charges S to EXCESS as for an early slice end. Stage 1 starts
-       n+1 as a new slice and the coder ends the open one on ``slice_cut``.
-       Only a source pause counts, because the model, which takes its cuts
-       from the pause schedule, can't know back-pressure timing
+     - When the last beat of n+1 has not been taken 546 cycles after that of n,
+       no beat is being refused at the input (row 33) and the picture has slice
+       room (row 32), the rate controller cuts the slice after n, so that its
+       trailing bits and the next slice header complete the word. A cut needs n
+       at 64 bits or more and not at a grid end, n out of stage 1, n-1 out of
+       the packer, and A(n+1) - S >= F. The guard reserves S until n+2 is
+       issued, and the bit model charges S to EXCESS as for an early slice end.
+       Stage 1 starts n+1 as a new slice and the coder ends the open one on
+       ``slice_cut``. The model takes its cuts from the pause schedule
        (Specification, sections 5.4, 5.7.4 and 6.2).
      - Directed run pause (``make directed``), with gaps of 560 to 2,000
        cycles. Rate controller unit bench, 192 frames and 9,216 commands
@@ -552,3 +552,65 @@ below, in the same form.
      - scripts/check_fourstate.py, every flop of the netlist at X.
      - Closed: the check fails three controls on the netlist of 7d13ea4 and
        passes 11 of 11 on that of 43a7633 (run 16's synthesis).
+   * - 31
+     - A flat picture of more than 1,440 macroblocks uses its slice room
+       early. Every later macroblock under 64 bits that was not at a grid
+       slice end was then coded as I_PCM, 5,129 to 5,136 bits in place of
+       12, and admitted at B_IF. A run of them spent the frame, and the guard
+       coded the rest of the picture as fallbacks.
+     - High
+     - Past the slice room a macroblock off the grid is coded I8x8, and when
+       that is under 64 bits, with the fallback's luma and its own chroma.
+       That coding is at least 65 bits, about 72, so it completes the word
+       before it and ends no slice. The 4x4 path builds the fallback's luma
+       for such a macroblock, and the guard bounds it at B_IF
+       (Specification, sections 5.4 and 5.7.4).
+     - Directed run slice_budget. The stage 1 model bench with a lowered
+       slice limit.
+     - Closed: slice_budget passes with no I_PCM and no fallback in the
+       textured row (241 macroblocks with the fallback's luma), and such a
+       macroblock takes 457 to 460 cycles in the stage 1 model bench.
+   * - 32
+     - A source pauses after macroblock n in a picture past its slice room.
+       The cut was refused for lack of room, so n+1 was issued at once as a
+       fallback without input, and its beats were dropped when they came.
+       The content of n+1 was lost for a rule that concerns only the slice
+       count.
+     - Medium
+     - A cut is asked only while the picture has slice room, and only the
+       guard refuses one. Without room n+1 waits for its own input, and the
+       last word of n leaves the gap plus about 534 cycles after its last
+       beat, the stated exception to the latency limit (Specification,
+       sections 5.4 and 6.2).
+     - Directed run slice_pace.
+     - Closed: slice_pace codes every macroblock from its input. The 48
+       macroblocks of the exception leave at most 1,140 cycles after their
+       last beat.
+   * - 33
+     - Early in a long pause after macroblock n, the input refused one beat
+       of n+1 (``s_mb_tvalid`` high with ``s_mb_tready`` low). The refusal
+       blocked the cut for the whole gap, so the last word of n waited for
+       n+1 and left 3,925 cycles after its last beat, against 1,080.
+     - High
+     - The pause count holds at 546, and the cut is asked in the first cycle
+       from then on in which no beat is being refused, so a refused beat
+       holds the cut back only while it is refused. The input holds the last
+       beat of n+1 only for a busy stage 1, which the latency table covers
+       (Specification, sections 5.4 and 6.2).
+     - Directed run pause_refused.
+     - Closed: pause_refused takes the cut, and macroblock 2 leaves 558
+       cycles after its last beat (3,926 without the cut).
+   * - 34
+     - The core reset synchronizer had a second stage for each of its six
+       copies, each sampling the first stage. A first stage that went
+       metastable at a reset edge could resolve one way in one copy and the
+       other way in another, so units of the core entered or left reset one
+       cycle apart.
+     - High
+     - One first stage, one second stage and a third-stage copy for each of
+       the six core units, so the copies resolve from one flop and enter and
+       leave reset on the same edge. ``s_mb_tready`` is high again after the
+       fourth rising edge of ``clk`` from the end of the reset, one edge more
+       than before (Specification, section 4.2; Interface, section 3).
+     - Bench run core_reset. The crossings check of sign-off.
+     - Open until both pass

@@ -243,34 +243,50 @@ is the number of macroblocks between grid ends.
 A picture holds at most 1,440 slices, the limit of level 5.2 at 60 frames a
 second (specification, section 7.4). The slice ends off the grid, early ends and
 pause cuts, are counted from the frame start, and the picture has slice room
-for one more while that count plus 1 plus G is at most 1,440. A macroblock under
-64 bits without slice room, and not at a grid slice end, is coded as I_PCM
-instead. An I_PCM macroblock is at least 5,129 bits, so it completes the word
-before it, and the guard admitted it at B_IF, which bounds I_PCM.
+for one more while that count plus 1 plus G is at most 1,440.
+
+Once the picture has no slice room, a macroblock that is neither at a grid
+slice end nor the frame's last is coded I8x8 when that coding is 64 bits or
+more. Over 5,248 bits it is coded as I_PCM, as any macroblock. For such a
+macroblock the 4x4 path builds the luma of a fallback (the modes of section
+5.5, no luma residual, the prediction as reconstruction) in place of its own
+4x4 candidate, so I4x4 with residual is not available past the slice room.
+When the I8x8 coding is under 64 bits, the macroblock is coded with the
+fallback's luma instead, as I_NxN with ``transform_size_8x8_flag`` 0 and
+explicit 4x4 modes, and with its chroma as coded. The chroma mode and the
+chroma residual are unchanged, and ``mb_qp_delta`` is sent when the chroma part
+of the coded block pattern is not zero. This coding is at least 65 bits
+(2 bits of ``mb_type`` and transform flag, at most one block with a one-bit mode
+and fifteen with four bits, and at least one bit each for the chroma mode and
+the coded block pattern), so it completes the word before it and needs no slice
+end.
 
 A pause cut completes the last word of a macroblock whose successor is late
-(section 6.2). It is asked for after macroblock n when the last beat of
-macroblock n+1 has not been taken 546 cycles after that of n, and no beat was
-offered and refused at the input (``s_mb_tvalid`` high with ``s_mb_tready``
-low) in that time. Only a pause of the source counts, because the model can't
-know when the input holds beats back. The rate controller takes the cut once
-all of the following hold, as long as the last beat of n+1 has not been taken:
+(section 6.2). The pause count of macroblock n runs from the cycle after its
+last beat is taken and holds at 546. The cut is asked in the first cycle, from
+the count of 546 on, in which all of the following hold:
 
+* the last beat of macroblock n+1 has not been taken,
+* no beat is being refused at the input (``s_mb_tvalid`` high with
+  ``s_mb_tready`` low, seen one cycle late),
+* the picture has slice room,
 * n is 64 bits or more and not at a grid slice end, since it would otherwise
   end its slice anyway,
 * no ``s_mb_tuser`` has cut the frame short before n+1, and a cut or refusal
   made before a later ``s_mb_tuser`` cuts it short stands,
-* stage 1 has reported the size of n and the packer has taken macroblock n-1,
-* the picture has slice room,
-* the guard holds the slice end, which is A(n+1) - S >= F with the cut counted
-  (section 5.7.4).
+* stage 1 has reported the size of n and the packer has taken macroblock n-1.
 
-A cut that fails either of the last two conditions is refused. Macroblock n+1
-is then issued at once as a fallback without input (section 5.5), and its 69 or
-72 bits complete the last word of n. A refusal by the guard means A(n+1) < F +
-S, which is below B_IF, so n+1 would be a fallback whatever its input. The
-beats of n+1 are taken at the port when they come and dropped, and the pause
-count for a cut after n+1 starts from its last beat.
+A refused beat therefore holds the cut back only while it is being refused.
+Without slice room no cut is asked, and macroblock n+1 waits for its own input.
+
+The rate controller takes the cut when the guard holds the slice end, which is
+A(n+1) - S >= F with the cut counted (section 5.7.4), and refuses it otherwise.
+Only the guard refuses cuts. A refusal means A(n+1) < F + S, which is below
+B_IF, so n+1 would be a fallback whatever its input. Macroblock n+1 is then
+issued at once as a fallback without input (section 5.5), and its 69 or 72
+bits complete the last word of n. The beats of n+1 are taken at the port when
+they come and dropped, and the pause count for a cut after n+1 starts from its
+last beat.
 
 A cut that is taken starts n+1 as a new slice (``slice_start`` of its command),
 with the next slice number, its neighbours' availability and its predicted QP
@@ -297,9 +313,9 @@ Because no block sends ``rem_intra4x4_pred_mode`` 0, a fallback macroblock
 holds no run of more than five zero bits. It is 72 bits, or 69 bits when its
 first block has neither neighbour, so it never ends a slice.
 
-A macroblock that has no input, because its frame was cut short or a pause cut
-before it was refused (section 5.4), is coded as a fallback with every original
-sample taken as 512.
+A macroblock that has no input, because its frame was cut short or the guard
+refused a pause cut before it (section 5.4), is coded as a fallback with every
+original sample taken as 512.
 
 5.6 Pre-analysis
 ----------------
@@ -484,7 +500,9 @@ Slice end                   S           no zero run of 22 bits in any header
 E(n - 3) can lack two things that belong to macroblocks up to n - 3: a byte
 ``03`` that waits for the byte after it, and the slice end after n - 3 when
 n - 3 ends its slice (grid, early or by a pause cut). Together they are at
-most S, which is the single S term of A(n). With these bounds, each coded macroblock is admitted
+most S, which is the single S term of A(n). A macroblock coded past the slice
+room (section 5.4), with I8x8 or with the fallback's luma, is bounded by B_IF
+like any coded macroblock. With these bounds, each coded macroblock is admitted
 only when the frame holds its worst case and the worst cases of everything
 after it, and each fallback uses no more than the F reserved for it, so the
 frame never passes FRAME_WORDS. At frame start A(0) = B - H - S - F x (N - 1) -
@@ -504,6 +522,10 @@ more. When EXCESS is small against F x N, as at 150 Mbit/s for a 3840x2160
 frame (77 bits a macroblock), content with many macroblocks near 64 bits cannot
 meet the budget at any QP, because a higher QP makes more of them end slices.
 The guard then codes fallbacks, which stay at 72 bits and end no slice.
+
+Past the slice room, a macroblock coded with the fallback's luma costs about
+72 bits, against its 12-bit I8x8 coding and a slice end of about 116 bits, so a
+picture past its slice room keeps its budget for its content.
 
 5.8 Minimum frame size
 ----------------------
@@ -558,11 +580,14 @@ Map of another size (5.6)      A map made for another picture size gives
 Pause cut (5.4)                A macroblock whose successor's last beat is
                                over 546 cycles late ends its slice, or has
                                its successor coded at once as a fallback
-                               when the cut is refused, so that its last
-                               word leaves within the latency limit. The
-                               first draft had no rule for a pausing source.
-Slice room (5.4)               A macroblock under 64 bits is coded as I_PCM
-                               once the picture has no room for another
-                               slice, so that every picture stays within
-                               the 1,440 slices of level 5.2.
+                               when the guard refuses the cut, so that its
+                               last word leaves within the latency limit
+                               while the picture has slice room. The first
+                               draft had no rule for a pausing source.
+Slice room (5.4)               Once the picture has no room for another
+                               slice, a macroblock is coded I8x8, or with
+                               the fallback's luma where I8x8 is under 64
+                               bits, and no pause cut is asked, so that
+                               every picture stays within the 1,440 slices
+                               of level 5.2.
 =============================  ============================================

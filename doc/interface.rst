@@ -159,12 +159,13 @@ handshake and must not rely on when ``s_mb_tready`` is high.
 
 A pause of the source inside a frame can add a slice. When the last beat of a
 macroblock is taken more than 546 cycles after the last beat of the macroblock
-before it, and no beat was refused (``s_mb_tvalid`` high with ``s_mb_tready``
-low) in that time, the earlier macroblock can end its slice, so that its last
-word leaves within the latency limit (Specification, sections 5.4 and 6.2).
-The frame keeps its size, but its bitstream differs from that of the same
+before it, the earlier macroblock can end its slice, so that its last word
+leaves within the latency limit (Specification, sections 5.4 and 6.2). A beat
+refused by the input (``s_mb_tvalid`` high with ``s_mb_tready`` low) holds the
+cut back only while it is refused, and a picture without slice room takes no
+cut. The frame keeps its size, but its bitstream differs from that of the same
 frame fed without the pause. The Specification, section 6.2, gives the exact
-window.
+window and the latency of a picture without slice room.
 
 2.2 ISP luma input
 ------------------
@@ -238,10 +239,14 @@ The following rules apply to every reset.
 * ``irq`` falls at the third rising edge of ``axil_clk`` after ``axil_rst_n``
   falls, or at the fourth when the port falls within the setup time of the
   first edge.
-* A ready behind a reset is high again after the third rising edge of its
-  clock, counting the edge at which the reset ends, provided the logic can take
-  a transfer. ``s_isp_tready`` needs both ``rst_n`` and ``isp_rst_n`` to have
-  ended.
+* ``s_mb_tready`` is high again after the fourth rising edge of ``clk``,
+  counting the edge at which ``rst_n`` ends, provided the logic can take a
+  transfer, because the core reset synchronizer has three stages. A ready
+  behind ``axil_rst_n`` or ``isp_rst_n`` is high again after the third rising
+  edge of its clock, counted in the same way. ``s_isp_tready`` needs both
+  ``rst_n`` and ``isp_rst_n`` to have ended. It is high again after the third
+  rising edge of ``isp_clk``, counting the first edge at which both ports are
+  high, since the ISP side has a two-stage copy of the core reset.
 * A transfer offered from the first cycle after a reset ends is held by its
   handshake and completes like any other. An AXI4-Lite read then returns the
   values given in section 4.5.

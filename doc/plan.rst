@@ -29,7 +29,8 @@ Macroblock types           I_NxN with 4x4 or 8x8 transform, I_PCM
 Frame size                 ``FRAME_WORDS`` words of 64 bits, fixed
 Core clock                 1.06 GHz (943 ps) at SS, 0.63 V, 100 C
 Macroblock rate            one per 512 cycles, 464 within a frame
-Latency                    at most 1,080 cycles, last input beat to last word
+Latency                    at most 1,080 cycles, last input beat to last word,
+                           with the exception of section 6.2
 Technology                 ASAP7, about 50,000 placed cells, 21 SRAM macros
 =========================  =====================================================
 
@@ -120,9 +121,9 @@ of them. Prediction outputs are registered before the cost units.
 Stage 1 counts the exact CAVLC size of each macroblock from its levels and
 contexts. The count serves three rules of sections 5.4 and 5.7. A macroblock
 over 5,248 bits is coded as I_PCM (section 7.3), a macroblock under 64 bits
-ends its slice (section 6.2) or, once the picture has no slice room, is coded
-as I_PCM (section 7.4), and the rate controller uses the count as the size of
-a macroblock still in flight (section 7.1).
+ends its slice (section 6.2) or, once the picture has no slice room, takes the
+luma of a fallback (section 7.4), and the rate controller uses the count as the
+size of a macroblock still in flight (section 7.1).
 
 An I_PCM macroblock is not copied. Its samples stay in its input bank, which
 stage 1 releases to stage 2 instead of the macroblock input (section 3.1).
@@ -138,13 +139,14 @@ handed over after about 425 cycles. When the 8x8 count passes the limit only
 with its last block, the chroma words follow that count, and the macroblock
 takes up to about 495 cycles, which the budget above does not hold.
 
-A macroblock under 64 bits without slice room is known only from the size sum.
-Its luma words go to the 4x4 path during the write-back of an 8x8 winner, and
-its chroma words follow the sum. In the stage 1 unit bench such a macroblock
-takes up to 450 cycles when the 4x4 path wins and up to 494 cycles when the
-8x8 path wins, which the budget above does not hold either. It occurs only
-after the early slice ends and pause cuts of a picture have used the room that
-its grid leaves under 1,440 slices.
+Once the picture has no slice room, the 4x4 path of a macroblock off the grid
+builds the fallback's luma in place of its own candidate, and the 8x8 path
+wins. The write-back waits until the 4x4 path is done. When the size sum of the
+8x8 coding is under 64 bits, stage 1 switches to the 4x4 path's luma, keeps
+the chroma and forms the size again. Such a macroblock takes 457 to 460 cycles
+in the stage 1 unit bench, within the budget above. It occurs only after the
+early slice ends and pause cuts of a picture have used the room that its grid
+leaves under 1,440 slices.
 
 2.3 Units
 ---------
@@ -362,17 +364,19 @@ Their paths are bounded to 0.943 ns.
 
 Each clock has its own active-low reset port (``rst_n``, ``axil_rst_n``,
 ``isp_rst_n``). A reset port may fall and rise at any time. It is sampled by an
-``ienc_reset_sync`` in each domain that it resets, plain flops without a
-reset of their own, so that a synchronized reset both asserts and releases on
-an edge of its clock. The core synchronizer has one first stage and a second
-stage for each unit (front, mode decision, coefficient banks, coder, packer)
-and one for the bitstream valid mask. All second stages sample the first on the
-same edge, so they assert and release together, and each is placed by its own
-loads, so that no reset net spans the die. A reset that asserted without a clock would reach the
-flops of a live domain as a late data change, and one flop could take it while
-another missed it or went metastable. ASAP7 scan flops have no asynchronous
-reset, so each control flop is reset synchronously from the synchronized reset
-of its domain. Datapath flops have no reset.
+``ienc_reset_sync`` in each domain that it resets, plain flops without a reset
+of their own, so that a synchronized reset both asserts and releases on an edge
+of its clock. The core synchronizer has one first stage, one second stage, and
+a third-stage copy for each unit (front, mode decision, coefficient banks,
+coder, packer) and one for the bitstream valid mask. All copies sample the one
+second stage on the same edge, so they resolve from one flop and assert and
+release together. Each copy is placed by its own loads, so that no reset net
+spans the die. The other synchronizers have two stages. A reset that asserted
+without a clock would reach the flops of a live domain as a late data change,
+and one flop could take it while another missed it or went metastable. ASAP7
+scan flops have no asynchronous reset, so each control flop is reset
+synchronously from the synchronized reset of its domain. Datapath flops have no
+reset.
 
 A reset of one domain also resets the far end of every crossing from or to that
 domain. Between ``clk`` and ``axil_clk`` the synchronized reset is used
@@ -384,12 +388,14 @@ of reset. A reset port must stay low for at least four cycles of the slowest
 clock that it reaches (7.6 ns for ``rst_n`` and ``axil_rst_n``, 6.7 ns for
 ``isp_rst_n``), so that every synchronizer takes it.
 
-The logic behind a port enters reset at the second rising edge of its clock
-after the port falls, or at the third when the port falls within the setup
-time of the first edge. The reset port itself gates the readies and valids of
-its interfaces, so no port accepts a transfer from the moment the port falls
-until the logic behind it is out of reset. The reset ports reach these gates
-and the first stage of each reset synchronizer, and no other flop.
+The logic behind ``axil_rst_n`` or ``isp_rst_n`` enters reset at the second
+rising edge of its clock after the port falls, or at the third when the port
+falls within the setup time of the first edge. The core logic behind ``rst_n``
+takes one edge more, the third or the fourth. The reset port itself gates the
+readies and valids of its interfaces, so no port accepts a transfer from the
+moment the port falls until the logic behind it is out of reset. The reset
+ports reach these gates and the first stage of each reset synchronizer, and no
+other flop.
 
 What a reset of each domain alone does is summarized below. Ranchi-IENC
 Interface, sections 3 and 4.5, gives what is seen at the ports and registers.
@@ -473,10 +479,11 @@ input beat. That word is completed by the bits of the next macroblock, unless
 the macroblock ends a slice or the frame. Three rules bound the wait. A
 macroblock of 64 bits or more fills any open word alone. A macroblock under 64
 bits ends its slice, and the trailing bits of the slice and the next slice
-header complete the word at once, or it is coded as I_PCM once the picture has
-no slice room. A macroblock whose successor has not arrived 546 cycles after
-it ends its slice as well (the pause cut of section 5.4), or, when the cut is
-refused, has its successor coded at once as a fallback without input.
+header complete the word at once. Once the picture has no slice room, a
+macroblock that would end its slice early is coded in 64 bits or more instead
+(section 5.4). A macroblock whose successor has not arrived 546 cycles after
+it ends its slice as well (the pause cut of section 5.4), or, when the guard
+refuses the cut, has its successor coded at once as a fallback without input.
 Each slice starts at the frame QP, so its header is ready as soon as the
 previous slice ends.
 
@@ -507,26 +514,41 @@ This covers the design point of 512 cycles and the real-time feed of 545
 cycles, at which the worst latency is 1,079 cycles.
 
 A longer gap is covered by the pause cut. The rate controller counts the gap
-from the cycle after the last beat of macroblock n is taken, and asks for the
-cut when the count reaches 546 while the last beat of n+1 has not been taken
-and the input has refused no beat. It sees that beat in the cycle after it is
-taken, so a gap of 546 cycles or less between the two last beats is never cut,
-and one of 547 cycles or more is cut unless the cut is refused. A gap that is
-not cut is therefore within the bound above, and the slice end of a cut
-completes the word. In the directed run pause, gaps of 560 to 2,000 cycles
-are cut, and those macroblocks leave 562 to 566 cycles after their last beat.
-The worst latency of the run is 1,029 cycles.
+from the cycle after the last beat of macroblock n is taken, and the count
+holds at 546. The cut is asked in the first cycle from the count of 546 on in
+which the last beat of n+1 has not been taken, no beat is being refused at the
+input and the picture has slice room (section 5.4). The rate controller sees
+the last beat and a refused beat in the cycle after they occur, so a gap of 546
+cycles or less between the two last beats is never cut. Such a gap is within
+the bound above, and on a longer gap the slice end of the cut completes the
+word. In the directed run pause, gaps of 560 to 2,000 cycles are cut, and those
+macroblocks leave 562 to 566 cycles after their last beat. The worst latency of
+the run is 1,029 cycles.
 
-A refused cut issues the next macroblock when the count reaches 546, as a
-fallback without input. Stage 1 codes a fallback within 391 cycles in its unit
-bench, so the last word of the macroblock before it leaves within 547 + 5 + 391
-+ 33 + 32 = 1,008 cycles of its last beat. The bench case flat holds such a
-refusal, at 948 cycles.
+A refused beat holds the cut back only while it is being refused. Such a wait
+comes from a busy stage 1, because the input holds the last beat of n+1 until
+32 cycles before stage 1 is free, and the table above covers it. Only the gaps
+in which the input holds the last beat of n+1 for a busy stage 1 stay uncut. A
+wait caused by back-pressure at the output is excluded from the latency
+figures.
 
-A wait caused by the input itself never cuts, because the model can't know
-when the input refuses beats. Such a wait comes from a busy stage 1, which the
-table above covers, or from back-pressure at the output, which the latency
-figures exclude.
+A cut refused by the guard issues the next macroblock at once, as a fallback
+without input. Stage 1 codes a fallback within 391 cycles in its unit bench,
+so with the cut asked at the count of 546 the last word of the macroblock
+before it leaves within 547 + 5 + 391 + 33 + 32 = 1,008 cycles of its last
+beat. The bench case flat holds such a refusal, at 948 cycles.
+
+The latency requirement has one stated exception. In a picture without slice
+room no cut is asked, and macroblock n+1 waits for its own input, so no
+macroblock is coded without input for lack of slice room. A gap of more than
+546 cycles between the two last beats then holds the last word of macroblock n
+beyond 1,080 cycles. The requirement yields here to the slice limit of level 5.2
+(section 7.4), because a stream of more than 1,440 slices breaks the level,
+while a late word only delays the output. The last word of n leaves once n+1
+has arrived and been coded, which is the gap between the two last beats plus
+about 5 + 464 + 33 + 32 = 534 cycles. The directed run slice_pace measures
+this case at 1,140 cycles at most, 60 over the limit, for the 48 macroblocks
+of its last row.
 
 The word that completes a macroblock can need 63 bits of the next one. The
 accumulator of stage 2 passes a full 32-bit chunk only while more than 32 bits
@@ -628,28 +650,27 @@ frame, less the bits emitted up to macroblock n-3, less one slice-end bound for
 what can still follow them, less one in-flight bound for each of macroblocks
 n-2 and n-1, less a fallback for each macroblock after n, less a slice-end
 bound for each grid slice end still to come, and less a slice-end bound for
-each pause cut after n-2 or n-1. If the allowance is below one in-flight
-bound, macroblock n is coded as a fallback. A fallback sends all 16 of its 4x4
-modes explicitly, DC chroma and no residual, so it never ends a slice. With the reserve in place the guard acts only after
-the bit model has missed, and each act sets FALLBACK in the status.
+each pause cut after n-2 or n-1. If the allowance is below one in-flight bound,
+macroblock n is coded as a fallback. A fallback sends all 16 of its 4x4 modes
+explicitly, DC chroma and no residual, so it never ends a slice. With the
+reserve in place the guard acts only after the bit model has missed, and each
+act sets FALLBACK in the status.
 
 A pause cut after macroblock n (section 6.2) is taken only when the allowance
 of n+1, less the S of the cut, still holds a fallback. Its S stays reserved
 until macroblock n+2 is issued, and after that the single slice-end bound for
 what follows the emitted bits holds it. The bit model charges S to EXCESS, as
-for an early slice end. A refused cut codes n+1 as a fallback at once, which
-uses only the F already reserved for it. In the conformance case guard_replay,
-with every admitted macroblock at its worst size, 582 of 1,621 requested cuts
-were taken over 193 frames, and the least margin to ``FRAME_WORDS`` was 23
-bits. The cuts were refused in frames up to 1,000 words above the minimum
-``FRAME_WORDS`` and, in one picture of small macroblocks, for lack of slice
-room.
+for an early slice end. A cut refused by the guard codes n+1 as a fallback at
+once, which uses only the F already reserved for it. In the conformance case
+guard_replay, which holds every admitted macroblock at its worst size, cuts
+are refused in frames up to 1,000 words above the minimum ``FRAME_WORDS``.
 
 Every bound is a worst case after emulation prevention (section 5.7.4). A coded
 macroblock can need many emulation prevention bytes, because escape-coded
 levels hold long zero runs, so B_IF is 1.5 times its 5,248 bits. Fallback and
-I_PCM macroblocks need none by their coding rules (sections 5.4 and 5.5). The frame therefore never passes ``FRAME_WORDS``. The packer still cuts a
-frame there and sets OVERFLOW, which serves as a check.
+I_PCM macroblocks need none by their coding rules (sections 5.4 and 5.5). The
+frame therefore never passes ``FRAME_WORDS``. The packer still cuts a frame
+there and sets OVERFLOW, which serves as a check.
 
 The packer ends the frame with one filler-data NAL unit where six bytes or more
 remain, and with zero bytes otherwise (section 5.1). It raises ``m_bs_tlast``
@@ -712,10 +733,12 @@ A commit that breaks the slice size limit is refused with SIZE_ERROR. The bit
 rate depends on the frame rate, which the block does not know, so it is left to
 software. The slice count of a picture is kept within its limit by the slice
 room of section 5.4. Once the early slice ends and pause cuts have used the
-room that the grid leaves, a macroblock under 64 bits is coded as I_PCM and a
-pause cut is refused. A flat picture of more than 1,440 macroblocks therefore
-holds exactly 1,440 slices, and its later small macroblocks cost an I_PCM each
-until the guard turns them into fallbacks.
+room that the grid leaves, a macroblock that would end its slice early takes
+the fallback's luma instead, and no pause cut is asked. A flat picture of more
+than 1,440 macroblocks therefore holds exactly 1,440 slices, and its later
+small macroblocks cost about 72 bits each. A source that pauses in such a
+picture can hold a last word beyond 1,080 cycles, the exception of section
+6.2.
 
 8 Complexity map hand-over
 ==========================
