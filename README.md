@@ -119,7 +119,7 @@ database. Other targets:
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | one flow stage each, from its checkpoint under `build/flow/` |
 | `make cts`, `route`, `finish`, `eco`, `views` | the back half of the flow and the hand-off views |
 | `make checks` | the project's own scripts: reset domains, scan shift, four-state simulation, SLVT share, clock trees, utilization |
-| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame, slice limit) |
+| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame, budget and pace past the slice room, pause after a refused beat) |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/ienc.toml` and the own scripts |
 
 The flow takes these settings from the environment or make's command line.
