@@ -109,7 +109,7 @@
       "+test=core_reset",
       "+test=side_reset",
       "+test=paced",
-      "+test=registers", "+test=slice_limit"
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

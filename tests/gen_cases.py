@@ -1081,21 +1081,23 @@ def add_refused_cut(case):
 def run_flat_cut():
     case = run_flat()
     add_refused_cut(case)
+    add_slice_limit(case)
     return case
 
 
 # A picture of 48 x 31 macroblocks that are all under 64 bits, with one slice
-# group. Level 5.2 allows 1,440 slices a picture.
-def run_slice_limit():
-    case = Case("slice_limit")
+# group. Level 5.2 allows 1,440 slices a picture; past them each macroblock
+# under 64 bits takes the fallback's luma. The flat run ends with it, since
+# the bench holds at most twelve runs.
+def add_slice_limit(case):
     width, height = 48, 31
     setting = Setting(width, height, frame_words=frame_minimum_words(width, height, height) + 4000,
                       slice_rows=height, frame_qp=30, rc_enable=False)
     set_index = case.add_setting(setting)
     frame = case.add_frame(pictures.flat(width, height, level=300), set_index)
     slices = sum(record.slice_first for record in case.frames[frame]["result"].trace)
-    print(f"slice_limit  frame {frame}: {slices} slices")
-    return case
+    assert slices == ratecontrol.MAX_SLICES
+    print(f"{case.name:12s} frame {frame}: {slices} slices")
 
 
 # Rows 0 to 6 flat, so that their early slice ends use up the picture's
@@ -1204,7 +1206,6 @@ RUNS = {
     "side_reset": run_side_reset,
     "paced": run_paced,
     "registers": run_registers,
-    "slice_limit": run_slice_limit,
 }
 
 # directed runs, built by tests/directed/run.sh outside the sign-off list
