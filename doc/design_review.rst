@@ -262,13 +262,13 @@ and has run.
        (row 32) (Specification, sections 5.4 and 7.4).
      - Conformance case slice_limit (48x31, SLICE_ROWS 31, flat), rate
        controller unit bench with a 48x31 picture past the limit, stage 1
-       model bench with a lowered limit, and directed run slice_limit, whose
-       monitor fails a picture of more than 1,440 slices.
-     - Closed for the slice count: slice_limit gave 1,440 slices (1,488
-       before) in conformance and the directed run, with 32 I_PCM
-       macroblocks under the rule that row 31 replaces. The coding past the
-       slice room is open under row 31, and rate_150 stays open (content
-       near 64 bits can't meet 150 Mbit/s).
+       model bench with a lowered limit, and the last frame of bench run
+       flat (the same 48x31 picture), whose monitor fails a picture of more
+       than 1,440 slices.
+     - Closed for the slice count: slice_limit gives 1,440 slices (1,488
+       before the rule) in conformance and in bench run flat, with every
+       macroblock past the room coded by the rule of row 31. rate_150 stays
+       open (content near 64 bits can't meet 150 Mbit/s).
    * - 18
      - The word that completes macroblock n can need up to 63 bits of
        macroblock n+1, and those bits can sit behind its empty blocks. The
