@@ -181,7 +181,8 @@ and has run.
        its power groups, sign-off's macro entries name those copies, and the
        macro power carries the whole figure.
      - The sign-off run's figures, with macro_power_mw at 59 mW.
-     - Open: the power check has not run
+     - Closed: the power check passes on run 17 with macro_power_mw 59.0 of
+       117.9 mW
 
    * - 12
      - The first estimate counted the clock tree, repair and hold buffers,
@@ -215,9 +216,9 @@ and has run.
        ``COST_UNITS`` is set by the closure of the 4x4 loop first.
      - The run records, with hold buffers and placed cells, and the clock tree
        report, with the offset of the SRAM clock pins.
-     - Open: run 12 (netlist of 005f88d) needed 21,158 hold buffers with
-       the SRAM clocks 40 to 98 ps after their flops, and still missed hold
-       by 92 ps after routing and extraction (run 10: 19,181 buffers)
+     - Open: run 17 (RTL of 93ea8fe) needed 19,428 hold buffers with the
+       SRAM clocks 38.8 to 103.4 ps after their flops, and still missed
+       hold by 67.3 ps at FF at sign-off (run 12: 21,158 buffers, 92 ps)
 
    * - 15
      - A worst-case macroblock at the lowest QP has 512 nonzero levels and 34
@@ -613,4 +614,5 @@ below, in the same form.
        fourth rising edge of ``clk`` from the end of the reset, one edge more
        than before (Specification, section 4.2; Interface, section 3).
      - Bench run core_reset. The crossings check of sign-off.
-     - Open until both pass
+     - Closed: core_reset passes, and the crossings check passes the core
+       reset on run 17's final netlist

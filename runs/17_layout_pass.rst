@@ -120,9 +120,84 @@ logic between them.
 3 Sign-off
 ==========
 
-SIGNOFF
+Sign-off ran on the final database in groups side by side, each with
+``signoff run signoff/ienc.toml --record --only`` and its own folder, on
+the checkout of 92d351d (the bench of a388963). The function checks ran in
+CI on a388963 (bench 17 of 17, coverage 97.9% and 96.4%, mutants 23 of 30
+open, control draw 18 of 20).
+
+===========================================  ================================
+Check                                        Result
+===========================================  ================================
+structure                                    pass, 7 of 7
+equiv                                        pass, 6 of 6
+crossings                                    core reset passes; fails only
+                                             on its pending row, now removed
+placement, macros, grid                      pass, 4, 11 and 7 items
+parasitics, corners                          pass, 3 and 11 items
+bench, goals                                 pass, 17 and 4 items (run
+                                             together with placement)
+size                                         open, 184,630 cells judged
+slack                                        open, setup -368.6 ps at SS
+electrical                                   open, 23 slew pins at SS
+drc                                          open, 56,903 markers, 20 wires
+rtl                                          open, 5,418 registers differ
+power, ir                                    pass, 117.9 mW (macros 59.0),
+                                             drop 0.90% (6.3 mV)
+lvs                                          open, 6 of 7, the 20 wires
+clocks, gatesim                              not ended at this record
+routing, sdc, constrained, exceptions        not ended at this record
+===========================================  ================================
+
+Slack fails these groups; the five AXI4-Lite ready and valid outputs that
+missed by 68 ps in run 16 now meet their budget (+187 ps at SS):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.36861 ns, u_mode_decision.u_luma8x8_path.block[1]
+        to u_mode_decision.u_luma8x8_path.u_filter.top_stage[98]/D;
+        6765 of 58089 endpoints miss, by 816.1 ns in all
+   fail output_setup/func/SS: -0.05018 ns, u_coeff_banks.bank_read_data[66]
+        to scan_out[12]; 5 of 122 endpoints miss
+   fail setup/func/TT: -0.000338 ns; 2 of 58089 endpoints miss
+   fail hold/func/SS: -0.061302 ns, u_mode_decision.u_luma8x8_path.older[0][949]
+        to u_front.u_maps.macro_read_data[45]/SI; 242 of 58084 endpoints miss
+   fail hold/func/TT: -0.057114 ns; 640 of 58084 endpoints miss
+   fail hold/func/FF: -0.067308 ns, u_mode_decision.total_coeff[10][2]
+        to u_mode_decision.u_context_line.u_macro/wd_in[18]; 1085 miss
+   (shift mode: the same hold figures; no setup miss)
+
+The crossings check now passes the core reset, whose first stage feeds one
+second stage ahead of the six copies:
+
+.. code-block:: text
+
+   fail pending/reset/rst_n: nothing fails under the pending row
+        ienc:crossings:reset/rst_n: remove the row
+
+The drc deck judged 52,796 V1.M2.EN.2, 3,617 M3.S.6, 472 M2.S.6, 10 V1.S.3
+and 8 M4.S.2 markers in 160 of 798 windows (92,721 more lie in 17 rules that
+stock blocks break too), and found 20 database wires missing from the GDS,
+all on M2, of the zero-extension kind described in run 16. The rtl check
+found 5,418 of 26,892 registers' next states and 220 of 1,571 macro inputs
+different from the RTL, while equiv passes.
+
+Each group ran with ``--record``, so a group that gives no figure of its
+own ends its record check in an error, and the project group without
+placement could not measure the die's ratio for goals; bench, placement and
+goals run together pass 17, 4 and 4 items. The lvs check was killed twice
+by the kernel for lack of memory beside the other groups (11 GB at nine
+minutes) and passed 6 of 7 items when started again once drc and timing
+had ended; it fails only on the same 20 missing wires as drc.
+
+The figures of the groups that gave them stand in runs/signoff.csv, which
+``signoff run --record`` writes.
 
 4 Not checked at this point
 ===========================
 
-NOT_CHECKED
+Hold was not repaired after the tree, the clock trees miss their skew and
+insertion targets (137.1 ps and 612.6 ps mean for clk, routed), and bounded
+repair works on the worst clk endpoint only. The views, the RC correlation,
+the stage margins and the project's clock-tree, utilization and scan-shift
+scripts were not run on this database.

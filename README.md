@@ -15,51 +15,55 @@ The specification is [doc/plan.rst](doc/plan.rst) (with the encoding rules in
 [doc/interface.rst](doc/interface.rst), and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Full design after global routing, run 16](runs/16_repair_pass_grt.png)
+![Full design after detailed routing, run 17](runs/17_layout_pass_final.png)
 
 ## Status
 
 The block is **not signed off**. The RTL is complete in function and matches
-the reference model bit for bit in all twelve testbench runs and in the three
-directed runs, and coverage and mutants are part of CI. The full-size design
-synthesizes with its 21 SRAMs and passes the floorplan and scan checks and
-the early sign-off run at global placement. The current RTL has been taken
-through placement, the clock trees, global routing without overflow and
-detailed routing with no marker, with a bounded setup repair (run 16). The
-design is far larger and slower than planned: stage 1 holds three parallel
-datapaths, the netlist is about four times the planned cell count, and it
-misses the 943 ps clock by about 330 ps routed. The clock trees miss their skew and slew targets.
+the reference model bit for bit in all twelve testbench runs and in the five
+directed runs, and coverage and mutants are part of CI. The current RTL
+(93ea8fe) has been taken from synthesis through placement, the clock trees,
+global routing without overflow, detailed routing with no marker, fill and
+GDS, with a bounded setup repair, and sign-off has run on that database in
+groups (run 17). The design is far larger and slower than planned: stage 1
+holds three parallel datapaths, the netlist is about four times the planned
+cell count, and it misses the 943 ps clock by 369 ps routed and hold by up
+to 67 ps. The clock trees miss their skew and insertion targets. One stated
+exception to the latency limit stands as a listed miss: in a picture without
+slice room a source slower than one macroblock every 546 cycles holds a last
+word until its successor is coded (1,140 cycles in the directed run
+slice_pace).
 
-The figures below come from commit 43a7633 (RTL) and 81dd76f (constraints),
-except where a run names another netlist; later commits change only
-documents and run records. Each figure names the run that made it:
-*bench* is `signoff run signoff/ienc.toml --only
-lock,design,bench,coverage,mutants` on 81dd76f in a clean-clone run of
-`bash .ci/run`, *run 16* is the layout pass of 43a7633 with bounded setup
-repair (runs/16_repair_pass.rst), *run 14* is `bash .ci/run` on a clean
-clone of 6f6984b (runs/14_landing_ci.rst), *run 12* is the first pass through
-routing on the netlist of 005f88d, which predates the coder, bank, reset,
-slice-cut and function repairs (runs/12_first_pass_routed.rst), *early* is
-`signoff run --early` on the placed database of 43a7633 with the constraints
-of 81dd76f, *conformance* is `tests/conformance/run_conformance.py`,
-*directed* is `make directed`, and *stage 1 bench* is
-`tests/unit/stage1/run.sh`.
+The figures below come from the RTL of 93ea8fe, the constraints of 81dd76f
+and the bench of a388963, except where a run names another netlist; later
+commits change only documents, open items and run records. Each figure
+names the run that made it: *bench* is `signoff run signoff/ienc.toml --only
+lock,design,bench,coverage,mutants` on a388963 in a clean-clone run of
+`bash .ci/run`, *run 17* is the layout pass of 93ea8fe with bounded setup
+repair and its sign-off groups (runs/17_layout_pass.rst), *run 16* the pass
+of 43a7633 before the slice-room and reset repairs
+(runs/16_repair_pass.rst), *run 14* is `bash .ci/run` on a clean clone of
+6f6984b (runs/14_landing_ci.rst), *run 12* is the first pass through routing
+on the netlist of 005f88d (runs/12_first_pass_routed.rst), *early* is
+`signoff run --early` on the placed database of the CI run of a388963,
+*conformance* is `tests/conformance/run_conformance.py`, *directed* is `make
+directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; review rows 1 to 30 (17 to 19 and 26 to 30 found in this work, 20 to 25 by a second review), 25 closed by their runs and 5 open (5, 11, 14, 15, 19) |
-| Reference model and decoder conformance | in CI: 27 of 28 cases decode to the model's reconstruction; 150 Mbit/s open (row 17) |
-| RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches except two late I_PCM decisions, far over its area |
-| Testbench | 12 of 12 runs pass; directed pause, long ISP frame and slice limit runs pass (rows 17, 25 and 26) |
+| Specification, interface, review table | written; review rows 1 to 34 (17 to 19 and 26 to 34 found in this work, 20 to 25 by a second review), 30 closed by their runs and 4 open (5, 14, 15, 19) |
+| Reference model and decoder conformance | in CI: 28 of 29 cases (27 model cases, a two-frame sequence and the guard replay of 193 frames) pass; 150 Mbit/s open (row 17) |
+| RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches except one late I_PCM decision, far over its area |
+| Testbench | 12 of 12 runs pass, the flat run ending with a 48x31 picture of 1,440 slices (row 17); directed pause, long ISP frame, slice budget, slice pace and refused-beat pause runs pass (rows 25, 26 and 31 to 33) |
 | Coverage | in CI: 97.9% of lines and 96.4% of branches (90% needed) |
-| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) |
-| Gate-level simulation | sign-off gatesim passes 24 of 24 on run 16's final netlist |
-| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) |
-| Flow through placement | runs on the full design, with bounded setup repair at placement (run 16) |
-| Clock trees, global route | run 16: clk skew 118.0 ps and slew 79.9 ps at SS at the tree, 19,666 hold buffers, no routing overflow; hold not repaired after the tree (-63.7 ps at global route) |
-| Detailed routing, ECO, GDS, views | run 16: detailed routing with no router marker and no unrouted net; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for the older netlist, with 1.85% mean absolute RC error) |
-| Own sign-off scripts | reset domains pass 12 of 12 (in CI); four-state simulation from an unknown start passes 11 of 11 on the netlist of 43a7633 (run 16's synthesis) and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08) |
-| Full sign-off | `signoff run --only` in groups on run 16's database (netlist of 43a7633): structure, equiv, gatesim (24 of 24), power, IR, grid, placement, macros, parasitics and corners pass; size, slack (setup -328.5 ps at SS, hold -57 ps at SS and -52 ps at FF), electrical (100 slew pins), drc and rtl (4,781 register next states differ while equiv and gatesim pass) open; crossings fails on the core reset synchronizer's six second-stage copies (the ISP FIFO crossings are listed and pass); lvs, clocks, routing, sdc, constrained, exceptions and the project checks had not ended at this landing. drc: 53,060 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,148 corner spacing markers on M2 to M4, and 12 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently |
+| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) on a388963 |
+| Gate-level simulation | sign-off gatesim on run 17's netlists: had not ended at this landing (run 16: 24 of 24) |
+| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on a388963; on run 17's final database routing, sdc, constrained and exceptions had not ended at this landing |
+| Flow through placement | runs on the full design, with bounded setup repair at placement: clk -875.4 ps at global placement, -347.8 ps after 582 moves (run 17) |
+| Clock trees, global route | run 17: clk skew 144.2 ps and slew 68.6 ps at SS at the tree, 19,428 hold buffers, no routing overflow (26.6% of tracks, M2 51.9%); hold not repaired after the tree (-76.9 ps at global route) |
+| Detailed routing, ECO, GDS, views | run 17: detailed routing with no router marker and no unrouted net after seven iterations; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
+| Own sign-off scripts | reset domains pass 14 of 14 (in CI, a388963); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08); clock-tree and utilization scripts not run on run 17 |
+| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,630 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks, routing, sdc, constrained, exceptions and gatesim had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -70,24 +74,24 @@ The table gives each target of the specification against the measured figure.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Macroblock interval within a frame | at most 512 cycles | 391 | bench, workload |
-| Latency, last input beat to last word | at most 1,080 cycles | 945 (worst of 12 runs); 948 after a refused pause cut (flat frame 4, 6,534 before the fix); 562 to 566 when the source pauses 560 to 2,000 cycles; at most 1,080 by worst-case steps for a gap of 546 cycles, the longest that is not cut | bench; directed |
+| Latency, last input beat to last word | at most 1,080 cycles | 945 in workload, 1,019 the worst of the 12 runs (pcm); 944 after a refused pause cut (flat frame 4); 558 when the source idles after a refused beat (pause_refused, 3,926 before the fix); at most 1,029 in the directed pause run; **1,140 missed** in slice_pace, the stated exception: a source slower than one macroblock every 546 cycles in a picture without slice room (listed in `signoff/pending`) | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
-| Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM; over 464 in two late I_PCM cases (open): about 495 by analysis for an I8x8 winner that turns I_PCM late, and 487 to 494 for a macroblock under 64 bits coded as I_PCM once a picture has no slice room | stage 1 bench |
-| Core clock at SS with OCV | 943 ps, WNS 0 | sign-off setup -328.5 ps at SS on 7,330 of 58,088 endpoints, m_bs_tvalid output budget -52 ps, hold -57 ps at SS and -52 ps at FF (run 16); clk WNS -715.8 ps at global placement and -247.6 ps after bounded repair at placement (run 16) | run 16 |
-| Placed cells | about 50,000 | 197,558 placed, 8,571 taps; 221,139 after the tree and global route | run 16 |
-| Synthesized cells (locked ceiling) | at most 100,000 | 192,855 with buffers (28,224 flops); the size check has not run on it | run 16 |
-| Starting utilization | 54% | 54.00% (55.63% placed, 58.72% after global route) | run 16 |
-| Die aspect ratio | 2.18 to 2.22 | 2.2000 (413.4 x 187.9 um) | run 14 |
+| Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM, 457-460 for a macroblock past the slice room switched to the fallback's luma; over 464 in one late I_PCM case (open): about 495 by analysis for an I8x8 winner that turns I_PCM with its last 8x8 block | stage 1 bench |
+| Core clock at SS with OCV | 943 ps, WNS 0 | sign-off setup -368.6 ps at SS on 6,765 of 58,089 endpoints and -0.3 ps at TT on 2, scan_out budget in func mode -50.2 ps on 5 outputs, hold -61.3 ps at SS, -57.1 ps at TT and -67.3 ps at FF; AXI4-Lite readies and valids met (+187 ps); clk WNS -875.4 ps at global placement and -347.8 ps after bounded repair at placement | run 17 |
+| Placed cells | about 50,000 | 197,460 placed, 8,571 taps; 220,719 after the tree and global route | run 17 |
+| Synthesized cells (locked ceiling) | at most 100,000 | 192,703 with buffers (28,225 flops); the size check judges 184,630 against its bar of 150,000 | run 17 |
+| Starting utilization | 54% | 54.00% (55.66% placed, 58.71% after global route) | run 17 |
+| Die aspect ratio | 2.18 to 2.22 | 2.2003 (413.5 x 187.9 um); the goals check passes it | run 17 |
 | Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
-| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 115.2 ps, 571.5 ps mean, 70.3 ps at SS routed and extracted; axil_clk 36.6 ps, 572.0 ps, 107.7 ps (run 16) | run 16 |
-| SRAM clock after driving flops | about 50 ps | 38.6 to 74.9 ps at the tree | run 16 |
-| Hold buffers (review row 13) | as few as hold needs | 19,666; hold -49.3 ps at the tree and -56.9 ps routed and extracted, not repaired after the tree (run 16) | run 16 |
+| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 137.1 ps, 612.6 ps mean, 57.9 ps at SS routed and extracted in the flow; axil_clk 26.8 ps, 618.7 ps, 34.4 ps; the sign-off clocks check had not ended at this landing | run 17 |
+| SRAM clock after driving flops | about 50 ps | 38.8 to 103.4 ps at the tree (the two coefficient banks over 100 ps) | run 17 |
+| Hold buffers (review row 14) | as few as hold needs | 19,428; hold -65.8 ps after repair at the tree and -67.3 ps at FF at sign-off, not repaired after the tree | run 17 |
 | Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 14 |
 | SLVT share | at most 32% | 0% (synthesis and repair use LVT only) | run 08 |
 | Macroblock size | at most 5,248 bits | held in every model case | conformance |
 | Exact frame size, never over | FRAME_WORDS | held in every model and bench frame, and in a guard replay at worst-case sizes | conformance, bench |
-| Routing | no overflow, no DRC markers | no overflow at global route (26.9% used, M2 52%); no marker after five detailed-router iterations | run 16 |
-| IR drop, DRC, LVS, power | 3%, clean | IR drop 1.18% (8.2 mV) and power 117.6 mW (macros 59.0, clock 24.0, leakage 0.29) over the bench's workload window, both passing; DRC 57,208 judged markers in 160 of 798 windows (V1.M2.EN.2 53,060) and 12 wires missing from the GDS; LVS had not ended at this landing | run 16 |
+| Routing | no overflow, no DRC markers | no overflow at global route (26.6% used, M2 51.9%); no marker after seven detailed-router iterations; the sign-off routing check had not ended at this landing | run 17 |
+| IR drop, DRC, LVS, power | 3%, clean | IR drop 0.90% (6.3 mV) and power 117.9 mW (macros 59.0, clock 24.4, leakage 0.29) over the bench's workload window, both passing; DRC 56,903 judged markers in 160 of 798 windows (V1.M2.EN.2 52,796) and 20 wires missing from the GDS; LVS 6 of 7 items, open on the same 20 wires | run 17 |
 | Layer RC against extraction | mean within 5% | -0.04% mean, 1.85% mean absolute on the 500 worst paths | run 12 |
 | Stage margins against routed WNS | within 25 ps | placement +493 ps, tree -154 ps, global route -27 ps off on a pass without setup repair (not refitted) | run 12 |
 
