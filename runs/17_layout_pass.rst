@@ -145,7 +145,8 @@ rtl                                          open, 5,418 registers differ
 power, ir                                    pass, 117.9 mW (macros 59.0),
                                              drop 0.90% (6.3 mV)
 lvs                                          open, 6 of 7, the 20 wires
-clocks, gatesim                              not ended at this record
+clocks                                       fail, port skew 60.6 ps at SS
+gatesim                                      not ended at this record
 routing, sdc, constrained, exceptions        not ended at this record
 ===========================================  ================================
 
@@ -188,7 +189,9 @@ placement could not measure the die's ratio for goals; bench, placement and
 goals run together pass 17, 4 and 4 items. The lvs check was killed twice
 by the kernel for lack of memory beside the other groups (11 GB at nine
 minutes) and passed 6 of 7 items when started again once drc and timing
-had ended; it fails only on the same 20 missing wires as drc.
+had ended; it fails only on the same 20 missing wires as drc. The clocks
+check fails on port skew alone: four clk port registers arrive up to
+60.6 ps from the mean at SS (two at TT, 51.0 ps) against 47.15 ps.
 
 The figures of the groups that gave them stand in runs/signoff.csv, which
 ``signoff run --record`` writes.
@@ -199,5 +202,7 @@ The figures of the groups that gave them stand in runs/signoff.csv, which
 Hold was not repaired after the tree, the clock trees miss their skew and
 insertion targets (137.1 ps and 612.6 ps mean for clk, routed), and bounded
 repair works on the worst clk endpoint only. The views, the RC correlation,
-the stage margins and the project's clock-tree, utilization and scan-shift
-scripts were not run on this database.
+the stage margins and the project's scan-shift script were not run on
+this database. The project's utilization script passes (58.38% final), and
+its clock script lists clk skew 143.2 ps and insertion up to 745.5 ps at SS,
+and SRAM clocks 19.1 to 124.0 ps after their driving flops.

@@ -62,8 +62,8 @@ directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 | Flow through placement | runs on the full design, with bounded setup repair at placement: clk -875.4 ps at global placement, -347.8 ps after 582 moves (run 17) |
 | Clock trees, global route | run 17: clk skew 144.2 ps and slew 68.6 ps at SS at the tree, 19,428 hold buffers, no routing overflow (26.6% of tracks, M2 51.9%); hold not repaired after the tree (-76.9 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 17: detailed routing with no router marker and no unrouted net after seven iterations; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
-| Own sign-off scripts | reset domains pass 14 of 14 (in CI, a388963); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08); clock-tree and utilization scripts not run on run 17 |
-| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,630 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks, routing, sdc, constrained, exceptions and gatesim had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
+| Own sign-off scripts | reset domains pass 14 of 14 (in CI, a388963); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passed all 16 chains on 82a8b09 (run 09); SLVT share 0% (run 08); utilization passes 2 of 2 on run 17 (54.00% at the floorplan, 58.38% final); the clock-tree script passes 12 and lists 12 open items on run 17 (clk skew 143.2 ps and insertion up to 745.5 ps at SS, SRAM offsets 19.1 to 124.0 ps) |
+| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,630 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks passes 20 of 22 items and fails on clk port skew, 60.6 ps at SS and 51.0 ps at TT against 47.15 ps (listed in `signoff/pending`); routing, sdc, constrained, exceptions and gatesim had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -83,8 +83,8 @@ The table gives each target of the specification against the measured figure.
 | Starting utilization | 54% | 54.00% (55.66% placed, 58.71% after global route) | run 17 |
 | Die aspect ratio | 2.18 to 2.22 | 2.2003 (413.5 x 187.9 um); the goals check passes it | run 17 |
 | Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
-| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 137.1 ps, 612.6 ps mean, 57.9 ps at SS routed and extracted in the flow; axil_clk 26.8 ps, 618.7 ps, 34.4 ps; the sign-off clocks check had not ended at this landing | run 17 |
-| SRAM clock after driving flops | about 50 ps | 38.8 to 103.4 ps at the tree (the two coefficient banks over 100 ps) | run 17 |
+| Clock skew, insertion, slew | 30 ps, 300 ps, 60 ps | clk 137.1 ps, 612.6 ps mean, 57.9 ps at SS routed and extracted in the flow; axil_clk 26.8 ps, 618.7 ps, 34.4 ps; the project's clock check on the final database: clk skew 143.2 ps and insertion up to 745.5 ps at SS, axil_clk insertion up to 677.0 ps; the sign-off clocks check fails only on clk port skew (60.6 ps at SS against 47.15 ps, 4 of 307 port registers) | run 17 |
+| SRAM clock after driving flops | about 50 ps | 38.8 to 103.4 ps at the tree; 19.1 to 124.0 ps at SS on the final database (project clock check) | run 17 |
 | Hold buffers (review row 14) | as few as hold needs | 19,428; hold -65.8 ps after repair at the tree and -67.3 ps at FF at sign-off, not repaired after the tree | run 17 |
 | Scan chains | 16, balanced, one domain each | 16 chains, one domain each, checked by `scripts/check_floorplan.py` | run 14 |
 | SLVT share | at most 32% | 0% (synthesis and repair use LVT only) | run 08 |
