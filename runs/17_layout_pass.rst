@@ -146,7 +146,7 @@ power, ir                                    pass, 117.9 mW (macros 59.0),
                                              drop 0.90% (6.3 mV)
 lvs                                          open, 6 of 7, the 20 wires
 clocks                                       fail, port skew 60.6 ps at SS
-gatesim                                      not ended at this record
+gatesim                                      pass, 24 of 24
 routing, sdc, constrained, exceptions        not ended at this record
 ===========================================  ================================
 
@@ -202,7 +202,8 @@ The figures of the groups that gave them stand in runs/signoff.csv, which
 Hold was not repaired after the tree, the clock trees miss their skew and
 insertion targets (137.1 ps and 612.6 ps mean for clk, routed), and bounded
 repair works on the worst clk endpoint only. The views, the RC correlation,
-the stage margins and the project's scan-shift script were not run on
-this database. The project's utilization script passes (58.38% final), and
+and the stage margins were not run on this database. The project's
+scan-shift script passes all 16 chains on it, its utilization script
+passes (58.38% final), and
 its clock script lists clk skew 143.2 ps and insertion up to 745.5 ps at SS,
 and SRAM clocks 19.1 to 124.0 ps after their driving flops.

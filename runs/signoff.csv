@@ -10,3 +10,4 @@ ienc,hold_slack_ns,-0.067308
 ienc,period_ns,0.943
 ienc,power_mw,117.862
 ienc,setup_slack_ns,-0.368608
+ienc,synth_cells,192682
