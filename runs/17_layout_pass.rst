@@ -137,7 +137,7 @@ placement, macros, grid                      pass, 4, 11 and 7 items
 parasitics, corners                          pass, 3 and 11 items
 bench, goals                                 pass, 17 and 4 items (run
                                              together with placement)
-size                                         open, 184,630 cells judged
+size                                         open, 184,632 cells judged
 slack                                        open, setup -368.6 ps at SS
 electrical                                   open, 23 slew pins at SS
 drc                                          open, 56,903 markers, 20 wires

@@ -63,7 +63,7 @@ directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 | Clock trees, global route | run 17: clk skew 144.2 ps and slew 68.6 ps at SS at the tree, 19,428 hold buffers, no routing overflow (26.6% of tracks, M2 51.9%); hold not repaired after the tree (-76.9 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 17: detailed routing with no router marker and no unrouted net after seven iterations; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 14 of 14 (in CI, a388963); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passes all 16 chains on run 17's final database; SLVT share 0% (run 08); utilization passes 2 of 2 on run 17 (54.00% at the floorplan, 58.38% final); the clock-tree script passes 12 and lists 12 open items on run 17 (clk skew 143.2 ps and insertion up to 745.5 ps at SS, SRAM offsets 19.1 to 124.0 ps) |
-| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, gatesim (24 of 24), crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,630 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks passes 20 of 22 items and fails on clk port skew, 60.6 ps at SS and 51.0 ps at TT against 47.15 ps (listed in `signoff/pending`); routing, sdc, constrained and exceptions had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
+| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, gatesim (24 of 24), crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,632 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks passes 20 of 22 items and fails on clk port skew, 60.6 ps at SS and 51.0 ps at TT against 47.15 ps (listed in `signoff/pending`); routing, sdc, constrained and exceptions had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -79,7 +79,7 @@ The table gives each target of the specification against the measured figure.
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM, 457-460 for a macroblock past the slice room switched to the fallback's luma; over 464 in one late I_PCM case (open): about 495 by analysis for an I8x8 winner that turns I_PCM with its last 8x8 block | stage 1 bench |
 | Core clock at SS with OCV | 943 ps, WNS 0 | sign-off setup -368.6 ps at SS on 6,765 of 58,089 endpoints and -0.3 ps at TT on 2, scan_out budget in func mode -50.2 ps on 5 outputs, hold -61.3 ps at SS, -57.1 ps at TT and -67.3 ps at FF; AXI4-Lite readies and valids met (+187 ps); clk WNS -875.4 ps at global placement and -347.8 ps after bounded repair at placement | run 17 |
 | Placed cells | about 50,000 | 197,460 placed, 8,571 taps; 220,719 after the tree and global route | run 17 |
-| Synthesized cells (locked ceiling) | at most 100,000 | 192,703 with buffers (28,225 flops); the size check judges 184,630 against its bar of 150,000 | run 17 |
+| Synthesized cells (locked ceiling) | at most 100,000 | 192,703 with buffers (28,225 flops); the size check judges 184,632 against its bar of 150,000 | run 17 |
 | Starting utilization | 54% | 54.00% (55.66% placed, 58.71% after global route) | run 17 |
 | Die aspect ratio | 2.18 to 2.22 | 2.2003 (413.5 x 187.9 um); the goals check passes it | run 17 |
 | Signal and supply layers | M1 to M7, M8 and M9 supply | held | run 14 |
