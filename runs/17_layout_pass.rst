@@ -147,7 +147,8 @@ power, ir                                    pass, 117.9 mW (macros 59.0),
 lvs                                          open, 6 of 7, the 20 wires
 clocks                                       fail, port skew 60.6 ps at SS
 gatesim                                      pass, 24 of 24
-routing, sdc, constrained, exceptions        not ended at this record
+sdc, constrained, exceptions                 pass, 24, 19 and 3 items
+routing                                      not ended at this record
 ===========================================  ================================
 
 Slack fails these groups; the five AXI4-Lite ready and valid outputs that

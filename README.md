@@ -58,12 +58,12 @@ directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 | Coverage | in CI: 97.9% of lines and 96.4% of branches (90% needed) |
 | Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) on a388963 |
 | Gate-level simulation | sign-off gatesim passes 24 of 24 on run 17's synthesized and final netlists |
-| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on a388963; on run 17's final database routing, sdc, constrained and exceptions had not ended at this landing |
+| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on a388963, and sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) pass on run 17's final database |
 | Flow through placement | runs on the full design, with bounded setup repair at placement: clk -875.4 ps at global placement, -347.8 ps after 582 moves (run 17) |
 | Clock trees, global route | run 17: clk skew 144.2 ps and slew 68.6 ps at SS at the tree, 19,428 hold buffers, no routing overflow (26.6% of tracks, M2 51.9%); hold not repaired after the tree (-76.9 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 17: detailed routing with no router marker and no unrouted net after seven iterations; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 14 of 14 (in CI, a388963); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passes all 16 chains on run 17's final database; SLVT share 0% (run 08); utilization passes 2 of 2 on run 17 (54.00% at the floorplan, 58.38% final); the clock-tree script passes 12 and lists 12 open items on run 17 (clk skew 143.2 ps and insertion up to 745.5 ps at SS, SRAM offsets 19.1 to 124.0 ps) |
-| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, gatesim (24 of 24), crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,632 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks passes 20 of 22 items and fails on clk port skew, 60.6 ps at SS and 51.0 ps at TT against 47.15 ps (listed in `signoff/pending`); routing, sdc, constrained and exceptions had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
+| Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, gatesim (24 of 24), crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,632 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks passes 20 of 22 items and fails on clk port skew, 60.6 ps at SS and 51.0 ps at TT against 47.15 ps (listed in `signoff/pending`); sdc, constrained and exceptions pass; routing had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
 
 Open items with their figures stand in `signoff/pending`.
 
