@@ -9,7 +9,7 @@ import numpy as np
 from . import bitstream, ratecontrol
 from .bitstream import NAL_FILLER, NAL_IDR, NAL_PPS, NAL_SPS, Packer
 from .cavlc import BitWriter
-from .macroblock import Neighbours, code_macroblock, make_pcm, take_fallback_luma, write_macroblock
+from .macroblock import Neighbours, code_macroblock, make_pcm, write_macroblock
 from .ratecontrol import (FALLBACK_BITS, IN_FLIGHT_BITS, PCM_LIMIT_BITS, PCM_REPORTED_BITS, SLICE_END_SIZE,
                           ActivityMap, RateController, pause_cuts)
 
@@ -248,19 +248,16 @@ def encode_frame(luma, cb, cr, settings, activity, idr_id, present_mbs=None, sli
             original = (luma[16 * mb_y:16 * mb_y + 16, 16 * mb_x:16 * mb_x + 16],
                         cb[16 * mb_y:16 * mb_y + 16, 8 * mb_x:8 * mb_x + 8],
                         cr[16 * mb_y:16 * mb_y + 16, 8 * mb_x:8 * mb_x + 8])
-        # Without slice room a macroblock may not end its slice early. It is
-        # then coded I8x8, or with the fallback's luma where that is under 64
-        # bits, so that it still completes the word before it.
+        # Without slice room a macroblock may not end its slice early: its 4x4
+        # modes are all sent explicitly, and its 8x8 coding wins only when it
+        # is 64 bits or more for certain, so that it completes the word
+        # before it.
         barred = not fallback and not rc.grid_end(n) and not rc.slice_room(extra_ends)
         mb = code_macroblock(*original, frame, (mb_x, mb_y), near, qp, fallback, barred)
         qp_delta = ((qp - qp_pred + 32) % 64) - 32
         writer = BitWriter()
         bits = write_macroblock(mb, near, qp_delta, writer, packer.pending)
-        if barred and bits < SLICE_END_SIZE:
-            mb = take_fallback_luma(mb)
-            writer = BitWriter()
-            bits = write_macroblock(mb, near, qp_delta, writer, packer.pending)
-            assert bits >= SLICE_END_SIZE
+        assert not barred or bits >= SLICE_END_SIZE
         if bits > PCM_LIMIT_BITS:
             mb = make_pcm(*original)
             flags.pcm = True

@@ -8,6 +8,7 @@ import numpy as np
 
 from . import intra, tables, transform
 from .cavlc import residual_block, ue_length
+from .ratecontrol import SLICE_END_SIZE
 from .tables import LUMA4X4_INDEX, LUMA4X4_XY, ZIGZAG4, ZIGZAG8
 
 MAX_SAMPLE = 1023
@@ -30,7 +31,6 @@ class CodedMacroblock:
     chroma_counts: list = field(default_factory=lambda: [[0] * 8, [0] * 8])
     pcm_samples: tuple = None
     recon: tuple = None
-    barred_luma: tuple = None
 
 
 class Neighbours:
@@ -133,7 +133,11 @@ def predicted_mode(near, modes4, bx, by):
 # ----------------------------------------------------------------------------
 # Luma paths
 # ----------------------------------------------------------------------------
-def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False):
+def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False, explicit=False):
+    """Closed-loop 4x4 luma. A fallback sends every mode explicitly and never
+    as rem_intra4x4_pred_mode 0, and has no residual. With explicit modes (no
+    slice room) every block that has a neighbour sends its mode explicitly and
+    keeps its residual."""
     recon = np.zeros((16, 16), dtype=np.int64)
     modes4 = [2] * 16
     levels = []
@@ -154,7 +158,8 @@ def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False):
         best_prediction = None
         candidates = [mode for mode in intra.available_luma_modes(top is not None, left is not None,
                                                                   corner is not None)
-                      if not (fallback and (mode == predicted or _rem_mode(mode, predicted) == 0))]
+                      if not (fallback and (mode == predicted or _rem_mode(mode, predicted) == 0))
+                      and not (explicit and mode == predicted and (top is not None or left is not None))]
         if candidates:
             predictions = np.stack([intra.predict_luma(4, mode, top, left, corner) for mode in candidates])
             costs = transform.satd_batch(block_original[None, :, :] - predictions)
@@ -422,9 +427,10 @@ def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback, barred=Fals
 
     luma (16x16), cb and cr (16 rows by 8) are the original samples, frame the
     reconstructed planes so far. Returns a CodedMacroblock whose recon holds
-    the three reconstructed blocks. A barred macroblock (no slice room) is
-    coded I8x8, and keeps the fallback's luma in barred_luma for
-    take_fallback_luma.
+    the three reconstructed blocks. For a barred macroblock (no slice room)
+    the 4x4 path sends every mode explicitly, and the 8x8 coding wins only
+    when its lower bound (luma8x8_bound) is 64 bits or more, so that the
+    macroblock is at least 64 bits.
     """
     frame_luma, frame_cb, frame_cr = frame
     mb = CodedMacroblock(fallback=fallback)
@@ -437,11 +443,10 @@ def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback, barred=Fals
         mb.luma_levels = levels
         luma_recon = recon
     else:
-        recon4, modes4, levels4, cost4 = luma4x4_path(luma, frame_luma, origin, near, qp, fallback=barred)
+        recon4, modes4, levels4, cost4 = luma4x4_path(luma, frame_luma, origin, near, qp, explicit=barred)
         recon8, modes48, modes8, levels8, cost8 = luma8x8_path(luma, frame_luma, origin, near, qp)
-        if barred:
-            mb.barred_luma = (recon4, modes4)
-        if barred or cost8 < cost4:
+        big8 = luma8x8_bound(modes8, levels8, near) >= SLICE_END_SIZE
+        if cost8 < cost4 and (big8 or not barred):
             mb.kind = 'I8x8'
             mb.transform8x8 = True
             mb.modes4 = modes48
@@ -485,19 +490,28 @@ def code_macroblock(luma, cb, cr, frame, origin, near, qp, fallback, barred=Fals
     return mb
 
 
-def take_fallback_luma(mb):
-    """Replace the luma of a barred macroblock by the fallback's luma: explicit
-    4x4 modes, no luma residual, the prediction as reconstruction."""
-    recon4, modes4 = mb.barred_luma
-    mb.kind = 'I4x4'
-    mb.transform8x8 = False
-    mb.modes4 = modes4
-    mb.luma_modes = list(modes4)
-    mb.luma_levels = [[0] * 16 for _ in range(16)]
-    mb.cbp &= 0x30
-    set_counts(mb)
-    mb.recon = (recon4, mb.recon[1], mb.recon[2])
-    return mb
+def luma8x8_bound(modes8, levels8, near):
+    """A lower bound of the size of an I8x8 coding from its modes and levels:
+    mb_type and the transform flag, the modes, one bit each for the chroma
+    mode and the coded block pattern, one for mb_qp_delta when an 8x8 block is
+    coded, and in each coded 8x8 block one bit for each 4x4 block without
+    levels and its count of levels plus two for each other."""
+    bits = 4
+    working = [2] * 16
+    for block in range(4):
+        bx, by = 2 * (block & 1), 2 * (block >> 1)
+        bits += 1 if modes8[block] == predicted_mode(near, working, bx, by) else 4
+        for sub in range(4):
+            working[4 * block + sub] = modes8[block]
+    coded = [any(levels8[block]) for block in range(4)]
+    if any(coded):
+        bits += 1
+    for block in range(4):
+        if coded[block]:
+            for sub in range(4):
+                count = _count(levels8[block][sub::4])
+                bits += count + 2 if count else 1
+    return bits
 
 
 def make_pcm(luma, cb, cr):

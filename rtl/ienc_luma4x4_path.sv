@@ -17,6 +17,7 @@ module ienc_luma4x4_path
   input  logic [5:0]    qp,
   input  logic [8:0]    lambda,
   input  logic          fallback,
+  input  logic          explicit_modes,
   input  logic          no_input,
   input  logic          left_available,
   input  logic          top_available,
@@ -76,6 +77,7 @@ module ienc_luma4x4_path
   logic [10:0] lambda_1;
   logic [10:0] lambda_4;
   logic        mb_fallback;
+  logic        mb_explicit;
   logic        mb_no_input;
   logic        mb_left;
   logic        mb_top;
@@ -115,6 +117,7 @@ module ienc_luma4x4_path
     lambda_1       <= 11'(lambda);
     lambda_4       <= {lambda, 2'b00};
     mb_fallback    <= fallback;
+    mb_explicit    <= explicit_modes;
     mb_no_input    <= no_input;
     mb_left        <= left_available;
     mb_top         <= top_available;
@@ -476,6 +479,8 @@ module ienc_luma4x4_path
 
     // A fallback block sends its mode explicitly and never as
     // rem_intra4x4_pred_mode 0, so that it holds no long run of zero bits.
+    // With explicit modes (no slice room) a block only sends its mode
+    // explicitly, and keeps its residual.
     for (int m = 0; m < 9; m++) begin
       logic allowed;
       logic excluded;
@@ -485,8 +490,8 @@ module ienc_luma4x4_path
         2:       allowed = 1'b1;
         default: allowed = top_ok & left_ok & corner_ok;
       endcase
-      excluded = (m == int'(predicted_mode)) | (m == ((predicted_mode == 4'd0) ? 1 : 0));
-      if (mb_fallback && excluded && (top_ok || left_ok)) begin
+      excluded = (m == int'(predicted_mode)) | (mb_fallback & (m == ((predicted_mode == 4'd0) ? 1 : 0)));
+      if ((mb_fallback || mb_explicit) && excluded && (top_ok || left_ok)) begin
         allowed = 1'b0;
       end
       mode_allowed[m] <= allowed;

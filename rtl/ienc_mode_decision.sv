@@ -114,7 +114,6 @@ module ienc_mode_decision
   logic       size_ready;
   logic       choose_pcm;
   logic       size_pcm;
-  logic       small_switch;
   logic       edges_settled;
   logic       writes_idle;
   logic       luma_settled;
@@ -229,8 +228,9 @@ module ienc_mode_decision
   assign grid_end = row_last & (grid_row == 8'(mb_cfg.slice_rows - 8'd1));
 
   // Without slice room a macroblock may not end its slice early. The 4x4
-  // path then builds the fallback's luma, which replaces the 8x8 coding when
-  // that is under 64 bits, so that the macroblock still completes its word.
+  // path then sends every mode explicitly, so that its coding is at least
+  // 65 bits, and the 8x8 coding may win only when it is 64 bits or more for
+  // certain. The macroblock so completes the word before it.
   assign barred_now = ~slice_room & ~grid_end & ~mb_cmd.frame_last;
 
   always_ff @(posedge clk) begin
@@ -489,7 +489,8 @@ module ienc_mode_decision
     .cancel              (writeback_start),
     .qp                  (mb_cmd.qp),
     .lambda              (lambda),
-    .fallback            (mb_cmd.fallback | barred_now),
+    .fallback            (mb_cmd.fallback),
+    .explicit_modes      (barred_now),
     .no_input            (mb_cmd.no_input),
     .left_available      (left_available_now),
     .top_available       (top_available_now),
@@ -601,7 +602,7 @@ module ienc_mode_decision
 
       if (writeback_start) begin
         use_8x8 <= 1'b1;
-      end else if ((state == RUN && luma4x4_wins) || small_switch) begin
+      end else if (state == RUN && luma4x4_wins) begin
         use_8x8 <= 1'b0;
       end
     end
@@ -624,17 +625,55 @@ module ienc_mode_decision
   // then keep that lag. 4x4 levels are no longer counted once the 8x8 path
   // has won, and 4x4 counts still in flight are discarded by tag. The flag is
   // registered to keep the cost compare out of the counter's input select.
+  //
+  // Past the slice room the 8x8 coding may win only when a lower bound of its
+  // size is 64 bits or more, since the 4x4 candidate is lost once the 8x8
+  // path wins. The bound takes mb_type and the transform flag, the modes, one
+  // bit each for the chroma mode and the coded block pattern, one for
+  // mb_qp_delta when an 8x8 block is coded, and in each coded 8x8 block one
+  // bit for each 4x4 block without levels and its count of levels plus two
+  // for each other (coeff_token, then a bit or more a level). It is taken in
+  // the done cycle, so that past the room the 8x8 path is known a cycle late.
   logic        luma8x8_known;
   logic [19:0] luma8x8_known_cost;
   logic        luma4x4_dropped;
   logic        chroma_closing;
+  logic [8:0]  luma8x8_bound;
+  logic        luma8x8_big;
 
-  assign luma8x8_known      = luma8x8_done_seen | luma8x8_done;
+  always_comb begin
+    logic [3:0] block_coded;
+    luma8x8_bound = 9'd20 - 9'(3 * $countones(luma8x8_prev_mode_flag));
+    for (int q = 0; q < 4; q++) begin
+      block_coded[q] = |luma8x8_total_coeff[20 * q +: 20];
+    end
+    if (block_coded != 4'd0) begin
+      luma8x8_bound = luma8x8_bound + 9'd1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (block_coded[i >> 2]) begin
+        if (luma8x8_total_coeff[5 * i +: 5] == 5'd0) begin
+          luma8x8_bound = luma8x8_bound + 9'd1;
+        end else begin
+          luma8x8_bound = luma8x8_bound + 9'(luma8x8_total_coeff[5 * i +: 5]) + 9'd2;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (luma8x8_done) begin
+      luma8x8_big <= luma8x8_bound >= 9'(SLICE_END_BITS);
+    end
+  end
+
+  assign luma8x8_known      = luma8x8_done_seen | (luma8x8_done & ~end_barred);
   assign luma8x8_known_cost = luma8x8_done_seen ? luma8x8_done_cost : luma8x8_cost;
 
-  assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_known & (end_barred | (luma8x8_known_cost < luma4x4_cost));
+  assign luma8x8_wins    = ~mb_cmd.fallback & luma8x8_known & (~end_barred | luma8x8_big)
+                         & (luma8x8_known_cost < luma4x4_cost);
   assign luma4x4_wins    = luma4x4_cost_final & (mb_cmd.fallback | (luma8x8_known & ~luma8x8_wins));
-  assign writeback_start = (state == RUN) & luma8x8_wins & chroma_closing & (~end_barred | ~luma4x4_busy);
+  assign writeback_start = (state == RUN) & luma8x8_wins & chroma_closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n || path_start || writeback_start) begin
@@ -924,7 +963,7 @@ module ienc_mode_decision
                                                 : {1'b1, chroma_cr, chroma_row[3:0], 1'b1};
 
   assign luma_blocks_done = luma4x4_busy ? {1'b0, luma4x4_levels_block} : 5'd16;
-  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & size_over & ~end_barred) | pcm_sure;
+  assign luma_edges_open  = ((state == RUN) & pcm_early) | ((state == WRITEBACK) & size_over) | pcm_sure;
   assign edge_ready       = (edge_issued < 6'(LUMA_EDGE_WORDS)) ? (luma_edges_open & (5'(edge_block) < luma_blocks_done))
                                                                 : (pcm_sure & ~chroma_busy);
   assign edge_rd_request  = (edge_issued != 6'(EDGE_WORDS)) & edge_ready;
@@ -1122,11 +1161,6 @@ module ienc_mode_decision
       end
       quadrant_coded <= '0;
       luma_counted   <= '0;
-    end else if (small_switch) begin
-      for (int q = 0; q < 4; q++) begin
-        quadrant_bits[q] <= '0;
-      end
-      quadrant_coded <= '0;
     end else if (luma_result) begin
       luma_counted                    <= luma_counted + 5'd1;
       quadrant_bits[result_tag[3:2]]  <= quadrant_bits[result_tag[3:2]] + 13'(count_bits);
@@ -1138,10 +1172,6 @@ module ienc_mode_decision
     if (writeback_start) begin
       for (int i = 0; i < 16; i++) begin
         total_coeff[i] <= luma8x8_total_coeff[5 * i +: 5];
-      end
-    end else if (small_switch) begin
-      for (int i = 0; i < 16; i++) begin
-        total_coeff[i] <= '0;
       end
     end else if (luma_result) begin
       total_coeff[result_tag[3:0]] <= count_total;
@@ -1213,7 +1243,7 @@ module ienc_mode_decision
   logic        mb_pcm;
   logic [12:0] coded_bits;
 
-  assign size_ready = parts_valid & ~small_switch;
+  assign size_ready = parts_valid;
 
   // A predicted mode takes one bit and any other four. The path is chosen
   // after the count, to keep the fanout of use_8x8 out of the sum.
@@ -1269,7 +1299,7 @@ module ienc_mode_decision
   assign size_enter = (state == WRITEBACK) & writeback_done_seen & luma_settled;
 
   always_ff @(posedge clk) begin
-    if ((state != SIZE && !size_enter) || small_switch) begin
+    if (state != SIZE && !size_enter) begin
       parts_valid <= 1'b0;
       size_valid  <= 1'b0;
     end else begin
@@ -1289,12 +1319,9 @@ module ienc_mode_decision
     end
   end
 
-  // I_PCM replaces a macroblock over the limit. An 8x8 coding under 64 bits
-  // that may not end its slice takes the fallback's luma instead, which is at
-  // least 65 bits with its chroma fields.
-  assign size_sum     = 16'd2 + 16'(chroma_part) + 16'(mode_part) + 16'(cbp_part) + 16'(qp_part) + residual_part;
-  assign size_pcm     = size_sum > 16'(PCM_LIMIT_BITS);
-  assign small_switch = (state == SIZE) & parts_valid & end_barred & use_8x8 & (size_sum < 16'(SLICE_END_BITS));
+  // I_PCM replaces a macroblock over the limit.
+  assign size_sum   = 16'd2 + 16'(chroma_part) + 16'(mode_part) + 16'(cbp_part) + 16'(qp_part) + residual_part;
+  assign size_pcm   = size_sum > 16'(PCM_LIMIT_BITS);
   assign choose_pcm = mb_pcm;
 
   // I_PCM size is mb_type, the worst-case alignment and the samples
@@ -1359,6 +1386,13 @@ module ienc_mode_decision
     co_wr_rec.mb_bits         = coded_bits;
   end
 
+  // past the slice room no macroblock ends its slice for its size
+  always_ff @(posedge clk) begin
+    if (rst_n && state == HANDOVER && end_barred) begin
+      assert (coded_bits >= 13'(SLICE_END_BITS));
+    end
+  end
+
   assign co_wr_done    = state == HANDOVER;
   assign in_rd_release = (state == HANDOVER) & ~mb_cmd.no_input;
   assign in_rd_keep    = choose_pcm;
@@ -1393,7 +1427,6 @@ module ienc_mode_decision
   logic [15:0] size_bound;
   logic [4:0]  writeback_beats;
   logic        edges_late;
-  logic        small_ruled_out;
 
   always_comb begin
     blocks_open = 6'(5'd16 - luma_counted) + 6'(5'd18 - chroma_counted);
@@ -1418,15 +1451,11 @@ module ienc_mode_decision
 
   assign edges_late = pcm_sure & ~chroma_busy & (edge_issued >= 6'(EDGE_RELEASE));
 
-  // A macroblock that may not end its slice early may still switch to the
-  // fallback's luma until its exact size is in.
-  assign small_ruled_out = ~end_barred | ((state == SIZE) & parts_valid & ~small_switch);
-
   assign free_soon = (state == IDLE)
                    | ((((state == RUN) & luma4x4_wins) | (state == SIZE)) & chroma_coded
-                      & ((~size_over & small_ruled_out) | edges_late))
+                      & (~size_over | edges_late))
                    | ((state == WRITEBACK) & (writeback_beats >= 5'(WRITEBACK_RELEASE))
-                      & ((~size_over & small_ruled_out) | edges_late))
+                      & (~size_over | edges_late))
                    | (state == HANDOVER);
 
 endmodule
