@@ -133,17 +133,23 @@ def predicted_mode(near, modes4, bx, by):
 # ----------------------------------------------------------------------------
 # Luma paths
 # ----------------------------------------------------------------------------
+EXPLICIT_HEADER_BITS = 4
+
+
 def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False, explicit=False):
     """Closed-loop 4x4 luma. A fallback sends every mode explicitly and never
-    as rem_intra4x4_pred_mode 0, and has no residual. With explicit modes (no
-    slice room) every block that has a neighbour sends its mode explicitly and
-    keeps its residual."""
+    as rem_intra4x4_pred_mode 0, and has no residual. With explicit set (no
+    slice room) a block may take its predicted mode only while a lower bound
+    of the macroblock's size stays at 64 bits or more with every later block
+    sent explicitly; the bound counts 4 header bits, the modes so far and
+    TotalCoeff + 2 for each block with levels."""
     recon = np.zeros((16, 16), dtype=np.int64)
     modes4 = [2] * 16
     levels = []
     total_cost = 0
     lam = tables.LAMBDA[qp]
     qp_scaled = qp + tables.QP_BD_OFFSET
+    floor = EXPLICIT_HEADER_BITS
 
     for block in range(16):
         x, y = LUMA4X4_XY[block]
@@ -152,6 +158,7 @@ def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False, explici
                                              _above_right_4x4(block, near))
         predicted = predicted_mode(near, modes4, bx, by)
         block_original = original[y:y + 4, x:x + 4]
+        forced = explicit and floor + 1 + 4 * (15 - block) < SLICE_END_SIZE
 
         best_mode = None
         best_cost = None
@@ -159,7 +166,7 @@ def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False, explici
         candidates = [mode for mode in intra.available_luma_modes(top is not None, left is not None,
                                                                   corner is not None)
                       if not (fallback and (mode == predicted or _rem_mode(mode, predicted) == 0))
-                      and not (explicit and mode == predicted and (top is not None or left is not None))]
+                      and not (forced and mode == predicted)]
         if candidates:
             predictions = np.stack([intra.predict_luma(4, mode, top, left, corner) for mode in candidates])
             costs = transform.satd_batch(block_original[None, :, :] - predictions)
@@ -184,6 +191,8 @@ def luma4x4_path(original, frame_luma, origin, near, qp, fallback=False, explici
         residual = transform.inverse4x4(transform.dequantize4x4(block_levels, qp_scaled))
         recon[y:y + 4, x:x + 4] = _clip(best_prediction + residual)
         levels.append([int(v) for v in block_levels.flat[ZIGZAG4]])
+        count = _count(levels[-1])
+        floor += (1 if best_mode == predicted else 4) + (count + 2 + (count < 16) if count else 0)
 
     return recon, modes4, levels, total_cost
 
@@ -510,7 +519,7 @@ def luma8x8_bound(modes8, levels8, near):
         if coded[block]:
             for sub in range(4):
                 count = _count(levels8[block][sub::4])
-                bits += count + 2 if count else 1
+                bits += count + 2 + (count < 16) if count else 1
     return bits
 
 

@@ -445,6 +445,7 @@ module ienc_luma4x4_path
   logic         reference_top;
   logic         reference_left;
   logic [8:0]   mode_allowed;
+  logic         explicit_forced;
   logic [3:0]   reference_predicted;
 
   logic reference_clk;
@@ -479,8 +480,6 @@ module ienc_luma4x4_path
 
     // A fallback block sends its mode explicitly and never as
     // rem_intra4x4_pred_mode 0, so that it holds no long run of zero bits.
-    // With explicit modes (no slice room) a block only sends its mode
-    // explicitly, and keeps its residual.
     for (int m = 0; m < 9; m++) begin
       logic allowed;
       logic excluded;
@@ -491,7 +490,7 @@ module ienc_luma4x4_path
         default: allowed = top_ok & left_ok & corner_ok;
       endcase
       excluded = (m == int'(predicted_mode)) | (mb_fallback & (m == ((predicted_mode == 4'd0) ? 1 : 0)));
-      if ((mb_fallback || mb_explicit) && excluded && (top_ok || left_ok)) begin
+      if (((mb_fallback && (top_ok || left_ok)) || explicit_forced) && excluded) begin
         allowed = 1'b0;
       end
       mode_allowed[m] <= allowed;
@@ -958,6 +957,36 @@ module ienc_luma4x4_path
       levels[16 * k +: 16] = 16'(level_store[zigzag4(k)]);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Size floor without slice room
+  // --------------------------------------------------------------------------
+  // A macroblock that may not end its slice must stay at 64 bits or more. A
+  // block may take its predicted mode only while the floor, with one bit for
+  // it and four for each later block, reaches 64. The floor counts four
+  // header bits, the modes so far and, for each block with levels, its count
+  // of levels plus two, and one more below sixteen (coeff_token, a bit or
+  // more a level and total_zeros).
+  logic [8:0] size_floor;
+  logic [4:0] level_count;
+
+  always_comb begin
+    level_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      level_count = level_count + 5'(level_store[i] != 12'sd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mb_start) begin
+      size_floor <= 9'd4;
+    end else if (stage[8]) begin
+      size_floor <= size_floor + (prev_mode_flag[block] ? 9'd1 : 9'd4)
+                  + ((level_count == 5'd0) ? 9'd0 : 9'(level_count) + 9'd2 + 9'(level_count != 5'd16));
+    end
+  end
+
+  assign explicit_forced = mb_explicit & (size_floor < {3'd0, block, 2'b11});
 
   // --------------------------------------------------------------------------
   // Scaling

@@ -631,9 +631,10 @@ module ienc_mode_decision
   // path wins. The bound takes mb_type and the transform flag, the modes, one
   // bit each for the chroma mode and the coded block pattern, one for
   // mb_qp_delta when an 8x8 block is coded, and in each coded 8x8 block one
-  // bit for each 4x4 block without levels and its count of levels plus two
-  // for each other (coeff_token, then a bit or more a level). It is taken in
-  // the done cycle, so that past the room the 8x8 path is known a cycle late.
+  // bit for each 4x4 block without levels and, for each other, its count of
+  // levels plus two, and one more below sixteen (coeff_token, a bit or more a
+  // level and total_zeros). It is taken in the done cycle, so that past the
+  // room the 8x8 path is known a cycle late.
   logic        luma8x8_known;
   logic [19:0] luma8x8_known_cost;
   logic        luma4x4_dropped;
@@ -655,7 +656,8 @@ module ienc_mode_decision
         if (luma8x8_total_coeff[5 * i +: 5] == 5'd0) begin
           luma8x8_bound = luma8x8_bound + 9'd1;
         end else begin
-          luma8x8_bound = luma8x8_bound + 9'(luma8x8_total_coeff[5 * i +: 5]) + 9'd2;
+          luma8x8_bound = luma8x8_bound + 9'(luma8x8_total_coeff[5 * i +: 5]) + 9'd2
+                        + 9'(luma8x8_total_coeff[5 * i +: 5] != 5'd16);
         end
       end
     end
