@@ -970,17 +970,21 @@ module ienc_luma4x4_path
   logic [8:0] size_floor;
   logic [4:0] level_count;
 
-  always_comb begin
-    level_count = '0;
-    for (int i = 0; i < 16; i++) begin
-      level_count = level_count + 5'(level_store[i] != 12'sd0);
+  always_ff @(posedge clk) begin
+    if (stage[8]) begin
+      logic [2:0] row_count [4];
+      for (int y = 0; y < 4; y++) begin
+        row_count[y] = (3'(level_store[4 * y] != 12'sd0) + 3'(level_store[4 * y + 1] != 12'sd0))
+                     + (3'(level_store[4 * y + 2] != 12'sd0) + 3'(level_store[4 * y + 3] != 12'sd0));
+      end
+      level_count <= (5'(row_count[0]) + 5'(row_count[1])) + (5'(row_count[2]) + 5'(row_count[3]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (mb_start) begin
       size_floor <= 9'd4;
-    end else if (stage[8]) begin
+    end else if (stage[9]) begin
       size_floor <= size_floor + (prev_mode_flag[block] ? 9'd1 : 9'd4)
                   + ((level_count == 5'd0) ? 9'd0 : 9'(level_count) + 9'd2 + 9'(level_count != 5'd16));
     end

@@ -639,28 +639,33 @@ module ienc_mode_decision
   logic [19:0] luma8x8_known_cost;
   logic        luma4x4_dropped;
   logic        chroma_closing;
+  logic [6:0]  quadrant_floor [4];
+  logic [3:0]  quadrant_levels;
   logic [8:0]  luma8x8_bound;
   logic        luma8x8_big;
 
-  always_comb begin
-    logic [3:0] block_coded;
-    luma8x8_bound = 9'd20 - 9'(3 * $countones(luma8x8_prev_mode_flag));
+  // The counts settle blocks before the done cycle, so the quadrant sums
+  // are registered every cycle and the bound is summed from them.
+  always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      block_coded[q] = |luma8x8_total_coeff[20 * q +: 20];
-    end
-    if (block_coded != 4'd0) begin
-      luma8x8_bound = luma8x8_bound + 9'd1;
-    end
-    for (int i = 0; i < 16; i++) begin
-      if (block_coded[i >> 2]) begin
-        if (luma8x8_total_coeff[5 * i +: 5] == 5'd0) begin
-          luma8x8_bound = luma8x8_bound + 9'd1;
-        end else begin
-          luma8x8_bound = luma8x8_bound + 9'(luma8x8_total_coeff[5 * i +: 5]) + 9'd2
-                        + 9'(luma8x8_total_coeff[5 * i +: 5] != 5'd16);
-        end
+      logic [4:0] block_floor [4];
+      for (int b = 0; b < 4; b++) begin
+        logic [4:0] count;
+        count          = luma8x8_total_coeff[5 * (4 * q + b) +: 5];
+        block_floor[b] = (count == 5'd0) ? 5'd1 : count + 5'd2 + 5'(count != 5'd16);
       end
+      quadrant_floor[q]  <= (7'(block_floor[0]) + 7'(block_floor[1])) + (7'(block_floor[2]) + 7'(block_floor[3]));
+      quadrant_levels[q] <= |luma8x8_total_coeff[20 * q +: 20];
     end
+  end
+
+  always_comb begin
+    logic [8:0] mode_floor;
+    logic [8:0] residual_floor;
+    mode_floor     = 9'd20 - 9'(3 * $countones(luma8x8_prev_mode_flag)) + 9'(quadrant_levels != 4'd0);
+    residual_floor = (9'(quadrant_levels[0] ? quadrant_floor[0] : 7'd0) + 9'(quadrant_levels[1] ? quadrant_floor[1] : 7'd0))
+                   + (9'(quadrant_levels[2] ? quadrant_floor[2] : 7'd0) + 9'(quadrant_levels[3] ? quadrant_floor[3] : 7'd0));
+    luma8x8_bound  = mode_floor + residual_floor;
   end
 
   always_ff @(posedge clk) begin
