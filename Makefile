@@ -218,7 +218,7 @@ ci-flow:
 
 # Directed top-level runs outside the sign-off list
 directed:
-	sh tests/directed/run.sh pause long_isp slice_budget slice_pace pause_refused
+	sh tests/directed/run.sh pause long_isp slice_budget slice_pace pause_refused room_residual room_pcm
 
 check-floorplan: $(FLOW_BUILD)/4_gplace.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/4_gplace.odb \

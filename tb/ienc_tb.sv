@@ -497,6 +497,7 @@ module ienc_tb;
   int              latency_misses;
   int              exempt_count;
   int              rate_misses;
+  int              gap_misses;
 
   function automatic int record_field(input int index, input int lsb, input int width);
     return int'((mb_table[index] >> lsb) & ((128'h1 << width) - 1));
@@ -530,9 +531,11 @@ module ienc_tb;
     latency_misses       = 0;
     exempt_count         = 0;
     rate_misses          = 0;
+    gap_misses           = 0;
     for (int frame = 0; frame < header(H_FRAMES); frame++) begin
       if (!frame_word(frame, F_FLAGS)[FF_PARTIAL]) begin
         measure_frame(frame);
+        measure_gaps(frame);
       end
     end
     if (latency_misses > 0) begin
@@ -542,6 +545,9 @@ module ienc_tb;
     if (rate_misses > 0) begin
       bench_fail($sformatf("macroblock rate missed in %0d of %0d frames", rate_misses,
                            header(H_FRAMES)));
+    end
+    if (gap_misses > 0) begin
+      bench_fail($sformatf("%0d gaps between last beats over their limit", gap_misses));
     end
   endtask
 
@@ -646,6 +652,66 @@ module ienc_tb;
       if (mean > longint'(frame_word(frame, F_RATE))) begin
         rate_misses++;
       end
+    end
+  endtask
+
+  // Gaps from the last beat taken of macroblock n-1 to that of n, for n from
+  // the frame's F_GAP_FIRST on. The gap after a late I_PCM macroblock, an
+  // I8x8 winner that passes the size limit only with its last 8x8 block, has
+  // its own limit.
+  task automatic measure_gaps(input int frame);
+    int              first;
+    int              limit;
+    int              late_limit;
+    int              count;
+    longint unsigned gap;
+    longint unsigned sum;
+    longint unsigned worst;
+    longint unsigned worst_late;
+
+    limit = frame_word(frame, F_GAP_LIMIT);
+    if (limit == 0) begin
+      return;
+    end
+    late_limit = frame_word(frame, F_GAP_LATE);
+    first      = first_mb_of(frame) + frame_word(frame, F_GAP_FIRST);
+    count      = 0;
+    sum        = 0;
+    worst      = 0;
+    worst_late = 0;
+
+    for (int index = first; index < header(H_MBS) && mb_frame(index) == frame; index++) begin
+      bit    late;
+      string kind;
+      if (mb_beat(index) < 0 || mb_beat(index - 1) < 0) begin
+        continue;
+      end
+      gap  = u_mb.accept_cycle[mb_beat(index)] - u_mb.accept_cycle[mb_beat(index - 1)];
+      late = mb_table[index - 1][M_LATE_PCM];
+      count++;
+      sum = sum + gap;
+      if (late) begin
+        worst_late = (gap > worst_late) ? gap : worst_late;
+      end else begin
+        worst = (gap > worst) ? gap : worst;
+      end
+      if (gap > longint'(late ? late_limit : limit)) begin
+        gap_misses++;
+        kind = late ? "a late I_PCM" : (mb_table[index - 1][M_PCM] ? "an I_PCM" : "a coded");
+        note($sformatf("frame %0d macroblock %0d: last beat %0d cycles after that of %s macroblock %0d, over %0d",
+                       frame, index - first_mb_of(frame), gap, kind, index - 1 - first_mb_of(frame),
+                       late ? late_limit : limit));
+      end
+    end
+
+    if (count == 0) begin
+      bench_fail($sformatf("frame %0d: no gap between last beats measured", frame));
+    end
+    note($sformatf("frame %0d: %0d gaps between last beats from macroblock %0d, mean %0d, worst %0d (limit %0d)",
+                   frame, count, frame_word(frame, F_GAP_FIRST), (sum + count / 2) / count, worst, limit));
+    if (worst_late > 0) begin
+      note($sformatf("frame %0d: worst gap after a late I_PCM macroblock %0d (limit %0d)",
+                     frame, worst_late, late_limit));
     end
   endtask
 

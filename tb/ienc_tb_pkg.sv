@@ -42,10 +42,10 @@ package ienc_tb_pkg;
   // Vector layout, as written by tests/gen_cases.py
   // --------------------------------------------------------------------------
   localparam int CASE_WORDS   = 512;
-  localparam int MAX_BEATS    = 262144;
+  localparam int MAX_BEATS    = 1048576;
   localparam int MAX_ISP      = 32768;
   localparam int MAX_WORDS    = 32768;
-  localparam int MAX_MBS      = 2048;
+  localparam int MAX_MBS      = 8192;
   localparam int MAX_FRAMES   = 16;
   localparam int MAX_SETS     = 4;
   localparam int MAX_EVENTS   = 8;
@@ -91,6 +91,9 @@ package ienc_tb_pkg;
   localparam int F_BEATS      = 6;
   localparam int F_START_NS   = 7;
   localparam int F_RATE       = 8;
+  localparam int F_GAP_FIRST  = 9;
+  localparam int F_GAP_LIMIT  = 10;
+  localparam int F_GAP_LATE   = 11;
 
   // frame flag word: IRQ bits expected in 7:0, allowed in 15:8
   localparam int FF_PARTIAL    = 16;
@@ -121,6 +124,7 @@ package ienc_tb_pkg;
   localparam int M_FALLBACK     = 97;
   localparam int M_LATE_NEXT    = 98;
   localparam int M_REFUSED_NEXT = 99;
+  localparam int M_LATE_PCM     = 100;
   localparam int M_PAUSE_LSB    = 104;
 
   // --------------------------------------------------------------------------

@@ -56,8 +56,8 @@ def replay(settings, kinds, activity, idr_id=0, cuts=()):
 
     Returns one record a macroblock (qp, fallback, reported bits, E(k), pause
     cut, coded without input, slice room) and the worst frame size in bits.
-    A small macroblock without slice room takes the fallback's luma and ends
-    no slice, counted here at the coded limit. A cut is asked only with slice
+    A small macroblock without slice room is coded in 64 bits or more and
+    ends no slice, counted here at the coded limit. A cut is asked only with slice
     room, and one refused by the guard codes the next macroblock at once
     without input.
     """

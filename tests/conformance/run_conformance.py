@@ -89,9 +89,93 @@ def zero_runs(width_mbs, height_mbs, seed=0, run=8):
     return tuple(planes)
 
 
+# ----------------------------------------------------------------------------
+# Quality past the slice room
+# ----------------------------------------------------------------------------
+# Row 15 is coded with slice room and row 32 of the same content without it.
+# Past the room a 4x4 block may have to send in four bits a mode that row 15
+# sends as predicted in one, so row 32 may take up to 48 bits a macroblock
+# more. The model gives at most 26 more on the room cases. The slice end of
+# about 116 bits that each gradient macroblock of row 15 also pays is not
+# part of its record bits, so it stays out of the comparison.
+ROOM_ROWS = (15, 32)
+ROOM_MODE_BITS = 48
+ROOM_PSNR_DB = 1.0
+
+
+def room_rows(width_mbs, height_mbs, seed=0, kind='gradient'):
+    """Luma and chroma at 512, with the same luma in the two macroblock rows
+    of ROOM_ROWS: a gradient, or a diagonal texture with noise."""
+    rng = np.random.default_rng(seed)
+    x = np.arange(16 * width_mbs)[None, :]
+    y = np.arange(16)[:, None]
+    if kind == 'gradient':
+        content = 400 + x // 8 + y
+    else:
+        content = 300 + (7 * x + 5 * y) % 300 + rng.integers(0, 40, (16, 16 * width_mbs))
+    luma = np.full((16 * height_mbs, 16 * width_mbs), 512, dtype=np.int64)
+    for row in ROOM_ROWS:
+        luma[16 * row:16 * row + 16] = content
+    chroma = np.full((16 * height_mbs, 8 * width_mbs), 512, dtype=np.uint16)
+    return luma.astype(np.uint16), chroma, chroma.copy()
+
+
+def row_figures(result, luma, width_mbs, row):
+    """Luma PSNR, largest luma error and macroblock bits of one macroblock row."""
+    lines = slice(16 * row, 16 * row + 16)
+    error = result.recon[0][lines].astype(np.int64) - np.asarray(luma)[lines].astype(np.int64)
+    mse = float(np.mean(error * error))
+    psnr = 10 * np.log10(MAX_SAMPLE ** 2 / mse) if mse else float('inf')
+    bits = sum(record.bits for record in result.trace[row * width_mbs:(row + 1) * width_mbs])
+    return psnr, int(np.abs(error).max()), bits
+
+
+def room_quality_problems(result, luma, settings, rows):
+    """The later of two rows of the same content, coded past the slice room,
+    against the earlier one."""
+    before, after = rows
+    width = settings.width_mbs
+    count = width * settings.height_mbs
+    grid = settings.slice_rows * width
+    groups = -(-settings.height_mbs // settings.slice_rows)
+    trace = result.trace
+    problems = []
+
+    extra_ends = sum(1 for n, record in enumerate(trace[:after * width])
+                     if record.slice_last and (n + 1) % grid != 0)
+    if extra_ends + 1 + groups <= MAX_SLICES:
+        problems.append('row %d starts with slice room left' % after)
+
+    for n in range(after * width, (after + 1) * width):
+        record = trace[n]
+        grid_end = (n + 1) % grid == 0 or n == count - 1
+        if record.no_input:
+            continue
+        if record.fallback or record.kind not in ('I4x4', 'I8x8'):
+            problems.append('mb %d past the slice room is %s%s'
+                            % (n, record.kind, ', a fallback' if record.fallback else ''))
+        elif not grid_end and (record.bits < SLICE_END_SIZE or record.slice_last):
+            problems.append('mb %d past the slice room is %d bits, slice end %s'
+                            % (n, record.bits, record.slice_last))
+
+    psnr_before, error_before, bits_before = row_figures(result, luma, width, before)
+    psnr_after, error_after, bits_after = row_figures(result, luma, width, after)
+    if psnr_after < psnr_before - ROOM_PSNR_DB:
+        problems.append('row %d luma PSNR %.1f dB against %.1f dB in row %d'
+                        % (after, psnr_after, psnr_before, before))
+    if error_after > 2 * error_before:
+        problems.append('row %d largest luma error %d against %d in row %d'
+                        % (after, error_after, error_before, before))
+    if bits_after > bits_before + ROOM_MODE_BITS * width:
+        problems.append('row %d takes %d bits against %d in row %d, %d more allowed'
+                        % (after, bits_after, bits_before, before, ROOM_MODE_BITS * width))
+    return problems
+
+
 LOCAL_GENERATORS = {
     'escape_patterns': escape_patterns,
     'zero_runs': zero_runs,
+    'room_rows': room_rows,
 }
 
 
@@ -168,6 +252,12 @@ CASES = [
          expect={'no_pcm': True, 'slice_limit': True, 'past_room': True}),
     Case('slice_limit_pause', 'flat', 48, 31, 30, slice_rows=31, words=-5, options={'level': 600},
          cuts=tuple(range(1436, 1480, 3)), expect={'no_pcm': True, 'slice_limit': True, 'past_room': True}),
+    Case('room_gradient', 'room_rows', 48, 33, 28, slice_rows=33, words=-6,
+         expect={'slice_limit': True, 'past_room': True, 'room_quality': ROOM_ROWS}),
+    Case('room_texture_qp24', 'room_rows', 48, 33, 24, slice_rows=33, words=-6,
+         options={'kind': 'texture'}, expect={'slice_limit': True, 'past_room': True, 'room_quality': ROOM_ROWS}),
+    Case('room_texture_qp32', 'room_rows', 48, 33, 32, slice_rows=33, words=-6,
+         options={'kind': 'texture'}, expect={'slice_limit': True, 'past_room': True, 'room_quality': ROOM_ROWS}),
 ]
 
 
@@ -340,6 +430,8 @@ def run_case(case, corrupt=None):
         settings.frame_words = minimum + case.width * case.height * PCM_LIMIT_BITS // 256
     elif words == -5:
         settings.frame_words = minimum + 4000
+    elif words == -6:
+        settings.frame_words = minimum + 8000
     elif words < 0:
         settings.frame_words = 3 * minimum
     activity = None if case.flat_map else activity_map(luma, settings)
@@ -357,6 +449,9 @@ def run_case(case, corrupt=None):
     if settings.frame_words < minimum:
         problems.append('FRAME_WORDS %d is below the minimum %d' % (settings.frame_words, minimum))
     fallbacks, early = frame_checks(case, settings, result, problems)
+    rows = case.expect.get('room_quality')
+    if rows:
+        problems += room_quality_problems(result, luma, settings, rows)
 
     # excess at frame start, negative when the frame cannot hold the tail reserve
     controller = RateController(settings, result.header_bits, activity or activity_map(luma, settings))
@@ -390,6 +485,8 @@ def run_case(case, corrupt=None):
                   min(qps), max(qps), excess))
     if case.cuts:
         summary += ', pause cuts %d' % sum(r.slice_cut for r in result.trace)
+    for row in rows or ():
+        summary += ', row %d %.1f dB, error %d, %d bits' % ((row,) + row_figures(result, luma, case.width, row))
     return case.name, problems, summary
 
 

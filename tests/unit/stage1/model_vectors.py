@@ -39,7 +39,7 @@ PCM_REPORTED_BITS = 9 + 7 + 5120
 
 # picture, size, settings, options; each a case of its own frame. The option
 # slices lowers the level's slice limit, so that small pictures run out of
-# slice room and code their small macroblocks with the fallback's luma.
+# slice room and code their small macroblocks in 64 bits or more.
 CASES = [
     ('gradient', 4, 3, dict(frame_words=4000, slice_rows=2, frame_qp=28), {}),
     ('natural', 5, 3, dict(frame_words=6000, slice_rows=1, frame_qp=24), {}),
