@@ -258,9 +258,9 @@ and has run.
      - High
      - The rate controller keeps the slice room left under 1,440 after the
        grid ends. An early end or a pause cut uses one. Without room, a
-       macroblock off the grid is coded I8x8, or with the fallback's luma
-       where I8x8 is under 64 bits (row 31), and no pause cut is asked
-       (row 32) (Specification, sections 5.4 and 7.4).
+       macroblock off the grid is coded in 64 bits or more (rows 31 and 35),
+       and no pause cut is asked (row 32) (Specification, sections 5.4 and
+       7.4).
      - Conformance case slice_limit (48x31, SLICE_ROWS 31, flat), rate
        controller unit bench with a 48x31 picture past the limit, stage 1
        model bench with a lowered limit, and the last frame of bench run
@@ -268,7 +268,7 @@ and has run.
        than 1,440 slices.
      - Closed for the slice count: slice_limit gives 1,440 slices (1,488
        before the rule) in conformance and in bench run flat, with every
-       macroblock past the room coded by the rule of row 31. rate_150 stays
+       macroblock past the room coded by the rule of row 35. rate_150 stays
        open (content near 64 bits can't meet 150 Mbit/s).
    * - 18
      - The word that completes macroblock n can need up to 63 bits of
@@ -560,17 +560,14 @@ below, in the same form.
        12, and admitted at B_IF. A run of them spent the frame, and the guard
        coded the rest of the picture as fallbacks.
      - High
-     - Past the slice room a macroblock off the grid is coded I8x8, and when
-       that is under 64 bits, with the fallback's luma and its own chroma.
-       That coding is at least 65 bits, about 72, so it completes the word
-       before it and ends no slice. The 4x4 path builds the fallback's luma
-       for such a macroblock, and the guard bounds it at B_IF
-       (Specification, sections 5.4 and 5.7.4).
+     - Past the slice room a macroblock off the grid is coded in 64 bits or
+       more by the size bounds of row 35, so it completes the word before it
+       and ends no slice, and the guard bounds it at B_IF (Specification,
+       sections 5.4 and 5.7.4).
      - Directed run slice_budget. The stage 1 model bench with a lowered
        slice limit.
      - Closed: slice_budget passes with no I_PCM and no fallback in the
-       textured row (241 macroblocks with the fallback's luma), and such a
-       macroblock takes 457 to 460 cycles in the stage 1 model bench.
+       textured row, every macroblock past the room at 64 bits or more.
    * - 32
      - A source pauses after macroblock n in a picture past its slice room.
        The cut was refused for lack of room, so n+1 was issued at once as a
@@ -616,3 +613,26 @@ below, in the same form.
      - Bench run core_reset. The crossings check of sign-off.
      - Closed: core_reset passes, and the crossings check passes the core
        reset on run 17's final netlist
+   * - 35
+     - Past the slice room the 4x4 path built the fallback's luma, the 8x8
+       path won by rule, and an 8x8 coding under 64 bits was replaced by the
+       fallback's luma. A small macroblock so lost its luma residual, and
+       I4x4 was never coded: a gradient row past the room (48x33, QP 28)
+       fell from 45.3 to 24.1 dB with a largest error of 112, and a texture
+       row at QP 24 took 19% more bits. I_PCM past the room waited for the
+       4x4 path, 477 cycles a macroblock and 511 after a late decision.
+     - High
+     - Mode decision past the room is that of section 5.3 with two size
+       bounds. The 4x4 path drops a block's predicted mode while a floor of
+       its size needs that block's four bits, and the 8x8 coding may win
+       only when a bound from its modes and level counts is 64 bits or more
+       (Specification, sections 2.2 and 5.4).
+     - Directed runs room_residual and room_pcm. Conformance cases
+       room_gradient, room_texture_qp24 and room_texture_qp32.
+     - Closed for coding: the gradient row past the room gives 45.3 dB and
+       a largest error of 12, as before the room, and the texture rows
+       13,618 and 7,181 bits against 13,687 and 6,837. Open for pace:
+       room_pcm gives 429 cycles a macroblock (459 worst) in the I_PCM row
+       and 491 after a late decision, but one last beat 483 cycles after its
+       predecessor, behind an I_PCM bank that stage 2 holds while it codes
+       a 5,000-bit macroblock (Specification, section 3.1).

@@ -246,20 +246,28 @@ pause cuts, are counted from the frame start, and the picture has slice room
 for one more while that count plus 1 plus G is at most 1,440.
 
 Once the picture has no slice room, a macroblock that is neither at a grid
-slice end nor the frame's last is coded I8x8 when that coding is 64 bits or
-more. Over 5,248 bits it is coded as I_PCM, as any macroblock. For such a
-macroblock the 4x4 path builds the luma of a fallback (the modes of section
-5.5, no luma residual, the prediction as reconstruction) in place of its own
-4x4 candidate, so I4x4 with residual is not available past the slice room.
-When the I8x8 coding is under 64 bits, the macroblock is coded with the
-fallback's luma instead, as I_NxN with ``transform_size_8x8_flag`` 0 and
-explicit 4x4 modes, and with its chroma as coded. The chroma mode and the
-chroma residual are unchanged, and ``mb_qp_delta`` is sent when the chroma part
-of the coded block pattern is not zero. This coding is at least 65 bits
-(2 bits of ``mb_type`` and transform flag, at most one block with a one-bit mode
-and fifteen with four bits, and at least one bit each for the chroma mode and
-the coded block pattern), so it completes the word before it and needs no slice
-end.
+slice end nor the frame's last must be 64 bits or more. Mode decision, the
+quantizer and the residual are those of section 5.3, at the macroblock's own
+QP, with two limits that keep each candidate at 64 bits or more:
+
+* The 4x4 path keeps a floor of the size, which starts at 4 (``mb_type``, the
+  transform flag, and at least one bit each for the chroma mode and the coded
+  block pattern). Each block adds its mode (1 or 4 bits) and, when it has
+  levels, TotalCoeff + 3, or 18 for sixteen levels (``coeff_token``, at least
+  one bit a level, and ``total_zeros``). Block k (0 to 15) may take its
+  predicted mode only while floor + 1 + 4 x (15 - k) is 64 or more, that is,
+  while the floor of the blocks before it is at least 4k + 3. Otherwise the
+  predicted mode is not scored and the block sends its mode explicitly.
+* The 8x8 coding may win only when a bound of its size, taken when the 8x8
+  path is done, is 64 or more. The bound is 4, plus the modes (1 or 4 bits
+  each), plus 1 for ``mb_qp_delta`` when a luma 8x8 block is coded, plus, in
+  each coded 8x8 block, 1 for each 4x4 block without levels and TotalCoeff + 3,
+  or 18 for sixteen levels, for each other.
+
+The 4x4 floor never bars block 0, so a block whose only mode is DC keeps it.
+Every coding that can win is therefore at least 64 bits, which completes the
+word before it and needs no slice end. Over 5,248 bits a macroblock is coded as
+I_PCM, as any macroblock.
 
 A pause cut completes the last word of a macroblock whose successor is late
 (section 6.2). The pause count of macroblock n runs from the cycle after its
@@ -501,8 +509,7 @@ E(n - 3) can lack two things that belong to macroblocks up to n - 3: a byte
 ``03`` that waits for the byte after it, and the slice end after n - 3 when
 n - 3 ends its slice (grid, early or by a pause cut). Together they are at
 most S, which is the single S term of A(n). A macroblock coded past the slice
-room (section 5.4), with I8x8 or with the fallback's luma, is bounded by B_IF
-like any coded macroblock. With these bounds, each coded macroblock is admitted
+room (section 5.4) is bounded by B_IF like any coded macroblock. With these bounds, each coded macroblock is admitted
 only when the frame holds its worst case and the worst cases of everything
 after it, and each fallback uses no more than the F reserved for it, so the
 frame never passes FRAME_WORDS. At frame start A(0) = B - H - S - F x (N - 1) -
@@ -523,9 +530,9 @@ frame (77 bits a macroblock), content with many macroblocks near 64 bits cannot
 meet the budget at any QP, because a higher QP makes more of them end slices.
 The guard then codes fallbacks, which stay at 72 bits and end no slice.
 
-Past the slice room, a macroblock coded with the fallback's luma costs about
-72 bits, against its 12-bit I8x8 coding and a slice end of about 116 bits, so a
-picture past its slice room keeps its budget for its content.
+Past the slice room, a macroblock that would be under 64 bits is coded in 65
+to about 75 bits, against its coding of 12 bits or so and a slice end of about
+116 bits, so a picture past its slice room keeps its budget for its content.
 
 5.8 Minimum frame size
 ----------------------
@@ -585,9 +592,9 @@ Pause cut (5.4)                A macroblock whose successor's last beat is
                                while the picture has slice room. The first
                                draft had no rule for a pausing source.
 Slice room (5.4)               Once the picture has no room for another
-                               slice, a macroblock is coded I8x8, or with
-                               the fallback's luma where I8x8 is under 64
-                               bits, and no pause cut is asked, so that
+                               slice, mode decision keeps each candidate
+                               at 64 bits or more by size bounds, with its
+                               residual, and no pause cut is asked, so that
                                every picture stays within the 1,440 slices
                                of level 5.2.
 =============================  ============================================

@@ -121,8 +121,7 @@ of them. Prediction outputs are registered before the cost units.
 Stage 1 counts the exact CAVLC size of each macroblock from its levels and
 contexts. The count serves three rules of sections 5.4 and 5.7. A macroblock
 over 5,248 bits is coded as I_PCM (section 7.3), a macroblock under 64 bits
-ends its slice (section 6.2) or, once the picture has no slice room, takes the
-luma of a fallback (section 7.4), and the rate controller uses the count as the
+ends its slice (section 6.2), and the rate controller uses the count as the
 size of a macroblock still in flight (section 7.1).
 
 An I_PCM macroblock is not copied. Its samples stay in its input bank, which
@@ -139,14 +138,16 @@ handed over after about 425 cycles. When the 8x8 count passes the limit only
 with its last block, the chroma words follow that count, and the macroblock
 takes up to about 495 cycles, which the budget above does not hold.
 
-Once the picture has no slice room, the 4x4 path of a macroblock off the grid
-builds the fallback's luma in place of its own candidate, and the 8x8 path
-wins. The write-back waits until the 4x4 path is done. When the size sum of the
-8x8 coding is under 64 bits, stage 1 switches to the 4x4 path's luma, keeps
-the chroma and forms the size again. Such a macroblock takes 457 to 460 cycles
-in the stage 1 unit bench, within the budget above. It occurs only after the
-early slice ends and pause cuts of a picture have used the room that its grid
-leaves under 1,440 slices.
+Once the picture has no slice room, a macroblock off the grid must be 64 bits
+or more, which stage 1 holds with two size bounds instead of the count
+(section 5.4). The 4x4 path keeps a floor of its size from the
+modes and level counts of its blocks, and drops the predicted mode from a
+block's scoring while the floor needs that block's four bits. The 8x8 path
+wins only when a bound formed from its modes and level counts in its done
+cycle is 64 bits or more, so past the room its cost is compared a cycle later.
+The 4x4 candidate is therefore whole whenever it is needed, and the macroblock
+runs through the same steps and cycles as before the room, its I_PCM decision
+included.
 
 2.3 Units
 ---------
@@ -733,10 +734,11 @@ A commit that breaks the slice size limit is refused with SIZE_ERROR. The bit
 rate depends on the frame rate, which the block does not know, so it is left to
 software. The slice count of a picture is kept within its limit by the slice
 room of section 5.4. Once the early slice ends and pause cuts have used the
-room that the grid leaves, a macroblock that would end its slice early takes
-the fallback's luma instead, and no pause cut is asked. A flat picture of more
-than 1,440 macroblocks therefore holds exactly 1,440 slices, and its later
-small macroblocks cost about 72 bits each. A source that pauses in such a
+room that the grid leaves, a macroblock that would end its slice early is
+coded in 64 bits or more from the usual mode decision and residual, with the
+size bounds of section 5.4, and no pause cut is asked. A flat
+picture of more than 1,440 macroblocks therefore holds exactly 1,440 slices,
+and its later small macroblocks cost about 70 bits each. A source that pauses in such a
 picture can hold a last word beyond 1,080 cycles, the exception of section
 6.2.
 

@@ -51,10 +51,10 @@ directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written; review rows 1 to 34 (17 to 19 and 26 to 34 found in this work, 20 to 25 by a second review), 30 closed by their runs and 4 open (5, 14, 15, 19) |
+| Specification, interface, review table | written; review rows 1 to 35 (17 to 19 and 26 to 35 found in this work, 20 to 25 by a second review), 30 closed by their runs and 5 open (5, 14, 15, 19, and 35 for its I_PCM pace) |
 | Reference model and decoder conformance | in CI: 28 of 29 cases (27 model cases, a two-frame sequence and the guard replay of 193 frames) pass; 150 Mbit/s open (row 17) |
 | RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches except one late I_PCM decision, far over its area |
-| Testbench | 12 of 12 runs pass, the flat run ending with a 48x31 picture of 1,440 slices (row 17); directed pause, long ISP frame, slice budget, slice pace and refused-beat pause runs pass (rows 25, 26 and 31 to 33) |
+| Testbench | 12 of 12 runs pass, the flat run ending with a 48x31 picture of 1,440 slices (row 17); directed pause, long ISP frame, slice budget, slice pace, refused-beat pause and room_residual runs pass (rows 25, 26, 31 to 33 and 35); room_pcm fails on one gap of 483 cycles between last beats, against 464 (row 35) |
 | Coverage | in CI: 97.9% of lines and 96.4% of branches (90% needed) |
 | Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) on a388963 |
 | Gate-level simulation | sign-off gatesim passes 24 of 24 on run 17's synthesized and final netlists |
@@ -76,7 +76,7 @@ The table gives each target of the specification against the measured figure.
 | Macroblock interval within a frame | at most 512 cycles | 391 | bench, workload |
 | Latency, last input beat to last word | at most 1,080 cycles | 945 in workload, 1,019 the worst of the 12 runs (pcm); 944 after a refused pause cut (flat frame 4); 558 when the source idles after a refused beat (pause_refused, 3,926 before the fix); at most 1,029 in the directed pause run; **1,140 missed** in slice_pace, the stated exception: a source slower than one macroblock every 546 cycles in a picture without slice room (listed in `signoff/pending`) | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
-| Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM, 457-460 for a macroblock past the slice room switched to the fallback's luma; over 464 in one late I_PCM case (open): about 495 by analysis for an I8x8 winner that turns I_PCM with its last 8x8 block | stage 1 bench |
+| Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM, the same past the slice room; over 464 in one late I_PCM case (open): about 495 by analysis for an I8x8 winner that turns I_PCM with its last 8x8 block, 491 from its last input beat to the next macroblock's in room_pcm. Past the slice room room_pcm takes last beats 429 cycles apart in an I_PCM row (459 at most), and **483 missed** once after a coded macroblock whose predecessor's I_PCM bank stage 2 holds while coding a 5,000-bit macroblock (listed in `signoff/pending`) | stage 1 bench; directed |
 | Core clock at SS with OCV | 943 ps, WNS 0 | sign-off setup -368.6 ps at SS on 6,765 of 58,089 endpoints and -0.3 ps at TT on 2, scan_out budget in func mode -50.2 ps on 5 outputs, hold -61.3 ps at SS, -57.1 ps at TT and -67.3 ps at FF; AXI4-Lite readies and valids met (+187 ps); clk WNS -875.4 ps at global placement and -347.8 ps after bounded repair at placement | run 17 |
 | Placed cells | about 50,000 | 197,460 placed, 8,571 taps; 220,719 after the tree and global route | run 17 |
 | Synthesized cells (locked ceiling) | at most 100,000 | 192,703 with buffers (28,225 flops); the size check judges 184,632 against its bar of 150,000 | run 17 |
@@ -123,7 +123,7 @@ database. Other targets:
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | one flow stage each, from its checkpoint under `build/flow/` |
 | `make cts`, `route`, `finish`, `eco`, `views` | the back half of the flow and the hand-off views |
 | `make checks` | the project's own scripts: reset domains, scan shift, four-state simulation, SLVT share, clock trees, utilization |
-| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame, budget and pace past the slice room, pause after a refused beat) |
+| `make directed` | directed top-level runs outside the sign-off list (source pause, long ISP frame, budget, pace, coding quality and I_PCM pace past the slice room, pause after a refused beat) |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/ienc.toml` and the own scripts |
 
 The flow takes these settings from the environment or make's command line.
