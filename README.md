@@ -20,49 +20,54 @@ The specification is [doc/plan.rst](doc/plan.rst) (with the encoding rules in
 ## Status
 
 The block is **not signed off**. The RTL is complete in function and matches
-the reference model bit for bit in all twelve testbench runs and in the five
-directed runs, and coverage and mutants are part of CI. The current RTL
-(93ea8fe) has been taken from synthesis through placement, the clock trees,
-global routing without overflow, detailed routing with no marker, fill and
-GDS, with a bounded setup repair, and sign-off has run on that database in
-groups (run 17). The design is far larger and slower than planned: stage 1
-holds three parallel datapaths, the netlist is about four times the planned
-cell count, and it misses the 943 ps clock by 369 ps routed and hold by up
-to 67 ps. The clock trees miss their skew and insertion targets. One stated
-exception to the latency limit stands as a listed miss: in a picture without
-slice room a source slower than one macroblock every 546 cycles holds a last
-word until its successor is coded (1,140 cycles in the directed run
-slice_pace).
+the reference model bit for bit in all twelve testbench runs and in six of the
+seven directed runs, and coverage and mutants are part of CI. Past the slice
+room a macroblock is now coded from the usual mode decision with its residual,
+kept at 64 bits or more by two size bounds (review row 35). The layout figures
+below are of run 17, whose RTL (93ea8fe) came before that change; run 17 took
+it from synthesis through placement, the clock trees, global routing without
+overflow, detailed routing with no marker, fill and GDS, with a bounded setup
+repair, and sign-off ran on that database in groups. The design is far larger
+and slower than planned: stage 1 holds three parallel datapaths, the netlist
+is about four times the planned cell count, and it misses the 943 ps clock by
+369 ps routed and hold by up to 67 ps. The clock trees miss their skew and
+insertion targets. One stated exception to the latency limit stands as a
+listed miss: in a picture without slice room a source slower than one
+macroblock every 546 cycles holds a last word until its successor is coded
+(1,140 cycles in the directed run slice_pace). The directed run room_pcm
+misses once, with a last input beat 483 cycles after its predecessor's behind
+a kept I_PCM bank, against 464.
 
-The figures below come from the RTL of 93ea8fe, the constraints of 81dd76f
-and the bench of a388963, except where a run names another netlist; later
+The function figures below come from the RTL of 93a8147 and the bench and
+cases of c80acb7, and the layout figures from run 17 (RTL of 93ea8fe, the
+constraints of 81dd76f), except where a run names another netlist; later
 commits change only documents, open items and run records. Each figure
 names the run that made it: *bench* is `signoff run signoff/ienc.toml --only
-lock,design,bench,coverage,mutants` on a388963 in a clean-clone run of
-`bash .ci/run`, *run 17* is the layout pass of 93ea8fe with bounded setup
-repair and its sign-off groups (runs/17_layout_pass.rst), *run 16* the pass
-of 43a7633 before the slice-room and reset repairs
+lock,design,bench,coverage,mutants` on c80acb7 in a clean-clone run of
+`bash .ci/run` (39 minutes), *run 17* is the layout pass of 93ea8fe with
+bounded setup repair and its sign-off groups (runs/17_layout_pass.rst),
+*run 16* the pass of 43a7633 before the slice-room and reset repairs
 (runs/16_repair_pass.rst), *run 14* is `bash .ci/run` on a clean clone of
 6f6984b (runs/14_landing_ci.rst), *run 12* is the first pass through routing
 on the netlist of 005f88d (runs/12_first_pass_routed.rst), *early* is
-`signoff run --early` on the placed database of the CI run of a388963,
+`signoff run --early` on the placed database of the CI run of c80acb7,
 *conformance* is `tests/conformance/run_conformance.py`, *directed* is `make
 directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written; review rows 1 to 35 (17 to 19 and 26 to 35 found in this work, 20 to 25 by a second review), 30 closed by their runs and 5 open (5, 14, 15, 19, and 35 for its I_PCM pace) |
-| Reference model and decoder conformance | in CI: 28 of 29 cases (27 model cases, a two-frame sequence and the guard replay of 193 frames) pass; 150 Mbit/s open (row 17) |
+| Reference model and decoder conformance | in CI: 31 of 32 cases (30 model cases, a two-frame sequence and the guard replay of 193 frames) pass, among them the three rows past the slice room (row 35); 150 Mbit/s open (row 17) |
 | RTL, all units at full size | function complete; stage 1 within its cycle budget in the unit benches except one late I_PCM decision, far over its area |
 | Testbench | 12 of 12 runs pass, the flat run ending with a 48x31 picture of 1,440 slices (row 17); directed pause, long ISP frame, slice budget, slice pace, refused-beat pause and room_residual runs pass (rows 25, 26, 31 to 33 and 35); room_pcm fails on one gap of 483 cycles between last beats, against 464 (row 35) |
-| Coverage | in CI: 97.9% of lines and 96.4% of branches (90% needed) |
-| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) on a388963 |
+| Coverage | in CI: 97.9% of lines and 96.5% of branches (90% needed), c80acb7 |
+| Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) on c80acb7 |
 | Gate-level simulation | sign-off gatesim passes 24 of 24 on run 17's synthesized and final netlists |
-| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on a388963, and sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) pass on run 17's final database |
+| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on c80acb7, and sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) pass on run 17's final database |
 | Flow through placement | runs on the full design, with bounded setup repair at placement: clk -875.4 ps at global placement, -347.8 ps after 582 moves (run 17) |
 | Clock trees, global route | run 17: clk skew 144.2 ps and slew 68.6 ps at SS at the tree, 19,428 hold buffers, no routing overflow (26.6% of tracks, M2 51.9%); hold not repaired after the tree (-76.9 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 17: detailed routing with no router marker and no unrouted net after seven iterations; the ECO stage passes a database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
-| Own sign-off scripts | reset domains pass 14 of 14 (in CI, a388963); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passes all 16 chains on run 17's final database; SLVT share 0% (run 08); utilization passes 2 of 2 on run 17 (54.00% at the floorplan, 58.38% final); the clock-tree script passes 12 and lists 12 open items on run 17 (clk skew 143.2 ps and insertion up to 745.5 ps at SS, SRAM offsets 19.1 to 124.0 ps) |
+| Own sign-off scripts | reset domains pass 14 of 14 (in CI, c80acb7); four-state simulation from an unknown start passes 11 of 11 on run 17's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passes all 16 chains on run 17's final database; SLVT share 0% (run 08); utilization passes 2 of 2 on run 17 (54.00% at the floorplan, 58.38% final); the clock-tree script passes 12 and lists 12 open items on run 17 (clk skew 143.2 ps and insertion up to 745.5 ps at SS, SRAM offsets 19.1 to 124.0 ps) |
 | Full sign-off | `signoff run --only` in groups on run 17's final database (RTL of 93ea8fe): structure, equiv, gatesim (24 of 24), crossings (the core reset now passes; only its pending row was left to remove), placement, macros, grid, power, IR, parasitics, corners, bench and goals (4 of 4, bench and placement run together) pass; size (184,632 cells judged), slack, electrical (23 slew pins and one capacitance pin at SS), drc and rtl (5,418 register next states and 220 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 20 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins); clocks passes 20 of 22 items and fails on clk port skew, 60.6 ps at SS and 51.0 ps at TT against 47.15 ps (listed in `signoff/pending`); sdc, constrained and exceptions pass; routing had not ended at this landing. drc: 52,796 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,089 corner spacing markers on M2 and M3, 8 M4.S.2 and 10 V1.S.3 markers, and 20 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. Running each group with `--record` makes its record check an error where the group gives no figure, and a group without the bench leaves the bench goals unmeasured |
 
 Open items with their figures stand in `signoff/pending`.
