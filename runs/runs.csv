@@ -16,3 +16,4 @@ run,date,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_are
 15_tree_current_rtl,2026-12-20,full RTL at 6f6984b,clock tree and hold repair (no setup repair),-888.1,-1784247.5,-51.6,,,228743,,15_tree_current_rtl.rst
 16_repair_pass,2026-12-21,full RTL at 43a7633,global route with bounded setup repair,-329.5,-835678.3,-63.7,0,,229731,,16_repair_pass.rst
 17_layout_pass,2026-12-21,full RTL at 93ea8fe,detailed route with bounded setup repair,-368.6,-816378.0,-67.3,0,0,229311,29810.2,17_layout_pass.rst
+18_layout_pass,2026-12-22,full RTL at 93a8147,detailed route with bounded setup repair,-325.4,-882977.9,-47.9,0,0,231764,30033.1,18_layout_pass.rst
