@@ -153,7 +153,7 @@ rtl                                          open, 4,757 registers differ
 lvs                                          open, 6 of 7, the 18 wires
 slack, electrical, corners, parasitics       killed for memory, run again
 clocks                                       not ended at this record
-gatesim                                      not ended at this record
+gatesim                                      pass, 24 of 24
 routing, sdc, constrained, exceptions        not ended at this record
 ===========================================  ================================
 
