@@ -151,12 +151,15 @@ size                                         open, 185,469 cells judged
 drc                                          open, 60,282 markers, 18 wires
 rtl                                          open, 4,757 registers differ
 lvs                                          open, 6 of 7, the 18 wires
-slack, electrical, corners, parasitics       killed for memory, run again
+corners, parasitics                          pass, 11 and 3 items
+slack                                        open, setup -325.4 ps at SS
+electrical                                   open, 17 slew pins at SS
+sdc, constrained, exceptions                 pass, 24, 19 and 3 items
 clocks                                       22 of 22 items pass; fails
                                              only on the port skew row of
                                              run 17, now removed
 gatesim                                      pass, 24 of 24
-routing, sdc, constrained, exceptions        not ended at this record
+routing                                      not ended at this record
 ===========================================  ================================
 
 The first bench of the project group failed the flat run's last frame,
@@ -166,7 +169,30 @@ stopped for the same reason after structure and size had ended, and gatesim
 was started again there. The timing group's static timing was killed by the kernel for
 memory (an OpenROAD process of 6.7 GB, with drc, the clock checks and the
 project's clock script beside it) after 63 minutes, and was started again
-once drc and lvs had ended.
+once drc had ended, beside lvs.
+
+Slack fails these groups; TT and FF setup now meet, and the scan_out
+budget misses by 14 ps where run 17 missed by 50:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.32544 ns, u_mode_decision.u_luma8x8_path.qp_div6[0]
+        to u_mode_decision.u_luma8x8_path.level[50]/D;
+        6943 of 58185 endpoints miss, by 884.6 ns in all
+   fail output_setup/func/SS: -0.014147 ns, u_mode_decision.u_block_bits.input_coeffs[148]
+        to scan_out[12]; 4 of 122 endpoints miss
+   fail hold/func/SS: -0.042405 ns, u_cavlc.u_block_coder.group_empty[3][0]
+        to u_mode_decision.u_luma8x8_path.level[62]/SI; 190 of 58180 endpoints miss
+   fail hold/func/TT: -0.045508 ns; 580 of 58180 endpoints miss
+   fail hold/func/FF: -0.047861 ns, u_mode_decision.total_coeff[11][1]
+        to u_mode_decision.u_context_line.u_macro/wd_in[22]; 1094 miss
+   (shift mode: the same hold figures; no setup miss)
+
+Electrical fails on 17 pins over the 320 ps slew limit at SS and 4 at TT and
+FF (worst 457.6 ps), with no capacitance miss (run 17: 23 pins at SS, worst
+2,054 ps, and one capacitance miss). The clocks check passes all 22 items,
+clk port skew included, and fails only on run 17's pending row for port
+skew, which is removed.
 
 The drc deck judged 55,961 V1.M2.EN.2, 3,777 M3.S.6, 516 M2.S.6, 18 V1.S.3,
 8 M4.S.2 and 2 M2.S.2 markers in 168 of 840 windows (96,773 more lie in 16

@@ -63,12 +63,12 @@ directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 | Coverage | in CI: 97.9% of lines and 96.5% of branches (90% needed), c80acb7 |
 | Mutants | in CI: 23 of 30 of the all draw caught (85% needed, open), 18 of 20 of the control draw (70% needed) on c80acb7 |
 | Gate-level simulation | sign-off gatesim passes 24 of 24 on run 18's synthesized and final netlists |
-| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on c80acb7; on run 18's final database they run with the routing check, which had not ended at this landing |
+| Constraints, both modes | written; early sign-off passes sdc (24 of 24), constrained (19 of 19) and exceptions (3 of 3) on c80acb7, and they pass with the same counts on run 18's final database |
 | Flow through placement | runs on the full design, with bounded setup repair at placement: clk -762.5 ps at global placement, -272.0 ps after 810 moves (run 18) |
 | Clock trees, global route | run 18: clk skew 130.9 ps and slew 49.4 ps at SS at the tree, 21,031 hold buffers, no routing overflow (25.9% of tracks, M2 50.5%); hold not repaired after the tree (-53.6 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 18: detailed routing with no router marker and no unrouted net after eight iterations; the ECO stage passes the database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 14 of 14 (in CI, c80acb7); four-state simulation from an unknown start passes 11 of 11 on run 18's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passes all 16 chains on run 18's final database; SLVT share 0% (run 08); utilization passes 2 of 2 on run 18 (54.00% at the floorplan, 58.50% final); the clock-tree script passes 11 and lists 13 open items on run 18 (clk skew 133.4 ps and insertion up to 758.2 ps at SS, axil_clk skew 36.9 ps at SS, SRAM offsets 22.3 to 123.9 ps) |
-| Full sign-off | `signoff run --only` in groups on run 18's final database (RTL of 93a8147): structure (7 of 7), equiv (6 of 6), gatesim (24 of 24), crossings (5 of 5), placement, macros, grid, power, IR, bench and goals (17 and 4 of 4, run with placement) pass; size (185,469 cells judged), drc and rtl (4,757 register next states and 166 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 18 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins). drc: 55,961 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,293 corner spacing markers on M2 and M3, 8 M4.S.2, 18 V1.S.3 and 2 M2.S.2 markers, and 18 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. The timing group (slack, electrical, corners, parasitics) was killed by the kernel for memory beside the other groups and runs again; it and the routing group (routing, sdc, constrained, exceptions) had not ended at this landing. clocks passes all 22 items and failed only on the pending row for clk port skew (run 17), now removed. Running each group with `--record` makes its record check an error where the group gives no figure |
+| Full sign-off | `signoff run --only` in groups on run 18's final database (RTL of 93a8147): structure (7 of 7), equiv (6 of 6), gatesim (24 of 24), crossings (5 of 5), placement, macros, grid, power, IR, bench and goals (17 and 4 of 4, run with placement) pass; sdc (24 of 24), constrained (19 of 19), exceptions (3 of 3), corners (11 of 11) and parasitics (3 of 3) pass; size (185,469 cells judged), slack, electrical (17 slew pins at SS, 4 at TT and FF), drc and rtl (4,757 register next states and 166 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 18 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins). drc: 55,961 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,293 corner spacing markers on M2 and M3, 8 M4.S.2, 18 V1.S.3 and 2 M2.S.2 markers, and 18 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. The timing group was killed once by the kernel for memory beside the other groups and ran again alone with lvs; the routing check had not ended at this landing. clocks passes all 22 items and failed only on the pending row for clk port skew (run 17), now removed. Running each group with `--record` makes its record check an error where the group gives no figure |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -82,7 +82,7 @@ The table gives each target of the specification against the measured figure.
 | Latency, last input beat to last word | at most 1,080 cycles | 945 in workload, 1,019 the worst of the 12 runs (pcm); 944 after a refused pause cut (flat frame 4); 558 when the source idles after a refused beat (pause_refused, 3,926 before the fix); at most 1,029 in the directed pause run; **1,140 missed** in slice_pace, the stated exception: a source slower than one macroblock every 546 cycles in a picture without slice room (listed in `signoff/pending`) | bench; directed |
 | 4x4 reconstruction to next prediction | within 24 cycles | 23 | stage 1 bench |
 | Stage 1 per macroblock (plan) | 464 cycles | 385-395 I4x4, 455-458 I8x8, 420-462 I_PCM, the same past the slice room; over 464 in one late I_PCM case (open): about 495 by analysis for an I8x8 winner that turns I_PCM with its last 8x8 block, 491 from its last input beat to the next macroblock's in room_pcm. Past the slice room room_pcm takes last beats 429 cycles apart in an I_PCM row (459 at most), and **483 missed** once after a coded macroblock whose predecessor's I_PCM bank stage 2 holds while coding a 5,000-bit macroblock (listed in `signoff/pending`) | stage 1 bench; directed |
-| Core clock at SS with OCV | 943 ps, WNS 0 | the flow's routed and extracted timing: clk -325.4 ps on 6,946 endpoints, hold -47.9 ps, axil_clk +37.4 ps; clk WNS -762.5 ps at global placement and -272.0 ps after bounded repair at placement; sign-off slack had not ended at this landing (run 17: -368.6 ps at SS) | run 18 |
+| Core clock at SS with OCV | 943 ps, WNS 0 | sign-off setup -325.4 ps at SS on 6,943 of 58,185 endpoints, TT and FF met, scan_out budget in func mode -14.1 ps on 4 outputs, hold -42.4 ps at SS, -45.5 ps at TT and -47.9 ps at FF; AXI4-Lite outputs met; clk WNS -762.5 ps at global placement and -272.0 ps after bounded repair at placement | run 18 |
 | Placed cells | about 50,000 | 198,346 placed, 8,651 taps; 223,092 in the final database | run 18 |
 | Synthesized cells (locked ceiling) | at most 100,000 | 193,526 with buffers (28,273 flops); the size check judges 185,469 against its bar of 150,000 | run 18 |
 | Starting utilization | 54% | 54.00% (55.66% placed, 58.84% final) | run 18 |
