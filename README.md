@@ -68,7 +68,7 @@ directed`, and *stage 1 bench* is `tests/unit/stage1/run.sh`.
 | Clock trees, global route | run 18: clk skew 130.9 ps and slew 49.4 ps at SS at the tree, 21,031 hold buffers, no routing overflow (25.9% of tracks, M2 50.5%); hold not repaired after the tree (-53.6 ps at global route) |
 | Detailed routing, ECO, GDS, views | run 18: detailed routing with no router marker and no unrouted net after eight iterations; the ECO stage passes the database without full repair on unchanged; fill and GDS (SRAMs as black boxes) built; views and RC correlation not run on it (run 12 built them for an older netlist, with 1.85% mean absolute RC error) |
 | Own sign-off scripts | reset domains pass 14 of 14 (in CI, c80acb7); four-state simulation from an unknown start passes 11 of 11 on run 18's synthesized netlist and fails three controls on that of 7d13ea4; scan shift passes all 16 chains on run 18's final database; SLVT share 0% (run 08); utilization passes 2 of 2 on run 18 (54.00% at the floorplan, 58.50% final); the clock-tree script passes 11 and lists 13 open items on run 18 (clk skew 133.4 ps and insertion up to 758.2 ps at SS, axil_clk skew 36.9 ps at SS, SRAM offsets 22.3 to 123.9 ps) |
-| Full sign-off | `signoff run --only` in groups on run 18's final database (RTL of 93a8147): structure (7 of 7), equiv (6 of 6), gatesim (24 of 24), crossings (5 of 5), placement, macros, grid, power, IR, bench and goals (17 and 4 of 4, run with placement) pass; sdc (24 of 24), constrained (19 of 19), exceptions (3 of 3), corners (11 of 11) and parasitics (3 of 3) pass; size (185,469 cells judged), slack, electrical (17 slew pins at SS, 4 at TT and FF), drc and rtl (4,757 register next states and 166 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 18 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins). drc: 55,961 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,293 corner spacing markers on M2 and M3, 8 M4.S.2, 18 V1.S.3 and 2 M2.S.2 markers, and 18 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. The timing group was killed once by the kernel for memory beside the other groups and ran again alone with lvs; the routing check had not ended at this landing. clocks passes all 22 items and failed only on the pending row for clk port skew (run 17), now removed. Running each group with `--record` makes its record check an error where the group gives no figure |
+| Full sign-off | `signoff run --only` in groups on run 18's final database (RTL of 93a8147): structure (7 of 7), equiv (6 of 6), gatesim (24 of 24), crossings (5 of 5), placement, macros, grid, power, IR, bench and goals (17 and 4 of 4, run with placement) pass; sdc (24 of 24), constrained (19 of 19), exceptions (3 of 3), corners (11 of 11) and parasitics (3 of 3) pass; size (185,469 cells judged), slack, electrical (17 slew pins at SS, 4 at TT and FF), drc and rtl (4,757 register next states and 166 macro inputs differ while equiv passes) open; lvs passes 6 of 7 items and is open on the same 18 missing wires (the kit has no LVS deck: the GDS's metal and vias are traced to the cells' pins). drc: 55,961 V1.M2.EN.2 markers on stacked V1 cuts whose M2 is only the LEF's via pad (the stock gcd block has none), 4,293 corner spacing markers on M2 and M3, 8 M4.S.2, 18 V1.S.3 and 2 M2.S.2 markers, and 18 M2 wires whose DEF path ends on a zero extension that the DEF reader draws differently. The timing group was killed once by the kernel for memory beside the other groups and ran again once drc had ended; the routing check had not ended at this landing. The clocks check passes all 22 items and failed only on the pending row for clk port skew (run 17), now removed. Running each group with `--record` makes its record check an error where the group gives no figure |
 
 Open items with their figures stand in `signoff/pending`.
 
